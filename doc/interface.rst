@@ -1,0 +1,543 @@
+Interface
+=========
+
+This page defines what is seen at the ports and registers of the two levels, ``member_rx`` and
+``realigner``. A testbench written from this page alone must be able to check the block. All times
+are in ``core_clk`` cycles unless a unit is given, and all fills and positions are in member beats
+of 128 bits.
+
+Lane stream format
+------------------
+
+Each lane carries one 32-bit word per ``rx_lane_clk_N`` cycle in which ``rx_lane_valid_N`` is high.
+Words with valid low are ignored. The serial order is most significant bit first, so the lane's
+bit stream is the concatenation of its words, each from bit 31 down to bit 0. The PHY does not
+know the word boundary, so the received words can be rotated by any of 32 bit offsets against the
+FlexO words. The offset is constant while the lane is up.
+
+A FlexO frame (ITU-T G.709.1, "Flexible OTN short-reach interfaces", clause 8) is 5,440 beats.
+Beat ``b`` of a frame carries one 32-bit word from each of the four logical lanes, so every lane
+carries 5,440 words a frame. This block uses the following view of the frame header.
+
+.. list-table:: Frame header as seen by the block
+   :header-rows: 1
+
+   * - beat
+     - logical lane 0 word
+     - logical lane 1 word
+     - logical lane 2 word
+     - logical lane 3 word
+   * - 0
+     - marker, lane 0
+     - marker, lane 1
+     - marker, lane 2
+     - marker, lane 3
+   * - 1
+     - ``{MFAS[7:0], STAT[7:0], IID[7:0], MAP[7:0]}``
+     - ``{GID[19:0], 4'b0, AVAIL[7:0]}``
+     - management channel, passed through
+     - ``{16'b0, CRC[15:0]}``
+   * - 2 to 5,439
+     - payload and FEC parity, passed through
+     -
+     -
+     -
+
+The lane marker is ``32'h9A4F_C100 | n``, where ``n`` (0 to 3) is the logical lane number. No
+rotation of the pattern lies within 10 bits of itself, so a rotated marker is never taken for a
+marker at another offset.
+
+``CRC`` is CRC-16 with the polynomial x^16 + x^12 + x^5 + 1 and an initial value of zero, over the
+112 bits of beat 1 that precede it, taken from lane 0 bit 31 to lane 3 bit 16. ``MFAS`` counts
+frames from 0 to 255 and wraps (G.709.1 clause 9.2.1).
+
+The position of beat ``b`` of the frame with multiframe count ``MFAS`` is
+``p = MFAS * 5440 + b``, from 0 to 1,392,639. Because 1,392,640 = 1,360 x 1,024, ``p mod 1024`` runs
+on without a step across the multiframe wrap.
+
+``member_rx`` ports
+-------------------
+
+Lane ports sit on the south edge and the rest on the north edge. Every ``beat_``, ``stat_`` and
+``oh_`` output is registered in ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``rx_lane_clk_N`` (N = 0 to 3)
+     - in
+     - 1
+     -
+     - recovered clock of physical lane N, 873.5 MHz +/-100 ppm
+   * - ``rx_lane_rst_n_N``
+     - in
+     - 1
+     - async
+     - lane reset, active low
+   * - ``rx_lane_data_N``
+     - in
+     - 32
+     - ``rx_lane_clk_N``
+     - lane word
+   * - ``rx_lane_valid_N``
+     - in
+     - 1
+     - ``rx_lane_clk_N``
+     - lane word is valid
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``beat_data``
+     - out
+     - 128
+     - ``core_clk``
+     - member beat, logical lane ``l`` in bits ``[32*l+31:32*l]``
+   * - ``beat_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - ``beat_data`` holds a beat
+   * - ``beat_pos``
+     - out
+     - 21
+     - ``core_clk``
+     - position ``p`` of the beat, meaningful while ``beat_locked`` is high
+   * - ``beat_locked``
+     - out
+     - 1
+     - ``core_clk``
+     - multiframe locked and beats arriving (see Lock and loss)
+   * - ``stat_lane_locked``
+     - out
+     - 4
+     - ``core_clk``
+     - marker lock of each physical lane
+   * - ``stat_deskew_aligned``
+     - out
+     - 1
+     - ``core_clk``
+     - all four lanes are deskewed and delivering beats
+   * - ``stat_frame_locked``
+     - out
+     - 1
+     - ``core_clk``
+     - frame lock
+   * - ``stat_mf_locked``
+     - out
+     - 1
+     - ``core_clk``
+     - multiframe lock
+   * - ``stat_lane_map``
+     - out
+     - 8
+     - ``core_clk``
+     - logical lane number of physical lane N in bits ``[2*N+1:2*N]``
+   * - ``stat_crc_error``
+     - out
+     - 1
+     - ``core_clk``
+     - one-cycle pulse for each frame whose header CRC fails while frame locked
+   * - ``stat_deskew_error``
+     - out
+     - 1
+     - ``core_clk``
+     - one-cycle pulse when the lane skew exceeds the deskew depth
+   * - ``oh_mfas``, ``oh_stat``, ``oh_iid``, ``oh_map``, ``oh_avail``
+     - out
+     - 8 each
+     - ``core_clk``
+     - header fields of the last frame with a good CRC
+   * - ``oh_gid``
+     - out
+     - 20
+     - ``core_clk``
+     - group identification of the same frame
+   * - ``oh_update``
+     - out
+     - 1
+     - ``core_clk``
+     - one-cycle pulse when the ``oh_`` fields take a new frame's values
+   * - ``cfg_frame_loss``
+     - in
+     - 3
+     - ``core_clk``
+     - consecutive bad frames that drop frame and multiframe lock, 1 to 7 (0 reads as 1)
+   * - ``cfg_crc_check``
+     - in
+     - 1
+     - ``core_clk``
+     - count and act on header CRC errors
+   * - ``test_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 100 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - selects ``test_clk`` at every clock root and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - ``test_clk``
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - ``test_clk``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``test_clk``
+     - chain outputs, low in the RTL until the chains are stitched
+
+``realigner`` ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``rx_lane_clk_N``, ``rx_lane_rst_n_N``, ``rx_lane_data_N``, ``rx_lane_valid_N`` (N = 0 to 15)
+     - in
+     - 1, 1, 32, 1
+     - ``rx_lane_clk_N``
+     - lane N is lane ``N % 4`` of member ``N / 4`` (W0, W1, P0, P1)
+   * - ``odu_data``
+     - out
+     - 256
+     - ``core_clk``
+     - ``{member 1 beat, member 0 beat}`` of the selected group at ``p_r``
+   * - ``odu_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - ``odu_data`` holds the beats at the next read position
+   * - ``odu_mf_start``
+     - out
+     - 1
+     - ``core_clk``
+     - with ``odu_valid``, the word is at ``p_r = 0``
+   * - ``signal_fail``
+     - in
+     - 4
+     - ``core_clk``
+     - signal fail of W0, W1, P0, P1 (bits 0 to 3), from the line's defect monitors
+   * - ``apb_clk``, ``apb_presetn``
+     - in
+     - 1
+     -
+     - APB clock (100 MHz) and reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     -
+     - ``apb_clk``
+     - APB3 requester signals
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     -
+     - ``apb_clk``
+     - APB3 completer signals
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     -
+     - core clock and reset, active low
+   * - ``test_clk``, ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - as at ``member_rx``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40
+     - ``test_clk``
+     - chains 0 to 7 are the top's own, 8 to 39 are eight per partition from W0 to P1
+
+Output stream
+-------------
+
+The output is a stream of words at consecutive read positions ``p_r``, ``p_r + 1`` and so on,
+modulo 1,392,640, with one word for each cycle in which ``odu_valid`` is high. There is no
+backpressure. Over a long window ``odu_valid`` is high in 0.8735 of the cycles (7 of 8 on
+average), which carries 223.6 Gb/s. The word at position ``p`` holds, in ``odu_data[127:0]``, the
+beat that member 0 of the selected group received at position ``p``, and in ``odu_data[255:128]``
+the beat of member 1. ``odu_mf_start`` is high with the word at ``p = 0``.
+
+``odu_valid`` stays low while no group is selected. The read position keeps advancing while it is
+low, so the stream resumes at a later position without a slip of either buffer.
+
+Lock and loss
+-------------
+
+A lane is marker locked after a marker is found at one bit offset and found again at that offset
+5,440 words later. It loses lock after three consecutive frames without its marker at the expected
+word. The logical lane number is taken from the marker that completed lock.
+
+The member is deskew aligned when every lane is marker locked and the four lanes' markers have
+been taken together. A lane whose words arrive more than the deskew tolerance after the earliest
+lane raises ``stat_deskew_error``, and the member starts alignment again at the next markers.
+
+Frame lock is gained after two consecutive marker beats 5,440 beats apart, and lost after
+``cfg_frame_loss`` consecutive frames whose marker beat is missing or misplaced, or whose header CRC
+fails while ``cfg_crc_check`` is high. Multiframe lock is gained when two consecutive good headers
+carry MFAS values that step by one, and lost after ``cfg_frame_loss`` consecutive frames with an
+unexpected MFAS, or with frame lock.
+
+``beat_locked`` is multiframe lock, cleared at once and relocked only by a new multiframe lock when
+the member delivers no beat for 32 consecutive core cycles, or when any of its lane resets is
+asserted.
+
+Reset behaviour
+---------------
+
+Every reset is asynchronous at its port and synchronized into its own domain, where it acts
+synchronously. A reset must be held for at least four cycles of its own clock, with that clock
+running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what it leaves alone
+   * - ``rx_lane_rst_n_N``
+     - lane N's marker lock and aligner, both sides of its lane FIFO, its deskew lane, and the
+       member's deskew alignment, frame lock and multiframe lock
+     - the member's other lanes, the other members, the top
+   * - ``core_rst_n``
+     - everything in ``core_clk`` at both levels: deskew, frame and multiframe lock, the deskew
+       buffers' pointers, the DPLL, the selector, counters, and the settings in force; the write
+       side of every lane FIFO is held until the core has left reset
+     - the lane aligners (they stay locked), the APB registers
+   * - ``apb_presetn``
+     - the APB registers to their reset values
+     - the settings in force in ``core_clk``, which change only on a settings write (see Settings
+       transfer)
+
+Each side of a lane FIFO stays in reset until the other side has acknowledged the reset, so a
+pointer is never sampled while the other side is half reset. Lane words that arrive while lane N
+or the core is in reset are dropped. The first word after a reset ends is taken like any other,
+and the lane relocks at the next two markers.
+
+APB registers
+-------------
+
+The APB3 completer answers every transfer with ``apb_pready`` high in the access phase, so a
+transfer takes two ``apb_clk`` cycles. Addresses are byte addresses of 32-bit registers and must be
+word aligned. A read or write to an unlisted address, or to an address with ``apb_paddr[1:0]`` not
+zero, completes with ``apb_pslverr`` high and no effect, and reads return zero. Writes to read-only
+registers are ignored with ``apb_pslverr`` low. Unused bits read as zero.
+
+.. list-table:: Settings (read-write)
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - description
+   * - 0x000
+     - ``ID``
+     - [31:0]
+     - 0x4D52_0001
+     - read-only identification
+   * - 0x004
+     - ``CONTROL``
+     - [0] ``SELECT``
+     - 0
+     - preferred group, 0 working, 1 protect
+   * - 0x008
+     - ``FILL_TARGET``
+     - [9:0]
+     - 512
+     - fill target T in beats
+   * - 0x00C
+     - ``GUARD``
+     - [9:0] ``LOW``, [25:16] ``HIGH``
+     - 64, 960
+     - guard band; a fill inside it satisfies LOW <= fill <= HIGH
+   * - 0x010
+     - ``DPLL_GAIN``
+     - [5:0] ``KP``, [13:8] ``KI``
+     - 34, 18
+     - proportional and integral shifts of the loop filter
+   * - 0x014
+     - ``DPLL_SLEW``
+     - [15:0]
+     - 1024
+     - cycles per beat of setpoint movement (the slew limit), 0 reads as 1
+   * - 0x018
+     - ``GOVERN``
+     - [7:0] ``HYST``, [31:16] ``DWELL``
+     - 16, 1024
+     - fill difference in beats and time in cycles that move governance to the other locked group
+   * - 0x01C
+     - ``MEMBER_CFG``
+     - [2:0] ``FRAME_LOSS``, [4] ``CRC_CHECK``
+     - 3, 1
+     - driven to every member's ``cfg_frame_loss`` and ``cfg_crc_check``
+   * - 0x020
+     - ``SETTINGS_STATUS``
+     - [0] ``PENDING``
+     - 0
+     - read-only; a settings transfer to the core has not been acknowledged yet
+
+.. list-table:: Status (read-only, sampled from ``core_clk``)
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - description
+   * - 0x040
+     - ``STATUS``
+     - [1:0] ``SELECTED``, [2] ``GOVERNING``, [3] ``EXCESS_DELAY``, [4] ``W_LOCKED``,
+       [5] ``P_LOCKED``, [6] ``W_ELIGIBLE``, [7] ``P_ELIGIBLE``
+     - ``SELECTED``: 0 none, 1 working, 2 protect; ``GOVERNING``: 0 working, 1 protect
+   * - 0x044 to 0x050
+     - ``FILL_W0``, ``FILL_W1``, ``FILL_P0``, ``FILL_P1``
+     - [31:0]
+     - fill of each member, signed, sign extended from 21 bits
+   * - 0x054
+     - ``SETPOINT``
+     - [31:0]
+     - setpoint of the governing channel, signed
+   * - 0x058
+     - ``FREQUENCY``
+     - [31:0]
+     - bits [47:16] of the DPLL frequency word
+   * - 0x05C
+     - ``SWITCH_COUNT``
+     - [15:0]
+     - changes of ``SELECTED``, saturating
+   * - 0x080 + 0x20 * m
+     - ``MEMBER_STATUS`` (m = 0 to 3 for W0, W1, P0, P1)
+     - [3:0] lane locked, [4] deskew aligned, [5] frame locked, [6] multiframe locked,
+       [7] ``beat_locked``, [15:8] lane map, [16] signal fail
+     - the member's ``stat_`` outputs
+   * - 0x084 + 0x20 * m
+     - ``MEMBER_OH0``
+     - [7:0] MFAS, [15:8] STAT, [23:16] IID, [31:24] MAP
+     - the member's ``oh_`` outputs
+   * - 0x088 + 0x20 * m
+     - ``MEMBER_OH1``
+     - [19:0] GID, [31:24] AVAIL
+     - the member's ``oh_`` outputs
+   * - 0x08C + 0x20 * m
+     - ``MEMBER_ERRORS``
+     - [15:0] CRC errors, [31:16] deskew errors
+     - saturating counts of the member's error pulses
+   * - 0x090 + 0x20 * m
+     - ``MEMBER_POSITION``
+     - [20:0]
+     - write position ``p_w`` of the member
+
+Status registers are copied from ``core_clk`` as one snapshot at a time, so the fields of one
+register, and of all status registers read within one snapshot, are consistent. A snapshot is at
+most 2 us old. Counters and status clear on ``core_rst_n``.
+
+Settings transfer
+-----------------
+
+The settings registers (0x004 to 0x01C) live in ``apb_clk``. The values in force in ``core_clk``
+are a separate copy. After a write to any settings register, all settings are carried to the core
+by a request toggle and a returned acknowledge toggle, and ``PENDING`` reads as 1 until the
+acknowledge is back. Writes that arrive while a transfer is pending are held and carried by one
+more transfer when the first completes, so the last value written always reaches the core.
+
+- ``apb_presetn`` alone returns the APB copy to its reset values but raises no transfer. The core
+  keeps the settings in force, and it ignores any request edge from the start of the APB reset
+  until both toggles agree again after its end.
+- ``core_rst_n`` alone returns the core copy to the reset values and then, once the core has left
+  reset, reloads it once from the APB copy, so the programmed settings are back in force within
+  1 us.
+- A settings write that meets a core reset is applied by that reload.
+
+Protection switching
+--------------------
+
+The working group is W0 and W1, the protect group is P0 and P1. The fill of member m is
+``(p_w(m) - p_r) mod 1,392,640``, read as negative above 696,320. A group is locked when both
+members have ``beat_locked``, and eligible when it is locked, neither member has signal fail,
+both fills lie inside the guard band, and it has no stale beats (below).
+
+- When a member's signal fail clears, or its ``beat_locked`` rises, its present ``p_w`` is
+  recorded. Its group has stale beats until ``p_r`` has passed the recorded positions of both
+  members, because the beats stored before them may have been received during the fault.
+- ``SELECTED`` follows the preferred group (``CONTROL.SELECT``) when it is eligible, else the
+  other group when that is eligible, else none.
+- A change away from a group that has become ineligible takes effect in the next cycle.
+- A change away from a group that is still eligible (a ``CONTROL.SELECT`` write, or a return to
+  the preferred group) takes effect at the next frame start, the first read position with
+  ``p_r mod 5440 = 0``.
+- A change from none takes effect in the next cycle.
+
+Every output word is at a common position of both groups, so each change is hitless. Both groups
+failing gives ``SELECTED = 0`` and ``odu_valid`` low.
+
+Read rate control
+-----------------
+
+A 48-bit phase accumulator adds the frequency word each cycle, and its carry is the read strobe,
+which advances ``p_r`` by one. The nominal word is ``0.8735 * 2^48`` (0xDF9D_B22D_0E56). The
+governing group sets the frequency word through its channel's loop filter, and the other channel
+tracks that word.
+
+- The governing group is the later locked group, the one with the smaller fill, whatever its
+  signal fail or guard state. Governance moves to the other locked group only when the governing
+  group loses lock, or when the other group's fill has been more than ``HYST`` beats smaller for
+  ``DWELL`` consecutive cycles. The fill of a group is the smaller of its members' fills.
+- The error is the governing group's fill minus the setpoint. The frequency word is the nominal
+  word plus the integral plus ``error << KP``, and the integral adds ``error << KI`` each cycle.
+- On a change of governance the setpoint moves by the difference of the two groups' fills, so the
+  error is unchanged, and the new channel starts from the old frequency word.
+- The setpoint then moves towards its goal by one beat every ``DPLL_SLEW`` cycles. The goal is the
+  larger of T and the setpoint, except while the other locked group's fill is above its
+  ``GUARD.HIGH``, when the goal is T.
+- A move that raises the setpoint stops while the other locked group's fill is at or above
+  ``GUARD.HIGH``, and ``EXCESS_DELAY`` is then set.
+- While no group is eligible and some locked group without signal fail has a fill outside the
+  guard band, ``p_r`` is loaded with ``p_w - T`` of that group's later member (the working group
+  first), and the setpoint with T. Otherwise ``p_r`` is kept, so a short fault on both groups
+  never moves the read position.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - read and write of one deskew macro in one cycle
+     - the read goes ahead and the write waits one cycle in the member's holding register; no
+       beat is lost, because writes come at most every second cycle to each macro
+   * - ``CONTROL.SELECT`` write and signal fail of the requested group
+     - signal fail wins; the requested group is ineligible, so the selector keeps or takes the
+       other group
+   * - settings write and ``core_rst_n``
+     - the core reloads the APB copy when it leaves reset, so the write is in force
+   * - settings write and ``apb_presetn``
+     - a transfer already acknowledged stays in force; one not yet acknowledged may or may not be
+       taken, and the core never takes the reset values of the APB copy
+   * - both groups failing
+     - ``SELECTED`` becomes none, ``odu_valid`` stays low, and ``p_r`` keeps advancing
