@@ -43,9 +43,9 @@ carries 5,440 words a frame. This block uses the following view of the frame hea
      -
      -
 
-The lane marker is ``32'h9A4F_C100 | n``, where ``n`` (0 to 3) is the logical lane number. No
-rotation of the pattern lies within 10 bits of itself, so a rotated marker is never taken for a
-marker at another offset.
+The lane marker is ``32'h9A4F_C100 | n``, where ``n`` (0 to 3) is the logical lane number. Every
+rotation of a marker by 1 to 31 bits differs from each of the four markers in at least 10 bits, so
+a rotated marker is never taken for a marker at another offset.
 
 ``CRC`` is CRC-16 with the polynomial x^16 + x^12 + x^5 + 1 and an initial value of zero, over the
 112 bits of beat 1 that precede it, taken from lane 0 bit 31 to lane 3 bit 16. ``MFAS`` counts
@@ -148,7 +148,8 @@ Lane ports sit on the south edge and the rest on the north edge. Every ``beat_``
      - out
      - 1
      - ``core_clk``
-     - one-cycle pulse for each frame whose header CRC fails while frame locked
+     - one-cycle pulse for each frame whose header CRC fails while frame locked and
+       ``cfg_crc_check`` is high
    * - ``stat_deskew_error``
      - out
      - 1
@@ -178,7 +179,7 @@ Lane ports sit on the south edge and the rest on the north edge. Every ``beat_``
      - in
      - 1
      - ``core_clk``
-     - count and act on header CRC errors
+     - count and act on header CRC errors (while low, every header counts as good)
    * - ``test_clk``
      - in
      - 1
@@ -219,7 +220,7 @@ Lane ports sit on the south edge and the rest on the north edge. Every ``beat_``
    * - ``rx_lane_clk_N``, ``rx_lane_rst_n_N``, ``rx_lane_data_N``, ``rx_lane_valid_N`` (N = 0 to 15)
      - in
      - 1, 1, 32, 1
-     - ``rx_lane_clk_N``
+     - ``rx_lane_clk_N`` (reset async)
      - lane N is lane ``N % 4`` of member ``N / 4`` (W0, W1, P0, P1)
    * - ``odu_data``
      - out
@@ -277,8 +278,8 @@ Output stream
 
 The output is a stream of words at consecutive read positions ``p_r``, ``p_r + 1`` and so on,
 modulo 1,392,640, with one word for each cycle in which ``odu_valid`` is high. There is no
-backpressure. Over a long window ``odu_valid`` is high in 0.8735 of the cycles (7 of 8 on
-average), which carries 223.6 Gb/s. The word at position ``p`` holds, in ``odu_data[127:0]``, the
+backpressure. Over a long window ``odu_valid`` is high in 0.8735 of the cycles (about 7 of 8),
+which carries 223.6 Gb/s. The word at position ``p`` holds, in ``odu_data[127:0]``, the
 beat that member 0 of the selected group received at position ``p``, and in ``odu_data[255:128]``
 the beat of member 1. ``odu_mf_start`` is high with the word at ``p = 0``.
 
@@ -300,11 +301,11 @@ Frame lock is gained after two consecutive marker beats 5,440 beats apart, and l
 ``cfg_frame_loss`` consecutive frames whose marker beat is missing or misplaced, or whose header CRC
 fails while ``cfg_crc_check`` is high. Multiframe lock is gained when two consecutive good headers
 carry MFAS values that step by one, and lost after ``cfg_frame_loss`` consecutive frames with an
-unexpected MFAS, or with frame lock.
+unexpected MFAS, or when frame lock is lost.
 
-``beat_locked`` is multiframe lock, cleared at once and relocked only by a new multiframe lock when
-the member delivers no beat for 32 consecutive core cycles, or when any of its lane resets is
-asserted.
+``beat_locked`` follows multiframe lock, with two exceptions. It is cleared at once when the
+member delivers no beat for 32 consecutive core cycles, or when any of its lane resets is
+asserted, and it then rises again only with a new multiframe lock.
 
 Reset behaviour
 ---------------
@@ -347,7 +348,7 @@ word aligned. A read or write to an unlisted address, or to an address with ``ap
 zero, completes with ``apb_pslverr`` high and no effect, and reads return zero. Writes to read-only
 registers are ignored with ``apb_pslverr`` low. Unused bits read as zero.
 
-.. list-table:: Settings (read-write)
+.. list-table:: Identification and settings (read-write unless marked)
    :header-rows: 1
 
    * - address
@@ -511,10 +512,12 @@ tracks that word.
 - On a change of governance the setpoint moves by the difference of the two groups' fills, so the
   error is unchanged, and the new channel starts from the old frequency word.
 - The setpoint then moves towards its goal by one beat every ``DPLL_SLEW`` cycles. The goal is the
-  larger of T and the setpoint, except while the other locked group's fill is above its
-  ``GUARD.HIGH``, when the goal is T.
+  larger of T and the setpoint, except while the other locked group's fill is above
+  ``GUARD.HIGH - 16``, when the goal is T.
 - A move that raises the setpoint stops while the other locked group's fill is at or above
-  ``GUARD.HIGH``, and ``EXCESS_DELAY`` is then set.
+  ``GUARD.HIGH - 16``, and ``EXCESS_DELAY`` reads 1 while the move is stopped. The 16 beats cover
+  the fill's lag of up to 12 beats behind a slewing setpoint and its one-beat dither, so the
+  other group stays inside its band.
 - While no group is eligible and some locked group without signal fail has a fill outside the
   guard band, ``p_r`` is loaded with ``p_w - T`` of that group's later member (the working group
   first), and the setpoint with T. Otherwise ``p_r`` is kept, so a short fault on both groups
@@ -530,7 +533,7 @@ Requests that meet
      - outcome
    * - read and write of one deskew macro in one cycle
      - the read goes ahead and the write waits one cycle in the member's holding register; no
-       beat is lost, because writes come at most every second cycle to each macro
+       beat is lost, because each macro sees at most one read and one write in any four cycles
    * - ``CONTROL.SELECT`` write and signal fail of the requested group
      - signal fail wins; the requested group is ineligible, so the selector keeps or takes the
        other group

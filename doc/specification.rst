@@ -1,0 +1,696 @@
+Specification
+=============
+
+malimbe-pra is the ODUC2 hitless protection realigner of a coherent line-card framer. It receives
+one protection group as four 100G FlexO members, two working (W0, W1) and two protect (P0, P1).
+Every member arrives on four lanes from the PHY, and each member is framed in its own hardened
+partition, ``member_rx``. The top, ``realigner``, writes each member's beats into a deskew buffer
+at the address given by the beat's frame position, reads the four buffers in lockstep at one read
+position ``p_r``, and sends the selected group on as one 256-bit stream. Because a beat's address
+follows only from its position, the two groups are aligned on the multiframe boundary by
+construction, and a switch between them at any word is hitless. A DPLL sets the read rate from the
+fill of the later group, so the buffers neither run dry nor overflow.
+
+The block is built on ASAP7 at a 1.0 GHz core clock. What is seen at the ports and registers of
+both levels is bound by the Interface page, and we do not repeat it here.
+
+Data rates
+----------
+
+A FlexO frame (ITU-T G.709.1, "Flexible OTN short-reach interfaces", clause 8) is 128 rows of
+5,440 bits including the FEC parity, so it is exactly 5,440 beats of 128 bits. FEC decoding is done
+outside the block and the parity passes through. The lane alignment markers (clause 9.1), the
+overhead (clause 9.2) and the MFAS (clause 9.2.1) are taken in the simplified header view given in
+the Interface page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - lane rate
+     - 27.952 Gb/s
+     - 32 bits at 873.5 MHz
+   * - member rate
+     - 111.8 Gb/s
+     - four lanes, or 0.8735 beats of 128 bits per core cycle
+   * - output rate
+     - 223.6 Gb/s
+     - 256 bits at 0.8735 strobes per cycle of 1.0 GHz
+   * - frame
+     - 6.228 us
+     - 5,440 beats at 0.8735 beats per ns
+   * - multiframe
+     - 1.594 ms
+     - 256 frames, 1,392,640 beats
+   * - deskew buffer
+     - 1.172 us
+     - 1,024 beats
+
+The read strobe therefore fires in 0.8735 of the core cycles. The lanes of one member come from
+one transmitter, so their long-term rates are equal and only their phases differ. Both groups
+carry the same ODUC2 from one source, so they too have one rate, which can be up to 100 ppm from
+nominal against ``core_clk``. One read rate therefore serves both groups.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+   * - ``core_clk``
+     - line-card PLL, 1.0 GHz
+     - 1.000 ns
+     - 30 / 10 ps
+   * - ``rx_lane_clk_N``
+     - PHY lane CDR, 873.5 MHz +/-100 ppm
+     - 1.144 ns (fastest lane)
+     - 35 / 10 ps
+   * - ``apb_clk``
+     - control plane, 100 MHz
+     - 10 ns
+     - 300 / 10 ps
+   * - ``test_clk``
+     - chip test controller, shift only
+     - 10 ns
+     - 300 / 10 ps
+
+The partition has ``core_clk``, ``rx_lane_clk_0`` to ``rx_lane_clk_3`` and ``test_clk``. The top has
+``core_clk``, ``rx_lane_clk_0`` to ``rx_lane_clk_15``, ``apb_clk`` and ``test_clk``, and its lane
+clocks only pass through to the partitions. In the ``func`` mode ``core_clk``, ``apb_clk`` and
+each lane clock are asynchronous groups of their own, because every lane has its own CDR.
+
+In the ``shift`` mode ``scan_mode`` is 1, and a ``clock_mux`` at each clock root of each level
+selects ``test_clk``. The partition has five roots (``core_clk`` and its four lane clocks), and the
+top has two of its own (``core_clk`` and ``apb_clk``), so ``test_clk`` drives every register of
+both levels. ``scan_mode`` also bypasses every ``reset_sync``. ASAP7 scan flops have no
+asynchronous reset, so every control register resets synchronously behind a per-domain
+``reset_sync`` (two stages), and datapath registers have no reset.
+
+Every signal that leaves its clock domain crosses by one of the schemes below, each built from
+``sync_cell`` (two stages).
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - scheme
+   * - lane FIFO write pointer
+     - lane to core
+     - 4-bit Gray code, one ``sync_cell`` per bit
+   * - lane FIFO read pointer
+     - core to lane
+     - 4-bit Gray code, one ``sync_cell`` per bit
+   * - lane FIFO storage
+     - lane to core
+     - an entry is read only after its pointer has crossed, two core cycles or more after the
+       write
+   * - lane reset
+     - port to lane and core
+     - ``reset_sync`` in each domain, with an acknowledge returned to the lane side
+   * - core reset
+     - port to core and every lane
+     - ``reset_sync`` in each domain, with an acknowledge returned to the core side
+   * - settings
+     - APB to core
+     - request and acknowledge toggles over a held bus
+   * - status snapshot
+     - core to APB
+     - request and acknowledge toggles over a held bus
+   * - ``apb_presetn``
+     - port to core
+     - ``sync_cell``, used to ignore settings requests during an APB reset
+   * - ``signal_fail``
+     - port, already in ``core_clk``
+     - input register
+   * - ``scan_mode``
+     - static
+     - case analysis
+
+The member partition
+--------------------
+
+A member passes through the units below in order. ``lane_align`` and the write side of ``lane_fifo``
+run in each lane's clock, and the rest in ``core_clk``. From the lane pins to ``beat_data`` we plan
+about 12 core cycles, plus the time that a lane waits in deskew for the latest lane.
+
+``lane_align``
+   The input register takes the lane word and its valid. A 64-bit window of the last two words
+   is searched for the lane alignment marker at all 32 bit offsets, and the compare results are
+   registered before the offset is chosen, to keep the 32 comparators off the lock logic's path.
+   A lane locks, confirms and loses lock as the Interface page states (Lock and loss). A word
+   counter of 5,440 predicts the next marker. The bit aligner then selects the 32 bits of the
+   window at the locked offset and marks the marker word, whose low two bits are the logical lane
+   number.
+
+``lane_fifo``
+   Each lane crosses into ``core_clk`` through an 8-entry elastic buffer of 32-bit words with a
+   marker flag. The write side runs in the lane clock and the read side in ``core_clk``, and both
+   pointers cross in Gray code. The read side reads whenever the buffer is not empty. Its pointer
+   increment, Gray encode and empty compare form one single-cycle loop, which we keep as it is.
+   About six words are in flight around the pointer round trip (at most 3.8 ns to the read, and
+   3.1 ns for the read pointer to return), so the eight entries never fill while both sides run.
+   Both sides are reset together, each held until the other acknowledges.
+
+``lane_deskew``
+   Each lane has a FIFO of ``DESKEW_DEPTH + 2`` words. A lane that shows its marker at the head
+   waits there until all four lanes hold their markers, and then one word of every lane is taken
+   in each cycle in which all four are not empty. The take starts in the cycle in which the last
+   marker is written, which is why two extra entries are enough (see Deskew tolerance below). A
+   lane that would overflow its FIFO while it waits raises ``stat_deskew_error``, the lanes are
+   flushed, and alignment starts again at the next markers. Once aligned, the four markers must
+   reach the heads together in every frame, or the member realigns in the same way. We accept only
+   a lane map in which the four markers carry four different lane numbers.
+
+``lane_reorder``
+   A 4 x 4 crossbar puts the physical lanes into logical order, by the lane number that each lane
+   took from its marker at lock. The map is shown on ``stat_lane_map``.
+
+``frame_sync``
+   Frame and multiframe lock follow the rules of the Interface page. A beat counter of 5,440 runs
+   from the marker beat, and once multiframe lock is reached a 21-bit position counter is loaded
+   with ``MFAS * 5440 + b`` and then counts on, wrapping from 1,392,639 to 0. The loaded MFAS is
+   checked against every later header. This unit also drives ``beat_locked``, with its 32-cycle
+   timer of missing beats.
+
+``oh_extract``
+   Beat 1 of each frame holds the header. The unit checks its CRC-16 over the 112 bits in one
+   cycle (a six-level XOR tree), captures the fields of a good header and pulses ``oh_update``.
+   While ``cfg_crc_check`` is high, a failed CRC pulses ``stat_crc_error`` and counts as a bad
+   frame for ``frame_sync``.
+
+Output register
+   ``beat_data``, ``beat_valid``, ``beat_pos`` and ``beat_locked`` leave from one register stage,
+   with the ``stat_`` and ``oh_`` outputs, all on the partition's north edge.
+
+The top
+-------
+
+``deskew_buffer``
+   Each member has one buffer of two ``sram_256x256`` wrappers around ``fakeram7_256x256`` (single
+   port, 256 words of 256 bits). The buffer holds 1,024 beats, and a beat at position ``p`` is
+   stored at ``p mod 1024``. Two beats are packed per 256-bit word, so the beat goes to word
+   ``p[9:1]`` (in the low half when ``p[0]`` is 0), the word to macro ``p[1]``, and the macro
+   address is ``p[9:2]``. The same position sits at the same address in all four buffers.
+
+   Consecutive words alternate between the two macros, and a word covers two beats. At no more
+   than one beat or one strobe per cycle, each macro therefore sees at most one write and one read
+   in any four cycles. Reads have priority. A write that meets a read on the same macro waits one
+   cycle in the member's holding register, and it cannot meet a read again in the next cycle, so
+   one holding register per member is enough and no beat is lost.
+
+   The read side prefetches one word ahead. When the strobe moves ``p_r`` onto word ``k``, word
+   ``k + 1`` is read from its macro. It is needed only after two more strobes, which is at least
+   two cycles later, so the macro's 218 ps clock-to-output (typical view) is well inside the
+   cycle. The output half is then chosen by ``p_r[0]``. We expect the macro read path to use
+   about 435 of the 1,000 ps.
+
+``fill_monitor``
+   The monitor keeps each member's write position ``p_w``, the position of its latest beat, and
+   its fill against ``p_r`` (see Positions and fill). It gives the lock, fill, stale-beat state and
+   eligibility of each group as the Interface page defines them (Protection switching). The
+   subtraction and its modulo correction take two register stages.
+
+``dpll``
+   A 48-bit phase accumulator makes the read strobe for all four buffers. It has two channels,
+   one per group, each a proportional-integral filter on its group's fill, and the channel of the
+   governing group sets the frequency word. Its control law is given below under Read rate control.
+
+``protection_select``
+   The selector chooses the working or the protect group for every word, and its output register
+   drives ``odu_data``, ``odu_valid`` and ``odu_mf_start``. ``odu_valid`` is the strobe, delayed
+   through the read pipeline, while a group is selected. ``signal_fail`` is registered at the
+   port, and we plan the first word of the other group to leave three cycles after
+   ``signal_fail`` is first sampled high.
+
+``apb_regs``
+   The APB3 completer decodes only in the access phase and answers every transfer in it. The
+   settings live in ``apb_clk`` and are carried to a copy in ``core_clk`` by a request toggle and a
+   returned acknowledge toggle, over a settings bus that the APB side holds still while a transfer
+   is pending. The core ignores request edges from the start of an APB reset, which it sees
+   through its own ``sync_cell`` about 3 ns after the port, before the APB side's two-stage reset
+   synchronizer (at least 10 ns) can move the request. When the core leaves its own reset it
+   sends a reload request back, and the APB side answers it with an ordinary transfer, well
+   inside the 1 us that the Interface page allows.
+
+   Status comes back the other way. The APB side keeps a snapshot request running, the core
+   copies all status into a held snapshot register on each request and acknowledges, and the APB
+   side copies the snapshot when the acknowledge arrives. One round trip takes about 50 ns, far
+   inside the 2 us bound.
+
+Positions and fill
+------------------
+
+The position of a beat is ``p = MFAS * 5440 + b``, from 0 to 1,392,639. The multiframe length
+1,392,640 is 1,360 x 1,024, so ``p mod 1024`` steps from 1,023 to 0 at the multiframe wrap exactly
+as it does everywhere else, and the buffer address never jumps. For the same reason the beat pairs
+stay aligned across the wrap, since 1,392,640 is even.
+
+The fill of a member is ``(p_w - p_r) mod 1,392,640``, read as negative above 696,320, and it
+needs 21 bits with sign. The modulo matters at the wrap. Take ``p_w`` = 100 just after the wrap
+and ``p_r`` = 1,392,540. The fill is 200, whereas a plain 21-bit difference would give 704,712.
+Swapping the two gives 1,392,440, which reads as -200.
+
+The fill of a beat stream dithers by one beat as writes and strobes interleave, so a group whose
+mean fill is ``f`` shows fills from ``f - 1`` to ``f + 1``.
+
+Read rate control
+-----------------
+
+The binding rules are in the Interface page (Read rate control). Here we explain the loop and its
+default settings.
+
+Accumulator and nominal word
+   The accumulator adds the frequency word ``F`` each cycle and its carry is the strobe, so the
+   strobe rate is ``F / 2^48`` per cycle. The nominal word is ``0.8735 * 2^48`` =
+   245,868,392,156,758.03, truncated to 0xDF9D_B22D_0E56, an error of 1.2e-16. The accumulator,
+   its adder and the carry form the second single-cycle loop that we keep as it is. The filter in
+   front of it may take as many cycles as it needs, since the loop is 100,000 times slower than
+   the clock.
+
+Loop filter
+   Let the error be ``x = fill - setpoint`` in beats. With ``Kp = 2^(KP-48)`` and
+   ``Ki = 2^(KI-48)``, the strobe rate is the nominal rate plus the integral plus ``Kp * x``, and
+   the integral grows by ``Ki * x`` per cycle. The fill rises at the write rate minus the strobe
+   rate, so for a constant write rate the error obeys::
+
+      x'' + Kp x' + Ki x = 0
+
+   This is a second-order loop with ``wn = sqrt(Ki)`` and damping ``Kp / (2 sqrt(Ki))``, which is
+   ``2^(KP - KI/2 - 25)``.
+
+Default gains
+   The defaults KP = 34 and KI = 18 give ``Kp = 2^-14`` and ``Ki = 2^-30`` per cycle, so
+   ``wn = 2^-15`` per cycle and the damping is exactly 1. The loop is critically damped with a
+   time constant of 2^15 cycles, 32.8 us, and a crossover near 10 kHz with 76 degrees of phase
+   margin. One beat of error moves the read rate by 2^-14 strobes per cycle, 70 ppm.
+
+   At 100 ppm between the line and ``core_clk`` the fill would drift by 87 beats per ms without the
+   loop. With it, the integral settles at 8.735e-5 strobes per cycle (2^34.5 in word units) and the
+   steady error is zero. The largest error, just after a 100 ppm step, is
+   ``0.8735e-4 * 2^15 / e`` = 1.05 beats. A proportional loop alone would hold 1.43 beats.
+
+   The defaults are stable with a wide margin. The loop's own delay is a few cycles (fill
+   subtraction, filter and accumulator), which costs 0.01 degrees at 10 kHz, and the one-beat
+   dither of the fill only modulates the strobe rate by 70 ppm around its mean. Any setting with
+   ``KP >= KI/2 + 24`` keeps the damping at 0.5 or more. The integral must hold the 100 ppm offset
+   plus the slew ramp below (together 2^38.1 in word units), so it is a signed register of at
+   least 40 bits that saturates.
+
+Governance
+   The governing group is the later locked group, the one with the smaller fill, because the
+   later group is the one that could run dry. Governance moves only when the governing group loses
+   lock, or when the other group's fill has been more than HYST = 16 beats smaller for DWELL =
+   1,024 cycles. Two groups with near-equal delays differ by no more than the one-beat dither, so
+   governance stays where it is. The dwell of about 1 us is short against the loop's 32.8 us, so a
+   returning later group takes over before the fills have moved, but long against the dither. On
+   a hand-over the setpoint moves by the difference of the two groups' fills, and the new channel
+   starts from the old frequency word. The error and the rate therefore do not step, and the read
+   position never moves when a group is lost or returns.
+
+Slew
+   A setpoint move runs at one beat every DPLL_SLEW = 1,024 cycles, which changes the read rate by
+   1,118 ppm at most. A move of 400 beats takes 410 us. The loop follows the ramp without a steady
+   error, but the fill lags the setpoint by up to ``(1/1024) * 2^15 / e`` = 11.8 beats after the
+   ramp starts, and overshoots by the same amount after it stops, each decaying over about 100 us.
+   Every buffer sees the same rate, so no buffer slips.
+
+Example of a hand-over
+   Take the defaults, T = 512, GUARD 64 to 960, with W 300 beats later than P. W governs at 512
+   and P sits at 812. W's signal fail moves the selection to P but leaves governance and ``p_r``
+   alone. When W loses lock, P governs with its setpoint at 812, the same error, and the goal
+   stays at 812. If W returns over a route 100 beats longer, its fill is 412. After 1 us W governs
+   with setpoint 412, and the setpoint rises at the slew limit to T = 512 in 102 us, taking P to
+   912. Had W returned 200 beats later, at 312, the rise would stop when P reaches 944, with W
+   near 444 and ``EXCESS_DELAY`` set.
+
+Downward moves
+   With the goal at the larger of T and the setpoint alone, a setpoint could rise but never fall,
+   and a group that returns over a shorter route would stay above its band. So while the other
+   locked group is above GUARD.HIGH - 16, the goal is T, and the setpoint is brought down at the slew
+   limit until the other group is back inside its band or the governing group is at T. The
+   differential delay that both groups can hold inside the band is thus HIGH - 16 - T = 432 beats
+   (495 ns) at the target, and up to HIGH - LOW = 896 beats (1.03 us) with ``EXCESS_DELAY`` set.
+
+Acquisition and reload
+   While no group is eligible, ``p_r`` is reloaded from a locked group without signal fail whose
+   fill lies outside the guard band, and the setpoint is set to T. After power-up or a core reset
+   ``p_r`` restarts at 0 while the members lock anywhere in the multiframe, so without this only
+   0.064% of starts (896 of 1,392,640 positions) would fall inside the band. The rule also recovers
+   a group that locked long ago outside the band when the other group is lost. A short fault on
+   both groups moves nothing, because a group under signal fail is never a source, and nor is a
+   group inside the band. After a reload
+   the group is stale until ``p_r`` passes its recorded positions, which takes T beats (586 ns) if
+   it has just locked. When the groups lie further apart than the band, a reload from the other
+   group can follow in that window. The sequence ends once a group whose lock is more than T beats
+   old is loaded, so at most T beats after the later group locked. With no group locked the
+   frequency word holds its last value.
+
+Protection switching
+--------------------
+
+The selector follows the rules of the Interface page (Protection switching). It is revertive, so the
+preferred group in ``CONTROL.SELECT`` is taken back whenever it is eligible. A commanded switch, or
+a return to the preferred group, waits for the next frame start (``p_r mod 5440 = 0``), so the
+downstream sees clean frames. A group that becomes ineligible is left in the next cycle, and a group
+is taken from none in the next cycle. Since both groups hold the same position at every address,
+each switch is hitless.
+
+A group that recovers is stale until ``p_r`` has passed the positions at which both of its members
+recovered, because the beats stored before then may have been received during the fault. In
+steady state this holds the group back by its fill, about 586 ns at the target. For example, if
+P's signal fail clears at ``p_w`` = 200,000 with P's fill at 500, P becomes eligible when ``p_r``
+reaches 200,000, 500 beats later, and not in the next cycle.
+
+Resets
+------
+
+The Interface page lists what each reset clears and leaves alone. Every reset passes a two-stage
+synchronizer into each domain that it acts in, and the logic behind a port ignores transfers
+until it has left reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - recovery
+     - first transfer after the reset
+   * - ``rx_lane_rst_n_N``
+     - ``beat_locked`` of the member clears within three core cycles of the assertion. After the
+       release the lane relocks on two markers, then deskew, frame and multiframe lock follow,
+       about five frames (31 us) in all. Governance moves at once if the member's group governed.
+     - the lane and core sides acknowledge each other, so lane words are taken from about six
+       lane cycles after the release, and the lane finds its marker in them
+   * - ``core_rst_n``
+     - the lane aligners stay locked and the FIFO write sides are held. After the release the
+       settings are reloaded, deskew, frame and multiframe lock follow in about three frames
+       (19 us), ``p_r`` is loaded from the first group to lock, and the first word leaves T beats
+       (586 ns) later
+     - the first lane word after the write side is released is taken, and the first output word
+       must match the reference model
+   * - ``apb_presetn``
+     - the APB registers return to reset, the core keeps its settings and ignores settings
+       requests until the toggles agree
+     - the first transfer may start its setup phase at the first ``apb_clk`` edge that samples
+       ``apb_presetn`` high, as APB3 allows, and it is taken, because its access phase ends two
+       edges later, after the synchronizer has released the logic
+
+A status read in the first 2 us after a core reset can still return the snapshot taken before it.
+
+Sizes and margins
+-----------------
+
+The figures in this section are plan figures. Those that synthesis and placement give will replace
+them, and the run records keep both.
+
+Deskew tolerance
+   The skew between the lanes of a member is counted in lane words of 1.1448 ns, the time from
+   the first to the last lane's marker at the pins. When the latest marker is written, the
+   earliest lane holds its own marker, the words of the skew, and one word more when the latest
+   lane took one more core cycle to cross its synchronizer. Each lane therefore needs
+   ``DESKEW_DEPTH + 2`` entries for a skew of ``DESKEW_DEPTH`` words. A pipeline that starts the
+   take a cycle after the last marker is seen would need ``DESKEW_DEPTH + 3``.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - ``DESKEW_DEPTH``
+        - entries per lane
+        - tolerance
+      * - 8
+        - 10
+        - 9.16 ns
+      * - 12 (planned)
+        - 14
+        - 13.74 ns
+      * - 16
+        - 18
+        - 18.32 ns
+
+   A skew of up to ``DESKEW_DEPTH`` words always aligns. Because of the crossing cycle, one more
+   word aligns in some phase orders and not in others, and ``DESKEW_DEPTH + 2`` words or more
+   always raise ``stat_deskew_error``. At 12 the usable tolerance is 13.74 ns, and 16.03 ns (14
+   words) is the first skew that must fail.
+
+Deskew buffer, fill target and guard band
+   The buffer holds 1,024 beats, 1.17 us. A beat can be read from about five beats after its write
+   (packing, holding register and prefetch) until it is overwritten 1,024 beats later, so fills
+   from about 5 to 1,020 read correctly. The default guard band of 64 to 960 keeps about 60 beats
+   (69 ns) inside each end, which covers the fill dither and the slew overshoot of 11.8 beats.
+
+   The fill target must exceed the detection latency of a fault. Say a fault reaches the lane pins
+   at time 0 and ``signal_fail`` rises at time ``L``. The first faulty beat is read ``fill`` beats
+   after its write, and the block's own three cycles from ``signal_fail`` to the other group are
+   covered by the member's pipeline of about 12 cycles. The switch is therefore hitless when
+   ``L < fill * 1.1448 ns``. The governing group sits at T in steady state, which gives 586 ns at
+   the default T = 512. While a later group is brought in, or with ``EXCESS_DELAY`` set, the
+   selected group can sit as low as GUARD.LOW, and only 73 ns is then guaranteed. T = 512 shares
+   the buffer between 586 ns of detection latency and 513 ns of differential delay.
+
+Partition size
+   We plan 26,000 logic cells per partition, about 5,000 of them scan flops, which is about
+   3,700 um2 after synthesis. The placed and repaired design with taps, the clock trees and the
+   lane hold cells adds about 13%, to 4,180 um2. At 62% utilization, counted as sign-off counts it,
+   the core is 6,740 um2, and at 1.7:1 it is about 107 x 63 um. Sizing the core on the synthesis
+   netlist instead (6,000 um2) would place it at 68 to 78%. The outline is derived again from the
+   first placement before it is frozen.
+
+Top size
+   Four partitions and three 8 um channels are 452 um wide. A west strip of about 40 um for the
+   APB registers, the DPLL and the clock and reset entry, and small edge margins, give about
+   500 um. The height is about 5 um of lane port buffer rows, 63 um of partition, an 8 um channel
+   and 84 um of macro, about 160 um. The top is thus about 500 x 160 um, 3.1:1. Its own logic is
+   planned at 16,000 cells. Both outlines are estimates until the first placement, and the top's
+   outline becomes a locked goal at RTL freeze.
+
+Partition port budgets
+   The partition's budgets follow from the top's, so that the two levels add up to the top's
+   port figures and to one ``core_clk`` cycle between the levels. Every input is driven by
+   ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF, as at the top.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - ports
+        - mode
+        - budget
+        - against
+      * - ``rx_lane_data_N``, ``rx_lane_valid_N``
+        - func
+        - input 0 to 450 ps on ``rx_lane_clk_N``
+        - the lane clock pin, with the top's 400 ps and 50 ps for the top's port buffer and wire,
+          which the top keeps no shorter than its clock path
+      * - ``beat_``, ``stat_``, ``oh_`` outputs
+        - func
+        - output 0 to 550 ps on ``core_clk``
+        - mean clock arrival, leaving the top 450 ps from the partition pin to its register
+      * - ``cfg_`` inputs
+        - func
+        - input 0 to 500 ps on ``core_clk``
+        - mean clock arrival
+      * - every timed port
+        - shift
+        - input and output 0 to 4.0 ns on ``test_clk``
+        - mean clock arrival, as at the top
+
+   Resets and ``scan_mode`` are asynchronous or static at both levels and carry a bounded maximum
+   delay or case analysis with a written reason.
+
+Gray pointer buses
+   Each partition has eight buses of four bits, a write and a read pointer per lane. Each bus is
+   bounded at 800 ps from launch to the synchronizer's first stage with no clock latency, and its
+   bits may differ by 200 ps at most. Gray code changes one bit per source cycle, so a sampled
+   value is either the old or the new one only while the skew stays well below the shortest
+   source period (1.0 ns). The 800 ps bound keeps the pointer round trip, and so the FIFO depth,
+   as planned. A project script reports both figures per bus per mode.
+
+Clock trees
+   Trees are built per level.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - clock
+        - target
+        - plan
+      * - ``core_clk``
+        - 100 ps skew and 595 ps insertion at any flop, over both levels
+        - about 410 ps from the top port to each partition pin and 150 ps inside the partition,
+          about 561 ps with OCV, with the top's own registers and the eight SRAM clock pins
+          balanced against the partition pins plus 150 ps
+      * - ``rx_lane_clk_N``
+        - 80 ps skew and 350 ps insertion, from the top port
+        - about 80 ps to the partition pin, the lane input registers on the first branch at about
+          120 ps, the rest at 200 ps or less, about 280 ps in all
+
+Hold at the lane inputs
+   The lane inputs are timed from 0 ps against the lane clock pin, so each input register needs
+   data delay beyond its own clock insertion. With the registers at about 120 ps this is about two
+   hold cells per input. A partition has 132 lane inputs (four lanes of 32 data bits and valid),
+   so we count about 260 hold cells per partition in its area. With the registers at the full
+   350 ps it would take about 1,050.
+
+IR drop
+   The static drop of 2% per rail is shared as 0.3% in the partition and 1.7% at the top, because
+   the drops add. At the 0.63 V slow corner these are 1.9 mV and 10.7 mV. The analysis adds 9 mW
+   per SRAM macro, which is 3.2 W/mm2 over one macro and 2.1 W/mm2 over a member's pair of macros
+   with its channel (18 mW over about 8,400 um2). A mesh that gives 1.3% at 1.6 W/mm2 of logic
+   would give about 1.74% there, so the M8 and M9 mesh over the macro row is about twice as
+   dense, with M6 and M7 straps down to the M5 straps on each macro. The top is fed at the bumps,
+   taken as a staggered array in which each rail's bumps are 50 um apart, each a 16 um pad on M9,
+   which is about 30 bumps per rail over the top. The top drop is estimated from the first grid
+   before routing.
+
+Floorplan
+---------
+
+The top is a rectangle of about 500 x 160 um. The partitions ``u_member_w0``, ``u_member_w1``,
+``u_member_p0`` and ``u_member_p1`` sit in a row along the south edge in that order from west to
+east, with channels of 8 um between them and a few microns of rows below them for the lane port
+buffers. Above each partition, along the north edge, sit its member's two macros, 33.25 x 84 um
+each. Their pins are on one long edge on M4, so the west macro of each pair is mirrored and both
+pin edges face a channel of about 40 um between them. That channel holds the member's write
+packing, holding register and prefetch. The selector and output registers sit in the channels at
+the middle of the macro row, and the output bus rises on M5 and M7 over the macros to the north
+edge. The west strip holds ``apb_regs``, the DPLL and the clock and reset entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - top
+     - partition
+   * - south
+     - 16 lanes (560 pins) in member order, each member's 140 under its partition, on M5 and M7
+     - 4 lanes (140 pins) in lane order, on M5
+   * - north
+     - ``odu_data``, ``odu_valid``, ``odu_mf_start`` (258 pins), on M5 and M7
+     - ``beat_``, ``stat_``, ``oh_``, ``cfg_``, clock, reset and scan ports (254 pins), on M5
+   * - west
+     - APB, ``signal_fail``, ``core_clk``, ``core_rst_n`` and test ports (172 pins), on M4 and M6
+     - none
+
+The partition is a rectangle of about 107 x 63 um (1.7:1) at 62% utilization. Each lane's aligner
+and FIFO write side take a quarter of the south band, in lane order above their pins, and the
+core side fills the north, next to the ``beat_`` pins. The Gray buses thus cross a few tens of
+microns.
+
+Partitions route on M1 to M6 and bring their power pins up on M6. The top routes signals on M1 to
+M7, and only on M7 over the partitions. M8 and M9 carry the top's power mesh, which reaches the
+partitions' M6 pins through stacked vias, and the SRAM power pins (M4) through M5 straps.
+
+Scan
+----
+
+Flops are swapped to scan flops after the floorplan, and chains are stitched by location after the
+first global placement. Each partition has 8 chains, of about 625 flops each, and the top has 8 of
+its own. The top's ``scan_in[39:0]`` and ``scan_out[39:0]`` carry chains 0 to 7 of the top and
+8 chains for each partition, from ``u_member_w0`` (8 to 15) to ``u_member_p1`` (32 to 39). In
+``shift`` every tree carries ``test_clk`` but with its own insertion, so a lockup latch is placed
+wherever a chain passes from one tree to another. No chain ends on a synchronizer's first stage,
+because the first shift cycle would take a possibly metastable value straight to ``scan_out``.
+``scan_en`` gets a buffer tree at each level. At 100 MHz a chain of 625 flops shifts in 6.25 us.
+
+Verification
+------------
+
+The reference model (Python) covers one member and the realigner, and every result of the
+testbenches is checked against it. Each level has its own self-checking testbench, written from
+this page and the Interface page, with at most 12 runs, all together under 40 s, at the real frame
+length. Runs that exercise the DPLL use settings that make the loop 16 times faster with the same
+damping and the same lag in beats (KP = 38, KI = 26, DPLL_SLEW = 64, DWELL = 64, a 2.0 us time
+constant), and one run keeps the defaults.
+
+.. list-table:: ``member_rx_tb``
+   :header-rows: 1
+
+   * - scenario
+     - checks
+   * - lanes at nominal rate with bit rotations and a lane swap
+     - beats, positions, lane map, overhead fields and the lock sequence
+   * - lanes at +100 and -100 ppm
+     - no lost or repeated beat
+   * - lane skew of 12 words (13.7 ns) in both phase orders
+     - alignment without ``stat_deskew_error``
+   * - lane skew of 14 words
+     - ``stat_deskew_error`` and realignment once the skew is removed
+   * - loss and regain of marker, frame and multiframe lock
+     - ``cfg_frame_loss`` values, CRC errors with ``cfg_crc_check`` high and low
+   * - traffic across the MFAS wrap
+     - ``beat_pos`` steps from 1,392,639 to 0
+   * - each lane reset alone in mid-traffic
+     - ``beat_locked`` clears at once, relock with no false marker, a lane word in the first
+       cycle after the release
+   * - ``core_rst_n`` alone in mid-traffic
+     - relock, a lane word in the first cycle after the release
+   * - one lane's valid held low, and one lane's clock stopped
+     - ``beat_locked`` clears after 32 cycles without a beat
+   * - sustained workload
+     - prints ``FIGURE member_gbps`` (goal 111.7 or more) and gives the activity for power
+
+.. list-table:: ``realigner_tb``
+   :header-rows: 1
+
+   * - scenario
+     - checks
+   * - power-up, W and P locking in both orders
+     - output within a bounded time, the first output word, no locked member's fill leaving its
+       band once inside it
+   * - sustained workload with both groups, 100 ppm between line and core
+     - prints ``FIGURE output_gbps`` (goal 223.4 or more), fill held at the setpoint, no change of
+       governance with near-equal delays
+   * - fail and recovery of the later group with 400 beats of differential delay, in both orders
+     - hitless output, slew to T, no locked member's fill leaving its band once inside it
+   * - traffic across the MFAS wrap with both groups
+     - fill and selection across the wrap
+   * - APB switches, signal fail mid-frame on the selected and the standby group, both groups
+       failing, and a ``CONTROL.SELECT`` write meeting signal fail
+     - switch points, hitless output, ``SELECTED`` and ``SWITCH_COUNT``
+   * - signal fail on P cleared, W failing 100 ns later
+     - no beat stored during P's fault leaves
+   * - one lane of the governing group held in reset, and its clock stopped
+     - the other group governs within 40 cycles and stays inside its band
+   * - a group returning 400 beats earlier than before
+     - the setpoint moves down and both groups become eligible
+   * - the only healthy group locked but outside the band
+     - ``p_r`` is reloaded and output resumes
+   * - differential delay above HIGH - 16 - T
+     - ``EXCESS_DELAY`` and the stop of the rise
+   * - each lane reset, ``core_rst_n`` and ``apb_presetn`` alone in mid-traffic, including
+       ``apb_presetn`` after an odd and an even number of writes and 10 ns after a write
+     - settings in force, relock, the first transfer after each release
+   * - APB register map
+     - reset values, ``apb_pslverr``, snapshot consistency, ``PENDING``
+
+Short scripts of our own cover what the sign-off command does not: a scan shift simulation through
+every chain of every level, a four-state simulation in which no control output is unknown after
+reset, flat timing across the hierarchy at both corners in both modes, the Gray pointer bus report,
+the clock tree report per mode, and the floorplan and scan targets (partition utilization, top
+channel widths, outline aspect, SLVT share, keep-outs, pin sides, macro orientation, chains and
+routing layers). Each script fails when it cannot run, and is seen to fail once on a bad input.
+
+Sign-off is ``signoff run`` on each level in both modes at the slow and fast corners, with
+extracted parasitics and 5% OCV. CI runs the bench checks with mutants (and coverage from RTL
+freeze on), the flow through global placement of
+``member_rx`` with an equivalence check of its last netlist, the early sign-off run on every level
+and the floorplan and scan script. ``make signoff`` rebuilds every level from a clean checkout
+and runs the sign-off command and our scripts.
+
+Limits and estimates
+--------------------
+
+The SRAM view is typical only (0.7 V, 25 C) and carries a 10% derate, so every figure that rests on
+it is an estimate. These are the macro read path (about 435 of 1,000 ps), the prefetch margin
+against its 218 ps, the output path (about 289 of 470 ps), the SRAM power of 9 mW per macro and so
+the top's IR drop. The sizes, tree splits, hold cell counts and latencies above are plan figures
+until the first synthesis and placement replace them.
+
+The raise of the setpoint stops, and a downward move ends, 16 beats below GUARD.HIGH rather than
+at it. At the edge itself the one-beat dither of the fill would make the other group ineligible in
+single cycles, and after a stopped raise the fill overshoots by up to 11.8 beats for about 100 us.
