@@ -294,8 +294,10 @@ A lane is marker locked after a marker is found at one bit offset and found agai
 word. The logical lane number is taken from the marker that completed lock.
 
 The member is deskew aligned when every lane is marker locked and the four lanes' markers have
-been taken together. A lane whose words arrive more than the deskew tolerance after the earliest
-lane raises ``stat_deskew_error``, and the member starts alignment again at the next markers.
+been taken together. Alignment starts at the next markers once all four lanes are marker locked, so
+the time that a lane spends hunting never counts as skew. A lane whose words arrive more than the
+deskew tolerance after the earliest lane, or two lanes that carry the same logical lane number,
+raise ``stat_deskew_error``, and the member starts alignment again at the next markers.
 
 Frame lock is gained after two consecutive marker beats 5,440 beats apart, and lost after
 ``cfg_frame_loss`` consecutive frames whose marker beat is missing or misplaced, or whose header CRC
@@ -303,9 +305,9 @@ fails while ``cfg_crc_check`` is high. Multiframe lock is gained when two consec
 carry MFAS values that step by one, and lost after ``cfg_frame_loss`` consecutive frames with an
 unexpected MFAS, or when frame lock is lost.
 
-``beat_locked`` follows multiframe lock, with two exceptions. It is cleared at once when the
-member delivers no beat for 32 consecutive core cycles, or when any of its lane resets is
-asserted, and it then rises again only with a new multiframe lock.
+``beat_locked`` follows multiframe lock. When the member delivers no beat for 32 consecutive core
+cycles, or when any of its lane resets is asserted, frame lock and multiframe lock are dropped at
+once, so ``beat_locked`` falls in the same cycle and rises again only with a new multiframe lock.
 
 Reset behaviour
 ---------------
@@ -506,22 +508,28 @@ tracks that word.
 - The governing group is the later locked group, the one with the smaller fill, whatever its
   signal fail or guard state. Governance moves to the other locked group only when the governing
   group loses lock, or when the other group's fill has been more than ``HYST`` beats smaller for
-  ``DWELL`` consecutive cycles. The fill of a group is the smaller of its members' fills.
+  ``DWELL`` consecutive cycles. For governance and the loop error, the fill of a group is the
+  smaller of its members' fills. For the rules below that watch the other group against
+  ``GUARD.HIGH``, it is the larger of its members' fills.
 - The error is the governing group's fill minus the setpoint. The frequency word is the nominal
   word plus the integral plus ``error << KP``, and the integral adds ``error << KI`` each cycle.
 - On a change of governance the setpoint moves by the difference of the two groups' fills, so the
-  error is unchanged, and the new channel starts from the old frequency word.
+  error is unchanged, and the new channel starts from the old frequency word. When the old group
+  has lost lock, the error of the last cycle in which it was locked is kept.
+- The frequency word is clamped to the range 0 to 2^48 - 1 and the integral to +/-2^47, so a large
+  error can never wrap either of them.
 - The setpoint then moves towards its goal by one beat every ``DPLL_SLEW`` cycles. The goal is the
   larger of T and the setpoint, except while the other locked group's fill is above
   ``GUARD.HIGH - 16``, when the goal is T.
 - A move that raises the setpoint stops while the other locked group's fill is at or above
-  ``GUARD.HIGH - 16``, and ``EXCESS_DELAY`` reads 1 while the move is stopped. The 16 beats cover
+  ``GUARD.HIGH - 16``. ``EXCESS_DELAY`` is set when a raise is stopped this way and stays set
+  until the setpoint reaches its goal. The 16 beats cover
   the fill's lag of up to 12 beats behind a slewing setpoint and its one-beat dither, so the
   other group stays inside its band.
-- While no group is eligible and some locked group without signal fail has a fill outside the
-  guard band, ``p_r`` is loaded with ``p_w - T`` of that group's later member (the working group
-  first), and the setpoint with T. Otherwise ``p_r`` is kept, so a short fault on both groups
-  never moves the read position.
+- While no group is selected and none is eligible, and some locked group without signal fail has
+  a member fill outside the guard band, ``p_r`` is loaded with ``p_w - T`` of that group's later
+  member (the working group first), the setpoint with T, and that group governs. Otherwise
+  ``p_r`` is kept, so a short fault on both groups never moves the read position.
 
 Requests that meet
 ------------------
