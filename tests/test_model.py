@@ -138,7 +138,10 @@ def test_frame_lock_drops_after_frame_loss_crc_errors(check):
         assert result.count("crc_error") == 0
         assert result.count("frame_unlock") == 0
     updates = [event.value.mfas for event in result.events if event.kind == "oh_update"]
-    assert not {4, 5, 6} & set(updates)
+    if check:
+        assert not {4, 5, 6} & set(updates)
+    else:
+        assert {4, 5, 6} <= set(updates)
 
 
 def test_unexpected_mfas_drops_multiframe_lock_only_after_frame_loss_frames():
