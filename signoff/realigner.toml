@@ -1,0 +1,83 @@
+include = "signoff/realigner.limits.toml"
+design = "designs/realigner.json"
+
+[files]
+synth = "build/realigner/synth/realigner.v"
+def = "build/realigner/place/realigner.def"
+gds = "build/realigner/final/realigner.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/realigner.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/realigner.shift.sdc"]
+
+# macros
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "member_rx"
+lef = "build/member_rx/abstract/member_rx.lef"
+gds = "build/member_rx/final/member_rx.gds"
+lib = { slow = "build/member_rx/abstract/member_rx_slow.lib", typical = "build/member_rx/abstract/member_rx_typical.lib", fast = "build/member_rx/abstract/member_rx_fast.lib" }
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_settings_transfer.request_q*", "*u_settings_transfer.acknowledge_q*", "*u_settings_transfer.reload_request_q*", "*u_settings_transfer.reload_acknowledge_q*"]
+reason = "settings request and acknowledge toggles and the reload handshake, each held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_settings_transfer.transfer_q*"]
+reason = "settings transfer register, loaded only while no transfer is in flight and taken after the request toggle has crossed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_status_snapshot.request_q*", "*u_status_snapshot.acknowledge_q*"]
+reason = "status snapshot request and returned toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_status_snapshot.core_snapshot_q*"]
+reason = "status snapshot, copied in apb_clk through a clock gate that opens only after the returned toggle has crossed"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_lane_rst_n_*"]
+to = ["u_member_*.core_rst_n", "u_member_*.rx_lane_rst_n_*"]
+reason = "each partition takes its resets through its own reset synchronizers, which its own sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "resets are asynchronous at the port and enter each domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the resets act on the next test_clk edge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_member_*.scan_out"]
+to = ["scan_out"]
+modes = ["shift"]
+reason = "the partition chains shift on test_clk through the partition's own clock roots, which its timing view does not show"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "scan_mode is a strap that changes only while every clock is stopped"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones and the chains are stitched after placement"
