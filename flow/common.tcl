@@ -1,0 +1,53 @@
+# Platform, libraries and level settings shared by every stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LAYOUT_LEVEL)
+set out_dir $::env(LAYOUT_OUT)
+file mkdir $out_dir/reports
+source $flow_dir/$level/settings.tcl
+set_thread_count $::env(LAYOUT_THREADS)
+
+proc run_hook {name} {
+  if {[llength [info procs ::hook_$name]]} {
+    ::hook_$name
+  }
+}
+
+proc stop_flow {message} {
+  puts "FLOW-FAIL: $message"
+  exit 1
+}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# Physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {[info exists sram_master]} {
+  read_lef $platform/lef/$sram_master.lef
+}
+if {[info exists partition_master]} {
+  read_lef $::env(PARTITION_VIEWS)/$partition_master.lef
+}
+
+# Slow corner timing views
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+if {[info exists sram_master]} {
+  read_liberty $platform/lib/NLDM/$sram_master.lib
+}
+if {[info exists partition_master]} {
+  read_liberty $::env(PARTITION_VIEWS)/$partition_master.lib
+}
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}

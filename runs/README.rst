@@ -1,0 +1,158 @@
+Layout runs
+===========
+
+This folder keeps the placement runs that decided something about the floorplan, the power grid
+or the flow, failed ones included. Every run is at the slow corner (SS, 0.63 V, 100 C) with 5%
+derates, ideal clocks and wires estimated from the placement, and reports the worst setup slack
+(WNS) and total negative slack (TNS) of each clock. Hold is the worst hold slack before the clock
+trees and hold repair, so the lane figure only shows the inputs that still need their delay cells.
+Overflow is that of a global route of the placed design, which is not kept. No run has been routed
+yet, so there is no DRC count.
+
+The lane columns give the worst of the four (partition) or sixteen (top) lane clocks. ``util`` is
+counted as sign-off counts it: cells, taps and macros over the core. All runs used four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - core_clk WNS / TNS (ps)
+     - lanes WNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells, area
+   * - :doc:`member_rx_outline` 1
+     - member_rx
+     - placed
+     - -62.1 / -444.8
+     - +436.6
+     - -21.8
+     - 0
+     - not routed
+     - 19,248 cells, 2,780 um2, util 41.7%
+   * - :doc:`member_rx_outline` 2
+     - member_rx
+     - placed
+     - +3.5 / 0
+     - +519.7 (lane 0)
+     - -21.8
+     - 0
+     - not routed
+     - 19,231 cells, 2,780 um2, util 62.0%
+   * - :doc:`constraint_gates` 1
+     - member_rx
+     - stopped at floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - nine reset synchronizer inputs taken for unconstrained
+   * - :doc:`constraint_gates` 2
+     - realigner
+     - stopped at floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane input pattern matches six lanes too many
+   * - :doc:`realigner_channels` 1
+     - realigner
+     - stopped at placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rows left under the channel blockages
+   * - :doc:`realigner_output_registers` 1
+     - realigner
+     - placed
+     - -340.3 / -3,591
+     - +640.3
+     - -19.1
+     - 0
+     - not routed
+     - 27,612 cells, 3,896 um2, util 63.6%
+   * - :doc:`realigner_output_registers` 2
+     - realigner
+     - placed
+     - -269.5 / -6,072
+     - +640.3
+     - -19.1
+     - 0
+     - not routed
+     - 28,129 cells, 3,945 um2, util 63.6%
+   * - :doc:`realigner_output_registers` 3
+     - realigner
+     - placed
+     - -159.5 / -1,341
+     - not kept
+     - 
+     - 0
+     - not routed
+     - util 63.8%
+   * - :doc:`realigner_output_registers` 4
+     - realigner
+     - placed
+     - -470.2 / -62,707
+     - +640.3
+     - -19.1
+     - 0
+     - not routed
+     - 31,230 cells, 4,176 um2, util 64.0%
+   * - :doc:`layout_gates`
+     - both
+     - stopped, as meant
+     - 
+     - 
+     - 
+     - 
+     - 
+     - four provoked faults
+   * - :doc:`setup_repair` before
+     - realigner
+     - placed
+     - -200.3 / -7,145
+     - +640.0
+     - -19.1
+     - 0
+     - not routed
+     - 31,146 cells, 4,224 um2, util 64.0%
+   * - :doc:`placement_pass` member_rx
+     - member_rx
+     - placed
+     - +63.2 / 0
+     - +389.0
+     - -21.8
+     - 0
+     - not routed
+     - 19,236 cells, 2,777 um2, util 61.9%
+   * - :doc:`placement_pass` realigner
+     - realigner
+     - placed
+     - +58.4 / 0
+     - +640.0
+     - -19.1
+     - 0
+     - not routed
+     - 31,392 cells, 4,631 um2, util 64.6%
+
+The last two rows are the present layouts, from the netlists of the latest synthesis. The top's
+rows before them used earlier netlists of the same RTL, which was still changing, and row 4 of
+the output registers a netlist of our own from that RTL.
+
+.. toctree::
+   :maxdepth: 1
+
+   member_rx_outline
+   constraint_gates
+   realigner_channels
+   realigner_output_registers
+   setup_repair
+   layout_gates
+   placement_pass
