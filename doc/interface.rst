@@ -377,7 +377,9 @@ registers are ignored with ``apb_pslverr`` low. Unused bits read as zero.
      - ``GUARD``
      - [9:0] ``LOW``, [25:16] ``HIGH``
      - 64, 960
-     - guard band; a fill inside it satisfies LOW <= fill <= HIGH
+     - guard band; a fill inside it satisfies LOW <= fill <= HIGH. LOW must be 8 or more, because
+       reads run up to three beats ahead of ``p_r`` and a group is dropped a few cycles after its
+       fill leaves the band
    * - 0x010
      - ``DPLL_GAIN``
      - [5:0] ``KP``, [13:8] ``KI``
@@ -455,8 +457,9 @@ registers are ignored with ``apb_pslverr`` low. Unused bits read as zero.
      - write position ``p_w`` of the member
 
 Status registers are copied from ``core_clk`` as one snapshot at a time, so the fields of one
-register, and of all status registers read within one snapshot, are consistent. A snapshot is at
-most 2 us old. Counters and status clear on ``core_rst_n``.
+register, and of all status registers read within one snapshot, are consistent, except that for
+up to 16 cycles after a reload of ``p_r`` a snapshot can show the new ``GOVERNING`` and
+``SETPOINT`` with the fills of the old read position. A snapshot is at most 2 us old. Counters and status clear on ``core_rst_n``.
 
 Settings transfer
 -----------------
@@ -523,9 +526,11 @@ tracks that word.
   ``GUARD.HIGH - 16``, when the goal is T.
 - A move that raises the setpoint stops while the other locked group's fill is at or above
   ``GUARD.HIGH - 16``. ``EXCESS_DELAY`` is set when a raise is stopped this way and stays set
-  until the setpoint reaches its goal. The 16 beats cover
-  the fill's lag of up to 12 beats behind a slewing setpoint and its one-beat dither, so the
-  other group stays inside its band.
+  until the setpoint reaches its goal or the governing group loses lock. The 16 beats cover the
+  fill's lag of up to 12 beats behind a slewing setpoint and its one-beat dither at the default
+  gains with ``DPLL_SLEW`` of 1024 or more, so the other group stays inside its band. A faster
+  slew needs a wider band, because the lag grows as the slew period falls (at 512 the earlier
+  group reached 8 beats past ``GUARD.HIGH``).
 - While no group is selected and none is eligible, and some locked group without signal fail has
   a member fill outside the guard band, ``p_r`` is loaded with ``p_w - T`` of that group's later
   member (the working group first), the setpoint with T, and that group governs. Otherwise
@@ -541,7 +546,8 @@ Requests that meet
      - outcome
    * - read and write of one deskew macro in one cycle
      - the read goes ahead and the write waits one cycle in the member's holding register; no
-       beat is lost, because each macro sees at most one read and one write in any four cycles
+       beat is lost, because no macro is read in two consecutive cycles, so a write held by a read
+       always goes in the next cycle, before the member's next word is packed
    * - ``CONTROL.SELECT`` write and signal fail of the requested group
      - signal fail wins; the requested group is ineligible, so the selector keeps or takes the
        other group

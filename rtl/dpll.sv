@@ -4,13 +4,13 @@
 // that advances the read position p_r of all four deskew buffers. The frequency word comes from a
 // proportional-integral filter on the fill of the governing group, pipelined over four cycles,
 // while the accumulator and its carry stay a single-cycle loop. Governance, the setpoint slew and
-// the reload of p_r at acquisition are decided from the registered group state of the fill monitor.
+// the reload of p_r at acquisition are decided from the registered group state of the fill monitor
+// and the selector.
 module dpll (
   input  logic             clk,
   input  logic             rst_n,
 
   input  logic [9:0]       fill_target,
-  input  logic [9:0]       guard_high,
   input  logic [5:0]       gain_proportional,
   input  logic [5:0]       gain_integral,
   input  logic [15:0]      slew_period,
@@ -22,12 +22,16 @@ module dpll (
   input  logic [1:0]       group_in_band,
   input  logic [1:0]       group_eligible,
   input  logic [1:0][20:0] group_fill,
+  input  logic [1:0]       group_high_reached,
+  input  logic [1:0]       group_high_passed,
   input  logic [1:0][20:0] later_position,
+  input  logic             none_selected,
 
   output logic             read_strobe,
   output logic [20:0]      read_position,
   output logic             read_frame_start,
   output logic             read_reload,
+  output logic             read_settling,
 
   output logic             governing,
   output logic             excess_delay,
@@ -78,9 +82,11 @@ module dpll (
   end
 
   // Reload decision
-  // A reload waits one cycle in reload_pending_q so that the target position is registered. The
-  // settle window then blocks further reloads, governance moves and filter updates until the fill
-  // pipeline shows the new p_r.
+  // A reload waits one cycle in reload_pending_q so that the target position is registered, and
+  // goes ahead only if its conditions still hold then. With no group selected or eligible in that
+  // cycle, the selector stays at none across the move of p_r. The settle window then blocks
+  // further reloads, new selections, governance moves and filter updates until the fill pipeline
+  // shows the new p_r.
   logic        reload_q;
   logic        reload_hold_q;
   logic        reload_pending_q;
@@ -97,7 +103,7 @@ module dpll (
 
   assign settling = (settle_q != 4'd0);
   assign candidate = group_locked & ~group_signal_fail & ~group_in_band;
-  assign reload_wanted = (group_eligible == 2'b00) && (candidate != 2'b00) && !settling;
+  assign reload_wanted = none_selected && (group_eligible == 2'b00) && (candidate != 2'b00) && !settling;
   assign reload_group = !candidate[0];
   // p_r is loaded RELOAD_LEAD beats further on than p_w - T. This takes back the beats that arrive
   // while the registered p_w reaches p_r and during the two strobe-free cycles that follow, so
@@ -113,7 +119,7 @@ module dpll (
       target_wrapped = target_difference[20:0];
     end
   end
-  assign reload_apply = reload_pending_q && !settling;
+  assign reload_apply = reload_pending_q && reload_wanted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,17 +211,12 @@ module dpll (
   assign read_position = position_q;
   assign read_frame_start = frame_valid_q && (frame_beat_q == 13'd0);
   assign read_reload = reload_q;
+  assign read_settling = settling;
 
-  // Per-group guard flags, independent of governance
-  logic [1:0] above_high_q;
-  logic [1:0] at_high_q;
+  // Fill difference of the groups
   logic signed [21:0] fill_difference_q;
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
-      above_high_q[g] <= group_locked[g] && ($signed(group_fill[g]) > $signed({11'd0, guard_high}));
-      at_high_q[g] <= group_locked[g] && ($signed(group_fill[g]) >= $signed({11'd0, guard_high}));
-    end
     fill_difference_q <= $signed({group_fill[1][20], group_fill[1]}) - $signed({group_fill[0][20], group_fill[0]});
   end
 
@@ -261,14 +262,17 @@ module dpll (
   logic        raise_blocked;
   logic signed [22:0] handover_sum;
   logic signed [20:0] handover_setpoint;
+  logic signed [21:0] kept_error_q;
 
   assign target_signed = $signed({11'd0, fill_target});
   assign slew_tick = (slew_count_q + 16'd1 >= slew_period);
   assign raise = setpoint_q < target_signed;
-  assign lower = above_high_q[other] && (setpoint_q > target_signed);
-  assign raise_blocked = at_high_q[other];
-  // the error stays the same across a change of governance
-  assign handover_sum = 23'(setpoint_q) - 23'(governing_lead);
+  assign lower = group_locked[other] && group_high_passed[other] && (setpoint_q > target_signed);
+  assign raise_blocked = group_locked[other] && group_high_reached[other];
+  // The error stays the same across a change of governance. Once the old group has lost lock its
+  // fill no longer means anything, so the error of its last locked cycle is used.
+  assign handover_sum = group_locked[governing_q] ? 23'(setpoint_q) - 23'(governing_lead) :
+                                                    23'($signed(group_fill[other])) - 23'(kept_error_q);
   assign handover_setpoint = (handover_sum > 23'sd1048575) ? 21'sd1048575 :
                              (handover_sum < -23'sd1048576) ? -21'sd1048576 : handover_sum[20:0];
 
@@ -296,13 +300,14 @@ module dpll (
     end
   end
 
+  // Excess differential delay, held from a stopped raise until the setpoint reaches its goal
   logic excess_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       excess_q <= 1'b0;
     end else begin
-      excess_q <= raise && raise_blocked;
+      excess_q <= group_locked[governing_q] && raise && (excess_q || raise_blocked);
     end
   end
 
@@ -312,7 +317,7 @@ module dpll (
   logic [15:0]        error_q;
   logic [48:0]        proportional_q;
   logic [48:0]        increment_q;
-  logic signed [48:0] integral_q;
+  logic signed [47:0] integral_q;
   logic signed [49:0] integral_sum;
   logic signed [49:0] filter_sum;
   logic signed [49:0] filter_sum_q;
@@ -346,12 +351,12 @@ module dpll (
       end
       proportional_q <= shift_saturate(error_q, gain_proportional);
       increment_q <= shift_saturate(error_q, gain_integral);
-      if (integral_sum > 50'sh0_FFFF_FFFF_FFFF) begin
-        integral_q <= 49'h0_FFFF_FFFF_FFFF;
-      end else if (integral_sum < -50'sh1_0000_0000_0000) begin
-        integral_q <= 49'h1_0000_0000_0000;
+      if (integral_sum > 50'sh7FFF_FFFF_FFFF) begin
+        integral_q <= 48'h7FFF_FFFF_FFFF;
+      end else if (integral_sum < -50'sh8000_0000_0000) begin
+        integral_q <= 48'h8000_0000_0000;
       end else begin
-        integral_q <= integral_sum[48:0];
+        integral_q <= integral_sum[47:0];
       end
       filter_sum_q <= filter_sum;
       if (frequency_sum < 51'sd0) begin
@@ -361,6 +366,17 @@ module dpll (
       end else begin
         frequency_q <= frequency_sum[47:0];
       end
+    end
+  end
+
+  // Error of the last locked cycle of the governing group, for a hand-over after a loss of lock
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_error_q <= '0;
+    end else if (reload_apply) begin
+      kept_error_q <= '0;
+    end else if (run) begin
+      kept_error_q <= error_wide;
     end
   end
 

@@ -3,10 +3,9 @@
 // The selected group follows the preferred group when it is eligible, else the other eligible
 // group. A move away from a group that is no longer eligible, or from none, applies to the beat
 // strobed in the same cycle, and a move away from a group that is still eligible waits for the
-// next frame start. The
-// group is taken with each read strobe and travels two cycles with it, until the registered macro
-// words of all four buffers hold the beat at that position, and the chosen beats then go into the
-// output register.
+// next frame start. The group is taken with each read strobe and travels two cycles with it, until
+// the registered macro words of all four buffers hold the beat at that position, and the chosen
+// beats then go into the output register.
 module protection_select (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -14,6 +13,7 @@ module protection_select (
   input  logic                  preferred_group,
   input  logic [1:0]            group_eligible,
   input  logic [3:0]            member_signal_fail,
+  input  logic                  read_settling,
 
   input  logic                  read_strobe,
   input  logic [20:0]           read_position,
@@ -35,7 +35,8 @@ module protection_select (
 
   // Selection
   // Signal fail from its input register also acts here directly, so the beat strobed in the next
-  // cycle already comes from the other group.
+  // cycle already comes from the other group. While p_r settles after a reload, the registered
+  // eligibility still describes the old p_r, so no group is taken then.
   logic [1:0] eligible;
   logic [1:0] selected_q;
   logic [1:0] wanted;
@@ -43,8 +44,8 @@ module protection_select (
   logic [1:0] beat_group;
   logic       current_eligible;
 
-  assign eligible[0] = group_eligible[0] && !member_signal_fail[0] && !member_signal_fail[1];
-  assign eligible[1] = group_eligible[1] && !member_signal_fail[2] && !member_signal_fail[3];
+  assign eligible[0] = group_eligible[0] && !member_signal_fail[0] && !member_signal_fail[1] && !read_settling;
+  assign eligible[1] = group_eligible[1] && !member_signal_fail[2] && !member_signal_fail[3] && !read_settling;
 
   always_comb begin
     if (eligible[preferred_group]) begin

@@ -454,6 +454,8 @@ module realigner (
   logic [1:0]       group_in_band;
   logic [1:0]       group_eligible;
   logic [1:0][20:0] group_fill;
+  logic [1:0]       group_high_reached;
+  logic [1:0]       group_high_passed;
   logic [1:0][20:0] later_position;
 
   fill_monitor u_fill_monitor (
@@ -474,39 +476,46 @@ module realigner (
     .group_in_band      (group_in_band),
     .group_eligible     (group_eligible),
     .group_fill         (group_fill),
+    .group_high_reached (group_high_reached),
+    .group_high_passed  (group_high_passed),
     .later_position     (later_position)
   );
 
   // Read rate
+  logic [1:0]  selected;
+  logic        read_settling;
   logic        governing;
   logic        excess_delay;
   logic [20:0] setpoint;
   logic [31:0] frequency_upper;
 
   dpll u_dpll (
-    .clk               (core_root_clk),
-    .rst_n             (core_reset_n),
-    .fill_target       (fill_target),
-    .guard_high        (guard_high),
-    .gain_proportional (gain_proportional),
-    .gain_integral     (gain_integral),
-    .slew_period       (slew_period),
-    .hysteresis        (hysteresis),
-    .dwell             (dwell),
-    .group_locked      (group_locked),
-    .group_signal_fail (group_signal_fail),
-    .group_in_band     (group_in_band),
-    .group_eligible    (group_eligible),
-    .group_fill        (group_fill),
-    .later_position    (later_position),
-    .read_strobe       (read_strobe),
-    .read_position     (read_position),
-    .read_frame_start  (read_frame_start),
-    .read_reload       (read_reload),
-    .governing         (governing),
-    .excess_delay      (excess_delay),
-    .setpoint          (setpoint),
-    .frequency_upper   (frequency_upper)
+    .clk                (core_root_clk),
+    .rst_n              (core_reset_n),
+    .fill_target        (fill_target),
+    .gain_proportional  (gain_proportional),
+    .gain_integral      (gain_integral),
+    .slew_period        (slew_period),
+    .hysteresis         (hysteresis),
+    .dwell              (dwell),
+    .group_locked       (group_locked),
+    .group_signal_fail  (group_signal_fail),
+    .group_in_band      (group_in_band),
+    .group_eligible     (group_eligible),
+    .group_fill         (group_fill),
+    .group_high_reached (group_high_reached),
+    .group_high_passed  (group_high_passed),
+    .later_position     (later_position),
+    .none_selected      (selected == 2'd0),
+    .read_strobe        (read_strobe),
+    .read_position      (read_position),
+    .read_frame_start   (read_frame_start),
+    .read_reload        (read_reload),
+    .read_settling      (read_settling),
+    .governing          (governing),
+    .excess_delay       (excess_delay),
+    .setpoint           (setpoint),
+    .frequency_upper    (frequency_upper)
   );
 
   read_sequencer u_read_sequencer (
@@ -521,24 +530,24 @@ module realigner (
   );
 
   // Selector and output
-  logic [1:0]  selected;
   logic [15:0] switch_count;
 
   protection_select u_protection_select (
     .clk              (core_root_clk),
     .rst_n            (core_reset_n),
-    .preferred_group  (preferred_group),
+    .preferred_group    (preferred_group),
     .group_eligible     (group_eligible),
     .member_signal_fail (member_signal_fail),
-    .read_strobe      (read_strobe),
-    .read_position    (read_position),
-    .read_frame_start (read_frame_start),
-    .word_data        (word_data),
-    .odu_data         (odu_data),
-    .odu_valid        (odu_valid),
-    .odu_mf_start     (odu_mf_start),
-    .selected         (selected),
-    .switch_count     (switch_count)
+    .read_settling      (read_settling),
+    .read_strobe        (read_strobe),
+    .read_position      (read_position),
+    .read_frame_start   (read_frame_start),
+    .word_data          (word_data),
+    .odu_data           (odu_data),
+    .odu_valid          (odu_valid),
+    .odu_mf_start       (odu_mf_start),
+    .selected           (selected),
+    .switch_count       (switch_count)
   );
 
   // Registers and crossings
@@ -611,6 +620,49 @@ module realigner (
     .apb_rst_n      (apb_reset_n),
     .status_words   (status_words)
   );
+
+`ifndef SYNTHESIS
+  // Selection checks
+  // A reload moves p_r only while no group is selected. A group is taken on fills inside the
+  // guard band, read three cycles before it shows in selected, and after that a fill moves by at
+  // most one beat a cycle. So while the group stays selected and the band is unchanged, its
+  // members' fills never leave the band by more than three beats, whatever the line does.
+  localparam int SELECTION_SETTLE = 16;
+  localparam int SELECTION_SLACK = 3;
+
+  logic [1:0]         held_selected_q;
+  logic [19:0]        held_guard_q;
+  logic [4:0]         selection_age_q;
+  logic               selection_steady;
+  logic signed [21:0] band_floor;
+  logic signed [21:0] band_ceiling;
+
+  assign selection_steady = (selected == held_selected_q) && ({guard_high, guard_low} == held_guard_q);
+  assign band_floor = $signed({12'd0, guard_low}) - 22'(SELECTION_SLACK);
+  assign band_ceiling = $signed({12'd0, guard_high}) + 22'(SELECTION_SLACK);
+
+  always_ff @(posedge core_root_clk) begin
+    held_selected_q <= selected;
+    held_guard_q <= {guard_high, guard_low};
+    if (!core_reset_n || !selection_steady) begin
+      selection_age_q <= '0;
+    end else if (selection_age_q != 5'h1F) begin
+      selection_age_q <= selection_age_q + 5'd1;
+    end
+  end
+
+  always_ff @(posedge core_root_clk) begin
+    if (core_reset_n) begin
+      reload_unselected: assert (!read_reload || selected == 2'd0);
+      if (selection_steady && selection_age_q >= 5'(SELECTION_SETTLE) && selected != 2'd0) begin
+        for (int k = 0; k < 2; k++) begin
+          selected_fill_in_band: assert ($signed({fill[selected[1] ? 2 + k : k][20], fill[selected[1] ? 2 + k : k]}) >= band_floor &&
+                                         $signed({fill[selected[1] ? 2 + k : k][20], fill[selected[1] ? 2 + k : k]}) <= band_ceiling);
+        end
+      end
+    end
+  end
+`endif
 
   // The chain inputs of the top's own chains join in layout.
   /* verilator lint_off UNUSEDSIGNAL */
