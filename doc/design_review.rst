@@ -63,8 +63,10 @@ path (about 289 of 470 ps), the ``core_clk`` insertion (about 561 ps with OCV), 
      - Each deskew lane has ``DESKEW_DEPTH + 2`` entries, and the take starts in the cycle in
        which the last marker is written. The Specification derives the usable tolerance of 12
        words, 13.74 ns.
-     - ``member_rx_tb``: lane skew of 12 words in both phase orders without error, and 14 words,
-       which must raise ``stat_deskew_error``. A skew of 13 words may go either way.
+     - ``member_rx_tb``: lane skew of ``DESKEW_DEPTH`` words in both phase orders without error,
+       and ``DESKEW_DEPTH + 2`` words, which must raise ``stat_deskew_error``. One word between may
+       go either way. The design is built with ``DESKEW_DEPTH`` = 16, so these are 16 and 18
+       words (18.3 and 20.6 ns).
    * - R5
      - A one-sided reset breaks the lane FIFO's Gray pointers. A lane reset moves the write
        pointer from Gray 1011 to 0000 in one step, so the core side can sample a value that reads

@@ -291,15 +291,18 @@ Lock and loss
 
 A lane is marker locked after a marker is found at one bit offset and found again at that offset
 5,440 words later. It loses lock after three consecutive frames without its marker at the expected
-word. The logical lane number is taken from the marker that completed lock.
+word. The lane map (``stat_lane_map`` and the crossbar) is taken from each complete marker beat
+whose four lane numbers differ, and is the identity map after a core reset.
 
 The member is deskew aligned when every lane is marker locked and the four lanes' markers have
-been taken together. Alignment starts at the next markers once all four lanes are marker locked, so
-the time that a lane spends hunting never counts as skew. A lane whose words arrive more than the
+been taken together. Alignment takes the first complete set of markers, which can be the set that
+completes the last lane's lock, and a lane that is still hunting never counts as skew. A lane whose words arrive more than the
 deskew tolerance after the earliest lane, or two lanes that carry the same logical lane number,
 raise ``stat_deskew_error``, and the member starts alignment again at the next markers.
 
-Frame lock is gained after two consecutive marker beats 5,440 beats apart, and lost after
+A frame whose marker beat lacks one lane's marker counts as a bad frame, but its header is still
+read at beat 1 and updates the ``oh_`` fields when it is good. Frame lock is gained after two
+consecutive marker beats 5,440 beats apart, and lost after
 ``cfg_frame_loss`` consecutive frames whose marker beat is missing or misplaced, or whose header CRC
 fails while ``cfg_crc_check`` is high. Multiframe lock is gained when two consecutive good headers
 carry MFAS values that step by one, and lost after ``cfg_frame_loss`` consecutive frames with an
@@ -307,7 +310,9 @@ unexpected MFAS, or when frame lock is lost.
 
 ``beat_locked`` follows multiframe lock. When the member delivers no beat for 32 consecutive core
 cycles, or when any of its lane resets is asserted, frame lock and multiframe lock are dropped at
-once, so ``beat_locked`` falls in the same cycle and rises again only with a new multiframe lock.
+once, so ``beat_locked`` falls within three core cycles and rises again only with a new multiframe
+lock. Multiframe lock and ``beat_locked`` rise at beat 16 of the frame whose header completes the
+lock. ``stat_lane_locked`` reads 0 during a core reset, although the lane aligners stay locked.
 
 Reset behaviour
 ---------------

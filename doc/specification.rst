@@ -429,14 +429,16 @@ Deskew tolerance
       * - 12 (planned)
         - 14
         - 13.74 ns
-      * - 16
+      * - 16 (built)
         - 18
         - 18.32 ns
 
    A skew of up to ``DESKEW_DEPTH`` words always aligns. Because of the crossing cycle, one more
    word aligns in some phase orders and not in others, and ``DESKEW_DEPTH + 2`` words or more
    always raise ``stat_deskew_error``. At 12 the usable tolerance is 13.74 ns, and 16.03 ns (14
-   words) is the first skew that must fail.
+   words) is the first skew that must fail. The design is built with ``DESKEW_DEPTH`` = 16 (see
+   Partition size), which tolerates 18.32 ns, and 18 words (20.6 ns) is the first skew that must
+   fail.
 
 Deskew buffer, fill target and guard band
    The buffer holds 1,024 beats, 1.17 us. A beat can be read from about five beats after its write
@@ -460,6 +462,36 @@ Partition size
    the core is 6,740 um2, and at 1.7:1 it is about 107 x 63 um. Sizing the core on the synthesis
    netlist instead (6,000 um2) would place it at 68 to 78%. The outline is derived again from the
    first placement before it is frozen.
+
+   The first synthesis gave fewer cells than planned at every depth, with registers kept as
+   written:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - ``DESKEW_DEPTH``
+        - 8
+        - 10
+        - 12
+        - 14
+        - 16
+      * - logic cells
+        - 16,554
+        - 17,417
+        - 18,681
+        - 19,018
+        - 20,091
+      * - registers
+        - 4,488
+        - 4,760
+        - 5,032
+        - 5,304
+        - 5,576
+
+   We therefore set ``DESKEW_DEPTH`` to 16, the value nearest the plan, and correct the planned
+   partition size to 20,100 logic cells. The shortfall is in the estimate, not in the function:
+   the marker search, deskew and framing need fewer cells than the first estimate assumed. The
+   cell bar of the specification's limits stays as it is.
 
 Top size
    Four partitions and three 8 um channels are 452 um wide. A west strip of about 40 um for the
