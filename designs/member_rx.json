@@ -84,15 +84,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=tolerance",
-      "+test=tolerance_reverse",
-      "+test=skew_beyond",
-      "+test=lane_reset",
-      "+test=core_reset",
-      "+test=crc_errors",
-      "+test=lane_lock_loss",
-      "+test=valid_stop",
-      "+test=clock_stop"
+      "+test=tolerance +seed=2",
+      "+test=tolerance_reverse +seed=3",
+      "+test=skew_beyond +seed=4",
+      "+test=lane_reset +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=crc_errors +seed=7",
+      "+test=lane_lock_loss +seed=8",
+      "+test=duplicate_lane +seed=9",
+      "+test=valid_stop +seed=10",
+      "+test=clock_stop +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

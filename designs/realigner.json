@@ -225,15 +225,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=apb_switch",
-      "+test=later_working",
-      "+test=later_protect",
-      "+test=return_earlier",
-      "+test=outside_band",
-      "+test=excess_delay",
-      "+test=stale_beats",
-      "+test=core_reset",
-      "+test=apb_reset"
+      "+test=switching +seed=2",
+      "+test=later_working +seed=3",
+      "+test=later_protect +seed=4",
+      "+test=outside_band +seed=5",
+      "+test=resets +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -648,9 +648,9 @@ constant), and one run keeps the defaults.
      - beats, positions, lane map, overhead fields and the lock sequence
    * - lanes at +100 and -100 ppm
      - no lost or repeated beat
-   * - lane skew of 12 words (13.7 ns) in both phase orders
+   * - lane skew of 16 words (18.3 ns) in both phase orders
      - alignment without ``stat_deskew_error``
-   * - lane skew of 14 words
+   * - lane skew of 18 words
      - ``stat_deskew_error`` and realignment once the skew is removed
    * - loss and regain of marker, frame and multiframe lock
      - ``cfg_frame_loss`` values, CRC errors with ``cfg_crc_check`` high and low
@@ -665,6 +665,10 @@ constant), and one run keeps the defaults.
      - ``beat_locked`` clears after 32 cycles without a beat
    * - sustained workload
      - prints ``FIGURE member_gbps`` (goal 111.7 or more) and gives the activity for power
+
+The scenarios are grouped into eleven runs of ``member_rx_tb``: ``workload``, ``tolerance``,
+``tolerance_reverse``, ``skew_beyond``, ``lane_reset``, ``core_reset``, ``crc_errors``,
+``lane_lock_loss``, ``duplicate_lane``, ``valid_stop`` and ``clock_stop`` (``+test=NAME``).
 
 .. list-table:: ``realigner_tb``
    :header-rows: 1
@@ -699,6 +703,9 @@ constant), and one run keeps the defaults.
      - settings in force, relock, the first transfer after each release
    * - APB register map
      - reset values, ``apb_pslverr``, snapshot consistency, ``PENDING``
+
+The top's scenarios are grouped into six runs of ``realigner_tb``: ``workload``, ``switching``,
+``later_working``, ``later_protect``, ``outside_band`` and ``resets``.
 
 Short scripts of our own cover what the sign-off command does not: a scan shift simulation through
 every chain of every level, a four-state simulation in which no control output is unknown after

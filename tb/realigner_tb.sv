@@ -1,0 +1,1673 @@
+// Self-checking testbench of the realigner top
+module realigner_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import flexo_stream_pkg::*;
+
+  // Register map
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
+  localparam logic [11:0] FILL_TARGET_ADDRESS = 12'h008;
+  localparam logic [11:0] GUARD_ADDRESS = 12'h00C;
+  localparam logic [11:0] DPLL_GAIN_ADDRESS = 12'h010;
+  localparam logic [11:0] DPLL_SLEW_ADDRESS = 12'h014;
+  localparam logic [11:0] GOVERN_ADDRESS = 12'h018;
+  localparam logic [11:0] MEMBER_CFG_ADDRESS = 12'h01C;
+  localparam logic [11:0] SETTINGS_STATUS_ADDRESS = 12'h020;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h040;
+  localparam logic [11:0] FILL_ADDRESS = 12'h044;
+  localparam logic [11:0] SETPOINT_ADDRESS = 12'h054;
+  localparam logic [11:0] FREQUENCY_ADDRESS = 12'h058;
+  localparam logic [11:0] SWITCH_COUNT_ADDRESS = 12'h05C;
+  localparam logic [11:0] MEMBER_STATUS_ADDRESS = 12'h080;
+  localparam logic [11:0] MEMBER_OH0_ADDRESS = 12'h084;
+  localparam logic [11:0] MEMBER_OH1_ADDRESS = 12'h088;
+  localparam logic [11:0] MEMBER_ERRORS_ADDRESS = 12'h08C;
+  localparam logic [11:0] MEMBER_POSITION_ADDRESS = 12'h090;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D52_0001;
+
+  // Settings 0x004 to 0x01C by index: reset values and writable bits
+  localparam int SETTINGS = 7;
+  localparam int CONTROL = 0;
+  localparam int FILL_TARGET = 1;
+  localparam int GUARD = 2;
+  localparam int DPLL_GAIN = 3;
+  localparam int DPLL_SLEW = 4;
+  localparam int GOVERN = 5;
+  localparam int MEMBER_CFG = 6;
+
+  function automatic logic [31:0] setting_reset(int index);
+    case (index)
+      CONTROL: return 32'h0000_0000;
+      FILL_TARGET: return 32'd512;
+      GUARD: return {16'd960, 16'd64};
+      DPLL_GAIN: return {18'd0, 6'd18, 2'd0, 6'd34};
+      DPLL_SLEW: return 32'd1024;
+      GOVERN: return {16'd1024, 16'd16};
+      default: return 32'h0000_0013;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] setting_mask(int index);
+    case (index)
+      CONTROL: return 32'h0000_0001;
+      FILL_TARGET: return 32'h0000_03FF;
+      GUARD: return 32'h03FF_03FF;
+      DPLL_GAIN: return 32'h0000_3F3F;
+      DPLL_SLEW: return 32'h0000_FFFF;
+      GOVERN: return 32'hFFFF_00FF;
+      default: return 32'h0000_0017;
+    endcase
+  endfunction
+
+  localparam string GROUP_NAME [3] = '{"none", "W", "P"};
+
+  // Strobes come at 0.87 of the cycles, and well above 0.25 even while the loop corrects a large
+  // error, so a gap of this many cycles without odu_valid means that no group is selected.
+  localparam int GAP_CYCLES = 4;
+  localparam string MEMBER_NAME [4] = '{"W0", "W1", "P0", "P1"};
+
+  // Run settings
+  string test_name;
+  int    seed;
+  real   core_period_ns;
+  real   lane_period_ns;
+
+  // Clocks, resets and control inputs
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        apb_clk;
+  logic        apb_presetn;
+  logic        test_clk;
+  logic [15:0] lane_rst_n;
+  logic [3:0]  signal_fail;
+
+  // Lane sources
+  bit          lane_enable [16];
+  int          lane_member [16];
+  int          lane_logical [16];
+  int          lane_rotation [16];
+  real         lane_period [16];
+  real         lane_origin [16];
+  int          lane_origin_position [16];
+  bit          lane_valid_enable [16];
+  bit          lane_clock_enable [16];
+  logic        lane_clk [16];
+  logic [31:0] lane_data [16];
+  logic        lane_valid [16];
+  int          lane_position [16];
+
+  for (genvar n = 0; n < 16; n++) begin : lane
+    flexo_lane_source u_source (
+      .enable          (lane_enable[n]),
+      .member          (lane_member[n]),
+      .logical_lane    (lane_logical[n]),
+      .rotation        (lane_rotation[n]),
+      .period_ns       (lane_period[n]),
+      .origin_ns       (lane_origin[n]),
+      .origin_position (lane_origin_position[n]),
+      .valid_enable    (lane_valid_enable[n]),
+      .clock_enable    (lane_clock_enable[n]),
+      .lane_clk        (lane_clk[n]),
+      .lane_data       (lane_data[n]),
+      .lane_valid      (lane_valid[n]),
+      .position        (lane_position[n])
+    );
+  end
+
+  // Design under test
+  logic [255:0] odu_data;
+  logic         odu_valid;
+  logic         odu_mf_start;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [39:0]  scan_out;
+
+  realigner dut (
+    .rx_lane_clk_0      (lane_clk[0]),
+    .rx_lane_rst_n_0    (lane_rst_n[0]),
+    .rx_lane_data_0     (lane_data[0]),
+    .rx_lane_valid_0    (lane_valid[0]),
+    .rx_lane_clk_1      (lane_clk[1]),
+    .rx_lane_rst_n_1    (lane_rst_n[1]),
+    .rx_lane_data_1     (lane_data[1]),
+    .rx_lane_valid_1    (lane_valid[1]),
+    .rx_lane_clk_2      (lane_clk[2]),
+    .rx_lane_rst_n_2    (lane_rst_n[2]),
+    .rx_lane_data_2     (lane_data[2]),
+    .rx_lane_valid_2    (lane_valid[2]),
+    .rx_lane_clk_3      (lane_clk[3]),
+    .rx_lane_rst_n_3    (lane_rst_n[3]),
+    .rx_lane_data_3     (lane_data[3]),
+    .rx_lane_valid_3    (lane_valid[3]),
+    .rx_lane_clk_4      (lane_clk[4]),
+    .rx_lane_rst_n_4    (lane_rst_n[4]),
+    .rx_lane_data_4     (lane_data[4]),
+    .rx_lane_valid_4    (lane_valid[4]),
+    .rx_lane_clk_5      (lane_clk[5]),
+    .rx_lane_rst_n_5    (lane_rst_n[5]),
+    .rx_lane_data_5     (lane_data[5]),
+    .rx_lane_valid_5    (lane_valid[5]),
+    .rx_lane_clk_6      (lane_clk[6]),
+    .rx_lane_rst_n_6    (lane_rst_n[6]),
+    .rx_lane_data_6     (lane_data[6]),
+    .rx_lane_valid_6    (lane_valid[6]),
+    .rx_lane_clk_7      (lane_clk[7]),
+    .rx_lane_rst_n_7    (lane_rst_n[7]),
+    .rx_lane_data_7     (lane_data[7]),
+    .rx_lane_valid_7    (lane_valid[7]),
+    .rx_lane_clk_8      (lane_clk[8]),
+    .rx_lane_rst_n_8    (lane_rst_n[8]),
+    .rx_lane_data_8     (lane_data[8]),
+    .rx_lane_valid_8    (lane_valid[8]),
+    .rx_lane_clk_9      (lane_clk[9]),
+    .rx_lane_rst_n_9    (lane_rst_n[9]),
+    .rx_lane_data_9     (lane_data[9]),
+    .rx_lane_valid_9    (lane_valid[9]),
+    .rx_lane_clk_10     (lane_clk[10]),
+    .rx_lane_rst_n_10   (lane_rst_n[10]),
+    .rx_lane_data_10    (lane_data[10]),
+    .rx_lane_valid_10   (lane_valid[10]),
+    .rx_lane_clk_11     (lane_clk[11]),
+    .rx_lane_rst_n_11   (lane_rst_n[11]),
+    .rx_lane_data_11    (lane_data[11]),
+    .rx_lane_valid_11   (lane_valid[11]),
+    .rx_lane_clk_12     (lane_clk[12]),
+    .rx_lane_rst_n_12   (lane_rst_n[12]),
+    .rx_lane_data_12    (lane_data[12]),
+    .rx_lane_valid_12   (lane_valid[12]),
+    .rx_lane_clk_13     (lane_clk[13]),
+    .rx_lane_rst_n_13   (lane_rst_n[13]),
+    .rx_lane_data_13    (lane_data[13]),
+    .rx_lane_valid_13   (lane_valid[13]),
+    .rx_lane_clk_14     (lane_clk[14]),
+    .rx_lane_rst_n_14   (lane_rst_n[14]),
+    .rx_lane_data_14    (lane_data[14]),
+    .rx_lane_valid_14   (lane_valid[14]),
+    .rx_lane_clk_15     (lane_clk[15]),
+    .rx_lane_rst_n_15   (lane_rst_n[15]),
+    .rx_lane_data_15    (lane_data[15]),
+    .rx_lane_valid_15   (lane_valid[15]),
+    .odu_data            (odu_data),
+    .odu_valid           (odu_valid),
+    .odu_mf_start        (odu_mf_start),
+    .signal_fail         (signal_fail),
+    .apb_clk             (apb_clk),
+    .apb_presetn         (apb_presetn),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_paddr           (apb_paddr),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr),
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .test_clk            (test_clk),
+    .scan_mode           (1'b0),
+    .scan_en             (1'b0),
+    .scan_in             (40'h0),
+    .scan_out            (scan_out)
+  );
+
+  // Reporting
+  int error_count;
+
+  function automatic string now_text();
+    return $sformatf("%.1f", $realtime);
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 30) begin
+      $display("BENCH FAIL t=%s %s", now_text(), message);
+    end
+  endfunction
+
+  real last_stim_ns = -1.0e9;
+
+  function automatic void stim(string text);
+    $display("STIM t=%s %s", now_text(), text);
+    last_stim_ns = $realtime;
+  endfunction
+
+  function automatic void trace(string text);
+    $display("TRACE t=%s %s", now_text(), text);
+  endfunction
+
+  function automatic void finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  // Clocks
+  initial begin
+    core_clk = 1'b0;
+    forever begin
+      #(0.5 * core_period_ns);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    #1.3;
+    forever begin
+      #5.0;
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  initial begin
+    test_clk = 1'b0;
+    forever begin
+      #5.0;
+      test_clk = ~test_clk;
+    end
+  end
+
+  // APB requester
+  //
+  // One process drives every transfer and callers take turns by ticket, so the tasks that ask for a
+  // transfer stay small wherever they are used.
+  int          apb_next_ticket;
+  int          apb_serving;
+  bit          apb_request;
+  bit          apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_response_data;
+  logic        apb_response_error;
+
+  initial begin
+    apb_next_ticket = 0;
+    apb_serving = 0;
+    apb_request = 1'b0;
+    apb_request_write = 1'b0;
+    apb_request_address = '0;
+    apb_request_data = '0;
+    apb_response_data = '0;
+    apb_response_error = 1'b0;
+    forever begin
+      int waits;
+      while (!apb_request) begin
+        @(posedge apb_clk);
+      end
+      @(negedge apb_clk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = apb_request_write;
+      apb_paddr = apb_request_address;
+      apb_pwdata = apb_request_data;
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      waits = 0;
+      #2.5;
+      while (apb_pready !== 1'b1 && waits < 8) begin
+        @(negedge apb_clk);
+        #2.5;
+        waits++;
+      end
+      if (waits != 0) begin
+        fail($sformatf("apb_pready low for %0d cycles of the access phase at 0x%03h", waits, apb_request_address));
+      end
+      apb_response_data = apb_prdata;
+      apb_response_error = apb_pslverr;
+      @(negedge apb_clk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_request = 1'b0;
+    end
+  end
+
+  task automatic apb_take_turn();
+    int ticket;
+    ticket = apb_next_ticket;
+    apb_next_ticket++;
+    while (apb_serving != ticket) begin
+      @(posedge apb_clk);
+    end
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output logic error);
+    apb_take_turn();
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = write_data;
+    apb_request = 1'b1;
+    while (apb_request) begin
+      @(posedge apb_clk);
+    end
+    read_data = apb_response_data;
+    error = apb_response_error;
+    apb_serving++;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] read_data);
+    logic error;
+    apb_transfer(1'b0, address, 32'h0, read_data, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("apb_pslverr on a read of 0x%03h", address));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] write_data);
+    logic [31:0] unused;
+    logic error;
+    apb_transfer(1'b1, address, write_data, unused, error);
+    if (error !== 1'b0) begin
+      fail($sformatf("apb_pslverr on a write of 0x%03h", address));
+    end
+  endtask
+
+  // Settings: the APB copy as written, and the copy the core should have in force
+  logic [31:0] apb_copy [SETTINGS];
+  logic [31:0] in_force [SETTINGS];
+
+  task automatic write_setting(int index, logic [31:0] value);
+    stim($sformatf("kind=apb_write addr=0x%03h data=0x%08h", 12'(4 + 4 * index), value));
+    apb_write(12'(4 + 4 * index), value);
+    apb_copy[index] = value & setting_mask(index);
+  endtask
+
+  task automatic wait_settings();
+    logic [31:0] value;
+    for (int count = 0; count < 100; count++) begin
+      apb_read(SETTINGS_STATUS_ADDRESS, value);
+      if (value == 0) begin
+        for (int index = 0; index < SETTINGS; index++) begin
+          in_force[index] = apb_copy[index];
+        end
+        return;
+      end
+    end
+    fail("SETTINGS_STATUS.PENDING still set after 100 reads");
+  endtask
+
+  function automatic int guard_low();
+    return int'(in_force[GUARD][9:0]);
+  endfunction
+
+  function automatic int guard_high();
+    return int'(in_force[GUARD][25:16]);
+  endfunction
+
+  function automatic int fill_target();
+    return int'(in_force[FILL_TARGET][9:0]);
+  endfunction
+
+  // Loop settings that make the DPLL 256 times faster than the defaults with the same damping, so
+  // that a 400-beat move takes 3.2 us. The fill then lags a moving setpoint by 8 beats.
+  task automatic fast_loop();
+    write_setting(DPLL_GAIN, {18'd0, 6'd34, 2'd0, 6'd42});
+    write_setting(DPLL_SLEW, 32'd8);
+    write_setting(GOVERN, {16'd64, 16'd16});
+    wait_settings();
+  endtask
+
+  // Lines: all four members carry one source, so one period serves every lane. The lanes of a member
+  // share one phase here, since lane skew is the partition bench's subject and common edges keep the
+  // runs short.
+  real member_delay_ns [4];
+  int  member_logical [4][4];
+  int  start_position;
+
+  function automatic int member_newest(int member);
+    int newest;
+    newest = lane_position[4 * member];
+    for (int n = 4 * member + 1; n < 4 * member + 4; n++) begin
+      if (distance(lane_position[n], newest) > 0) begin
+        newest = lane_position[n];
+      end
+    end
+    return newest;
+  endfunction
+
+  task automatic configure(real ppm, int first_mfas, int first_beat, real delay_beats [4]);
+    lane_period_ns = LANE_PERIOD_NS / (1.0 + ppm * 1.0e-6);
+    start_position = first_mfas * FRAME_BEATS + first_beat;
+    for (int member = 0; member < 4; member++) begin
+      stim($sformatf("kind=lane_ppm member=%s value=%0d", MEMBER_NAME[member], $rtoi(ppm)));
+    end
+    for (int member = 0; member < 4; member++) begin
+      for (int n = 0; n < 4; n++) begin
+        member_logical[member][n] = n;
+      end
+      for (int n = 3; n > 0; n--) begin
+        int other;
+        int swap;
+        other = random_range(0, n);
+        swap = member_logical[member][n];
+        member_logical[member][n] = member_logical[member][other];
+        member_logical[member][other] = swap;
+      end
+      member_delay_ns[member] = delay_beats[member] * lane_period_ns;
+      stim($sformatf("kind=lane_delay member=%s beats=%.1f", MEMBER_NAME[member], delay_beats[member]));
+    end
+    for (int n = 0; n < 16; n++) begin
+      lane_member[n] = n / 4;
+      lane_logical[n] = member_logical[n / 4][n % 4];
+      lane_rotation[n] = random_range(0, 31);
+      lane_period[n] = lane_period_ns;
+      lane_origin[n] = 40.0 + member_delay_ns[n / 4];
+      lane_origin_position[n] = start_position;
+      lane_valid_enable[n] = 1'b1;
+      lane_clock_enable[n] = 1'b1;
+      lane_enable[n] = 1'b1;
+    end
+  endtask
+
+  // Output monitor, sampled at the falling edge of core_clk
+  bit     monitor_on;
+  longint cycle;
+  int     output_group;
+  int     last_position;
+  bit     have_last;
+  bit     last_was_marker;
+  int     invalid_run;
+  bit     pending_marker;
+  bit     pending_mf_start;
+  longint measured_words;
+  bit     measure_on;
+  int     output_wraps;
+  int     selection_changes;
+  longint gap_start_cycle;
+  longint switch_cycle;
+  int     switch_position;
+  bit     switch_at_frame_start;
+  longint failed_since [3];
+  bit     expect_advance;
+  longint jump_cycles;
+  int     jump_size;
+
+  initial begin
+    monitor_on = 1'b0;
+    cycle = 0;
+    output_group = 0;
+    last_position = 0;
+    have_last = 1'b0;
+    last_was_marker = 1'b0;
+    invalid_run = 0;
+    pending_marker = 1'b0;
+    pending_mf_start = 1'b0;
+    measured_words = 0;
+    measure_on = 1'b0;
+    output_wraps = 0;
+    selection_changes = 0;
+    gap_start_cycle = 0;
+    switch_cycle = 0;
+    switch_position = 0;
+    switch_at_frame_start = 1'b0;
+    failed_since = '{default: 0};
+    expect_advance = 1'b0;
+    jump_cycles = 0;
+    jump_size = 0;
+    error_count = 0;
+  end
+
+  function automatic bit is_marker_beat(logic [127:0] beat);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (beat[32 * lane +: 32] != (MARKER | 32'(lane))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [255:0] group_word(int group, int position);
+    int first;
+    first = group == 2 ? 2 : 0;
+    return {member_beat(first + 1, position), member_beat(first, position)};
+  endfunction
+
+  function automatic void note_selection(int group, int position, bit at_frame_start);
+    selection_changes++;
+    trace($sformatf("kind=select group=%s pos=%0d", GROUP_NAME[group], position));
+    switch_cycle = cycle;
+    switch_position = position;
+    switch_at_frame_start = at_frame_start;
+    output_group = group;
+  endfunction
+
+  function automatic void check_word();
+    logic [127:0] low_beat;
+    logic [127:0] high_beat;
+    int position;
+    int group;
+    bit continuing;
+    low_beat = odu_data[127:0];
+    high_beat = odu_data[255:128];
+    continuing = have_last && invalid_run < GAP_CYCLES;
+
+    // position of the word
+    if (continuing) begin
+      position = wrap(longint'(last_position) + 1);
+    end else if (is_marker_beat(low_beat) && is_marker_beat(high_beat)) begin
+      pending_marker = 1'b1;
+      pending_mf_start = odu_mf_start;
+      return;
+    end else begin
+      int decoded_member;
+      int decoded_lane;
+      if (!payload_fields(low_beat[95:64], decoded_member, position, decoded_lane) || decoded_lane != 2 ||
+          beat_of(position) == 0) begin
+        fail($sformatf("unrecognised output word %h", odu_data));
+        have_last = 1'b0;
+        return;
+      end
+      if (pending_marker) begin
+        if (beat_of(position) != 1) begin
+          fail($sformatf("a marker word came out ahead of position %0d", position));
+        end else if (pending_mf_start != (position == 1)) begin
+          fail($sformatf("odu_mf_start %b on the marker word of position %0d", pending_mf_start, position - 1));
+        end
+        pending_marker = 1'b0;
+        continuing = 1'b1;
+        last_was_marker = 1'b1;
+      end
+      if (have_last) begin
+        trace($sformatf("kind=jump from=%0d to=%0d", last_position, wrap(longint'(position) - continuing)));
+        if (expect_advance) begin
+          jump_size = distance(wrap(longint'(position) - continuing), last_position);
+          jump_cycles = cycle - gap_start_cycle;
+        end
+      end
+    end
+
+    // group of the word, trying the present group first
+    if (output_group != 0 && odu_data == group_word(output_group, position)) begin
+      group = output_group;
+    end else if (output_group != 1 && odu_data == group_word(1, position)) begin
+      group = 1;
+    end else if (output_group != 2 && odu_data == group_word(2, position)) begin
+      group = 2;
+    end else begin
+      int decoded_member;
+      int decoded_position;
+      int decoded_lane;
+      if (payload_fields(low_beat[95:64], decoded_member, decoded_position, decoded_lane)) begin
+        fail($sformatf("output word at %0d holds member %s position %0d", position, MEMBER_NAME[decoded_member],
+                       decoded_position));
+        if (continuing) begin
+          trace($sformatf("kind=jump from=%0d to=%0d", last_position, decoded_position));
+        end
+        position = decoded_position;
+      end else begin
+        fail($sformatf("output word at %0d is %h", position, odu_data));
+      end
+      group = output_group;
+    end
+
+    if (group != output_group && group != 0) begin
+      // the marker word is the same in both groups, so a switch seen on beat 1 may have come on beat 0
+      if (continuing && last_was_marker && beat_of(position) == 1) begin
+        note_selection(group, wrap(longint'(position) - 1), 1'b1);
+      end else begin
+        note_selection(group, position, 1'b0);
+      end
+    end
+    if (group != 0) begin
+      if (failed_since[group] != 0 && cycle > failed_since[group] + 5) begin
+        fail($sformatf("word at %0d from group %s %0d cycles after its signal fail", position, GROUP_NAME[group],
+                       cycle - failed_since[group]));
+      end
+      if (beat_has_fault(group == 2 ? 2 : 0, position) || beat_has_fault(group == 2 ? 3 : 1, position)) begin
+        fail($sformatf("word at %0d from group %s was received during a line fault", position,
+                       GROUP_NAME[group]));
+      end
+    end
+    if (odu_mf_start != (position == 0)) begin
+      fail($sformatf("odu_mf_start %b at position %0d", odu_mf_start, position));
+    end
+    if (continuing && position == 0) begin
+      output_wraps++;
+      trace("kind=status event=wrap pos=0");
+    end
+
+    last_was_marker = beat_of(position) == 0;
+    last_position = position;
+    have_last = 1'b1;
+    if (measure_on) begin
+      measured_words++;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (monitor_on) begin
+      cycle++;
+      if (odu_valid) begin
+        check_word();
+        invalid_run = 0;
+      end else begin
+        invalid_run++;
+        if (invalid_run == GAP_CYCLES) begin
+          gap_start_cycle = cycle - GAP_CYCLES;
+          if (output_group != 0) begin
+            note_selection(0, last_position, 1'b0);
+          end
+        end
+      end
+    end
+  end
+
+  // Status poller over APB
+  bit     poll_on;
+  real    poll_interval_ns;
+  logic [31:0] status_word;
+  int     fills [4];
+  int     setpoint;
+  int     selected;
+  int     governing;
+  bit     excess;
+  bit     group_locked [3];
+  bit     group_eligible [3];
+  bit     band_armed [4];
+  real    excess_seen_ns;
+  real    status_valid_from_ns;
+  logic [31:0] previous_status;
+
+  initial begin
+    poll_on = 1'b0;
+    poll_interval_ns = 1000.0;
+    status_word = '0;
+    fills = '{default: 0};
+    setpoint = 0;
+    selected = 0;
+    governing = 0;
+    excess = 1'b0;
+    group_locked = '{default: 1'b0};
+    group_eligible = '{default: 1'b0};
+    band_armed = '{default: 1'b0};
+    excess_seen_ns = -1.0e9;
+    status_valid_from_ns = 0.0;
+    previous_status = 32'hFFFF_FFFF;
+  end
+
+  function automatic int signed_register(logic [31:0] value);
+    return int'(signed'(value));
+  endfunction
+
+  task automatic take_status();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] value;
+    real started_ns;
+    started_ns = $realtime;
+    apb_read(STATUS_ADDRESS, first);
+    for (int member = 0; member < 4; member++) begin
+      apb_read(12'(FILL_ADDRESS + 4 * member), value);
+      fills[member] = signed_register(value);
+      if (value[31:21] != {11{value[20]}}) begin
+        fail($sformatf("FILL_%s 0x%08h is not sign extended from 21 bits", MEMBER_NAME[member], value));
+      end
+    end
+    apb_read(SETPOINT_ADDRESS, value);
+    setpoint = signed_register(value);
+    apb_read(STATUS_ADDRESS, second);
+
+    // both status reads agree, or the fills are not judged
+    status_word = second;
+    selected = int'(second[1:0]);
+    governing = second[2] ? 2 : 1;
+    excess = second[3];
+    group_locked[1] = second[4];
+    group_locked[2] = second[5];
+    group_eligible[1] = second[6];
+    group_eligible[2] = second[7];
+    if (second[3] || first[3]) begin
+      excess_seen_ns = $realtime;
+    end
+    if (second[1:0] == 2'd3 || second[31:8] != 0) begin
+      fail($sformatf("STATUS 0x%08h has a reserved code or bit", second));
+    end
+    if ($realtime < status_valid_from_ns) begin
+      return;
+    end
+    // A status line waits for a read that began well after the last stimulus, because the snapshot
+    // can be some tens of nanoseconds older than the read.
+    if (second[7:0] != previous_status[7:0] && last_stim_ns < started_ns - 100.0) begin
+      trace($sformatf("kind=status selected=%s governing=%s excess_delay=%0d w_locked=%0d p_locked=%0d w_eligible=%0d p_eligible=%0d fill_w0=%0d fill_w1=%0d fill_p0=%0d fill_p1=%0d setpoint=%0d",
+                      GROUP_NAME[selected], GROUP_NAME[governing], excess, second[4], second[5], second[6], second[7],
+                      fills[0], fills[1], fills[2], fills[3], setpoint));
+      previous_status = second;
+    end
+
+    // a locked member's fill, once inside its band, stays there while EXCESS_DELAY is low
+    for (int member = 0; member < 4; member++) begin
+      int group;
+      bit locked;
+      group = member < 2 ? 1 : 2;
+      locked = first[3 + group] && second[3 + group];
+      if (!locked) begin
+        band_armed[member] = 1'b0;
+      end else if (fills[member] >= guard_low() && fills[member] <= guard_high()) begin
+        band_armed[member] = 1'b1;
+      end else if (band_armed[member] && !excess && !first[3] && $realtime > excess_seen_ns + 20000.0 &&
+                   (fills[member] < guard_low() - 2 || fills[member] > guard_high() + 2)) begin
+        fail($sformatf("fill of %s is %0d, outside its band %0d to %0d", MEMBER_NAME[member], fills[member],
+                       guard_low(), guard_high()));
+        band_armed[member] = 1'b0;
+      end
+      if (first[1:0] == 2'(group) && second[1:0] == 2'(group) &&
+          (fills[member] < guard_low() - 2 || fills[member] > guard_high() + 2)) begin
+        fail($sformatf("group %s selected with the fill of %s at %0d", GROUP_NAME[group], MEMBER_NAME[member],
+                       fills[member]));
+      end
+    end
+  endtask
+
+  int status_requests;
+  int status_served;
+
+  task automatic read_status();
+    int request;
+    status_requests++;
+    request = status_requests;
+    while (status_served < request) begin
+      @(posedge apb_clk);
+    end
+  endtask
+
+  initial begin
+    status_requests = 0;
+    status_served = 0;
+    forever begin
+      int request;
+      while (status_served == status_requests) begin
+        @(posedge apb_clk);
+      end
+      request = status_requests;
+      take_status();
+      status_served = request;
+    end
+  end
+
+  initial begin
+    #1;
+    forever begin
+      while (!poll_on) begin
+        @(posedge apb_clk);
+      end
+      read_status();
+      #(poll_interval_ns);
+    end
+  end
+
+  function automatic int group_fill(int group);
+    int first;
+    first = group == 2 ? 2 : 0;
+    return fills[first] < fills[first + 1] ? fills[first] : fills[first + 1];
+  endfunction
+
+  // Stimulus helpers
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_ns(real time_ns);
+    #(time_ns);
+    @(negedge core_clk);
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    lane_rst_n = '0;
+    signal_fail = 4'h0;
+    stim("kind=reset domain=core value=0");
+    stim("kind=reset domain=apb value=0");
+    wait_ns(60.0);
+    @(negedge apb_clk);
+    core_rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    lane_rst_n = '1;
+    stim("kind=reset domain=core value=1");
+    stim("kind=reset domain=apb value=1");
+    cycles(4);
+    monitor_on = 1'b1;
+    for (int index = 0; index < SETTINGS; index++) begin
+      apb_copy[index] = setting_reset(index);
+      in_force[index] = setting_reset(index);
+    end
+  endtask
+
+  // Wait for a group to be seen at the output
+  task automatic wait_output(int group, real limit_us, string what);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    while (output_group != group) begin
+      @(negedge core_clk);
+      if ($realtime > deadline) begin
+        fail($sformatf("no output from group %s within %.1f us %s", GROUP_NAME[group], limit_us, what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Status fields over a few polls
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, real limit_us, string what);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    read_status();
+    while ((status_word & mask) != value) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("STATUS 0x%08h, waiting for 0x%08h under 0x%08h, %s", status_word, value, mask, what));
+        return;
+      end
+      wait_ns(200.0);
+      read_status();
+    end
+  endtask
+
+  // Line fault on one member: errored beats at once, signal fail after the detection latency,
+  // and signal fail cleared once the last errored beat has passed the member.
+  task automatic fault_start(int member);
+    int first;
+    first = wrap(longint'(member_newest(member)) + 2);
+    add_error(member, first, POSITIONS / 2, 4'hF, ERROR_PAYLOAD);
+    wait_ns(100.0);
+    signal_fail[member] = 1'b1;
+    if (failed_since[member < 2 ? 1 : 2] == 0) begin
+      failed_since[member < 2 ? 1 : 2] = cycle;
+    end
+    stim($sformatf("kind=signal_fail member=%s value=1 fault_from=%0d", MEMBER_NAME[member], first));
+  endtask
+
+  task automatic fault_end(int member);
+    int last;
+    last = member_newest(member);
+    foreach (error_events[index]) begin
+      if (error_events[index].member == member && error_events[index].kind == ERROR_PAYLOAD &&
+          error_events[index].length == POSITIONS / 2) begin
+        error_events[index].length = distance(last, error_events[index].first) + 2;
+      end
+    end
+    wait_ns(200.0);
+    signal_fail[member] = 1'b0;
+    if (!signal_fail[member < 2 ? 0 : 2] && !signal_fail[member < 2 ? 1 : 3]) begin
+      failed_since[member < 2 ? 1 : 2] = 0;
+    end
+    stim($sformatf("kind=signal_fail member=%s value=0 fault_to=%0d", MEMBER_NAME[member], last));
+  endtask
+
+  // Lane reset alone, with lane words in the first cycle after it ends
+  task automatic lane_reset_assert(int n);
+    @(negedge lane_clk[n]);
+    lane_rst_n[n] = 1'b0;
+    stim($sformatf("kind=reset domain=lane lane=%0d value=0", n));
+  endtask
+
+  task automatic lane_reset_release(int n);
+    @(negedge lane_clk[n]);
+    lane_rst_n[n] = 1'b1;
+    stim($sformatf("kind=reset domain=lane lane=%0d value=1", n));
+    if (!lane_valid[n]) begin
+      fail($sformatf("no word on lane %0d in the first cycle after its reset", n));
+    end
+  endtask
+
+  // A member's route changes while its lanes are held in reset
+  task automatic reroute(int member, real change_beats, real outage_ns);
+    for (int n = 4 * member; n < 4 * member + 4; n++) begin
+      lane_rst_n[n] = 1'b0;
+    end
+    for (int n = 4 * member; n < 4 * member + 4; n++) begin
+      stim($sformatf("kind=reset domain=lane lane=%0d value=0", n));
+    end
+    wait_ns(20.0);
+    for (int n = 4 * member; n < 4 * member + 4; n++) begin
+      lane_enable[n] = 1'b0;
+    end
+    wait_ns(outage_ns);
+    member_delay_ns[member] += change_beats * lane_period_ns;
+    stim($sformatf("kind=lane_delay member=%s beats=%.1f", MEMBER_NAME[member], member_delay_ns[member] / lane_period_ns));
+    for (int n = 4 * member; n < 4 * member + 4; n++) begin
+      lane_origin[n] = 40.0 + member_delay_ns[member];
+      lane_enable[n] = 1'b1;
+    end
+    wait_ns(20.0);
+    for (int n = 4 * member; n < 4 * member + 4; n++) begin
+      lane_rst_n[n] = 1'b1;
+    end
+    for (int n = 4 * member; n < 4 * member + 4; n++) begin
+      stim($sformatf("kind=reset domain=lane lane=%0d value=1", n));
+    end
+  endtask
+
+  // Check that the output moved to a group at a frame start, soon after a command
+  task automatic expect_frame_switch(int group, longint since_cycle, int limit_cycles, string what);
+    wait_output(group, 10.0, what);
+    if (switch_cycle < since_cycle || !switch_at_frame_start) begin
+      fail($sformatf("switch to %s at position %0d, not at a frame start, %s", GROUP_NAME[group], switch_position,
+                     what));
+    end else if (switch_cycle > since_cycle + limit_cycles) begin
+      fail($sformatf("switch to %s %0d cycles %s, after a later frame start", GROUP_NAME[group],
+                     switch_cycle - since_cycle, what));
+    end
+  endtask
+
+  // Check that the output left a failed group at once, without a gap or a slip
+  task automatic expect_immediate_switch(int group, longint since_cycle, string what);
+    cycles(12);
+    if (output_group != group || switch_cycle < since_cycle || switch_cycle > since_cycle + 7) begin
+      fail($sformatf("output on %s %0d cycles after %s, expected %s within 7", GROUP_NAME[output_group],
+                     switch_cycle - since_cycle, what, GROUP_NAME[group]));
+    end
+  endtask
+
+  task automatic expect_steady(int group, real time_ns, string what);
+    int changes;
+    changes = selection_changes;
+    wait_ns(time_ns);
+    if (selection_changes != changes || output_group != group) begin
+      fail($sformatf("output left group %s %s", GROUP_NAME[group], what));
+    end
+  endtask
+
+  task automatic check_member_status();
+    logic [31:0] value;
+    for (int member = 0; member < 4; member++) begin
+      logic [7:0] map;
+      int mfas;
+      for (int n = 0; n < 4; n++) begin
+        map[2 * n +: 2] = 2'(member_logical[member][n]);
+      end
+      apb_read(12'(MEMBER_STATUS_ADDRESS + 32 * member), value);
+      if (value[7:0] != 8'hFF || value[15:8] != map || value[16] != signal_fail[member] || value[31:17] != 0) begin
+        fail($sformatf("MEMBER_STATUS of %s is 0x%08h, expected lanes, locks and map 0x%02h", MEMBER_NAME[member],
+                       value, map));
+      end
+      apb_read(12'(MEMBER_OH0_ADDRESS + 32 * member), value);
+      mfas = int'(value[7:0]);
+      if (value != {header_map(mfas), header_iid(member), header_stat(member, mfas), 8'(mfas)}) begin
+        fail($sformatf("MEMBER_OH0 of %s is 0x%08h", MEMBER_NAME[member], value));
+      end
+      apb_read(12'(MEMBER_OH1_ADDRESS + 32 * member), value);
+      if (value != {header_avail(member, mfas), 4'b0, header_gid(member, mfas)}) begin
+        fail($sformatf("MEMBER_OH1 of %s is 0x%08h for MFAS %0d", MEMBER_NAME[member], value, mfas));
+      end
+      if (distance(member_newest(member), mfas * FRAME_BEATS + 1) > 2 * FRAME_BEATS) begin
+        fail($sformatf("MEMBER_OH0 of %s holds MFAS %0d, which is not recent", MEMBER_NAME[member], mfas));
+      end
+      apb_read(12'(MEMBER_ERRORS_ADDRESS + 32 * member), value);
+      if (value != 0) begin
+        fail($sformatf("MEMBER_ERRORS of %s is 0x%08h", MEMBER_NAME[member], value));
+      end
+      apb_read(12'(MEMBER_POSITION_ADDRESS + 32 * member), value);
+      if (value[31:21] != 0 || distance(member_newest(member), int'(value)) < 0 ||
+          distance(member_newest(member), int'(value)) > 200) begin
+        fail($sformatf("MEMBER_POSITION of %s is %0d with the lanes at %0d", MEMBER_NAME[member], value,
+                       member_newest(member)));
+      end
+    end
+  endtask
+
+  // Register map before any lock
+  task automatic check_register_map();
+    logic [31:0] value;
+    logic error;
+    logic [11:0] unlisted [9];
+    unlisted = '{12'h024, 12'h03C, 12'h060, 12'h094, 12'h0FC, 12'h100, 12'hFFC, 12'h006, 12'h041};
+    apb_read(ID_ADDRESS, value);
+    if (value != ID_VALUE) begin
+      fail($sformatf("ID reads 0x%08h", value));
+    end
+    for (int index = 0; index < SETTINGS; index++) begin
+      apb_read(12'(4 + 4 * index), value);
+      if (value != setting_reset(index)) begin
+        fail($sformatf("setting 0x%03h resets to 0x%08h", 12'(4 + 4 * index), value));
+      end
+    end
+    apb_read(SETTINGS_STATUS_ADDRESS, value);
+    if (value != 0) begin
+      fail($sformatf("SETTINGS_STATUS reads 0x%08h after reset", value));
+    end
+
+    // read-only registers ignore writes
+    apb_transfer(1'b1, ID_ADDRESS, 32'hFFFF_FFFF, value, error);
+    if (error !== 1'b0) begin
+      fail("apb_pslverr on a write to ID");
+    end
+    apb_transfer(1'b1, SWITCH_COUNT_ADDRESS, 32'h0000_1234, value, error);
+    if (error !== 1'b0) begin
+      fail("apb_pslverr on a write to SWITCH_COUNT");
+    end
+    apb_read(ID_ADDRESS, value);
+    if (value != ID_VALUE) begin
+      fail($sformatf("ID reads 0x%08h after a write", value));
+    end
+
+    // unlisted and misaligned addresses
+    foreach (unlisted[index]) begin
+      logic [11:0] address;
+      address = unlisted[index];
+      apb_transfer(1'b0, address, 32'h0, value, error);
+      if (error !== 1'b1 || value != 0) begin
+        fail($sformatf("read of 0x%03h gives 0x%08h with apb_pslverr %b", address, value, error));
+      end
+      apb_transfer(1'b1, address, 32'hFFFF_FFFF, value, error);
+      if (error !== 1'b1) begin
+        fail($sformatf("write of 0x%03h without apb_pslverr", address));
+      end
+    end
+
+    // unused bits read as zero, and PENDING rises with a write
+    for (int index = 0; index < SETTINGS; index++) begin
+      apb_write(12'(4 + 4 * index), 32'hFFFF_FFFF);
+      if (index == 0) begin
+        apb_read(SETTINGS_STATUS_ADDRESS, value);
+        if (value != 32'h1) begin
+          fail($sformatf("SETTINGS_STATUS reads 0x%08h just after a settings write", value));
+        end
+      end
+      apb_read(12'(4 + 4 * index), value);
+      if (value != setting_mask(index)) begin
+        fail($sformatf("setting 0x%03h reads 0x%08h after writing ones", 12'(4 + 4 * index), value));
+      end
+      apb_write(12'(4 + 4 * index), setting_reset(index));
+    end
+    wait_settings();
+    for (int index = 0; index < SETTINGS; index++) begin
+      apb_read(12'(4 + 4 * index), value);
+      if (value != setting_reset(index)) begin
+        fail($sformatf("setting 0x%03h reads 0x%08h after restoring it", 12'(4 + 4 * index), value));
+      end
+    end
+  endtask
+
+  // Wait until the output reaches a beat of its frame, to time a command against the next frame start
+  task automatic wait_output_beat(int target);
+    while (!(output_group != 0 && have_last && beat_of(last_position) >= target &&
+             beat_of(last_position) < target + 200)) begin
+      cycles(8);
+    end
+  endtask
+
+  task automatic wait_output_window(int low, int high);
+    if (!(output_group != 0 && have_last && beat_of(last_position) >= low && beat_of(last_position) <= high)) begin
+      wait_output_beat(low);
+    end
+  endtask
+
+  // All four lane clocks of a member stop for a while
+  task automatic member_clock_stop(int member, real time_ns);
+    stim($sformatf("kind=valid_stop member=%s lane=all clock=1 ns=%.0f", MEMBER_NAME[member], time_ns));
+    for (int n = 4 * member; n < 4 * member + 4; n++) begin
+      lane_clock_enable[n] = 1'b0;
+    end
+    wait_ns(time_ns);
+    for (int n = 4 * member; n < 4 * member + 4; n++) begin
+      lane_clock_enable[n] = 1'b1;
+    end
+  endtask
+
+  task automatic wait_setpoint(int goal, real limit_us, string what);
+    real deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    read_status();
+    while (setpoint != goal) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("SETPOINT %0d, waiting for %0d, %s", setpoint, goal, what));
+        return;
+      end
+      wait_ns(400.0);
+      read_status();
+    end
+  endtask
+
+  task automatic expect_near(string name, int value, int expected, int margin);
+    if (value < expected - margin || value > expected + margin) begin
+      fail($sformatf("%s is %0d, expected %0d +/- %0d", name, value, expected, margin));
+    end
+  endtask
+
+  // All four lanes of a member stop for a while, so it delivers no beats but keeps its lane skew
+  task automatic member_pause(int member, real time_ns);
+    stim($sformatf("kind=valid_stop member=%s lane=all ns=%.0f", MEMBER_NAME[member], time_ns));
+    for (int n = 4 * member; n < 4 * member + 4; n++) begin
+      lane_valid_enable[n] = 1'b0;
+    end
+    wait_ns(time_ns);
+    for (int n = 4 * member; n < 4 * member + 4; n++) begin
+      lane_valid_enable[n] = 1'b1;
+    end
+  endtask
+
+  // Governance must leave a group soon after it stops delivering
+  task automatic expect_governing_soon(int group, string what);
+    real start;
+    start = $realtime;
+    read_status();
+    while (governing != group && $realtime < start + 400.0) begin
+      read_status();
+    end
+    if (governing != group) begin
+      fail($sformatf("governance still with %s %.0f ns %s", GROUP_NAME[governing], $realtime - start, what));
+    end
+  endtask
+
+  // Sustained traffic at 100 ppm across the multiframe wrap, with P 4.5 beats behind W: closer than
+  // HYST, so W keeps governing after the acquisition
+  task automatic run_workload();
+    real delay [4];
+    real window_start;
+    real window_ns;
+    int  first_governing;
+    int  changes;
+    delay = '{0.0, 2.0, 4.5, 6.5};
+    configure(100.0, 251, 5200, delay);
+    power_up();
+    write_setting(DPLL_GAIN, {18'd0, 6'd26, 2'd0, 6'd38});
+    write_setting(DPLL_SLEW, 32'd64);
+    write_setting(GOVERN, {16'd64, 16'd16});
+    wait_settings();
+    poll_interval_ns = 2000.0;
+    poll_on = 1'b1;
+    wait_output(1, 40.0, "from power-up");
+    wait_ns(2000.0);
+    read_status();
+    first_governing = governing;
+    changes = selection_changes;
+    if (governing != 1) begin
+      fail("P governs although it is only 4.5 beats behind W, inside HYST");
+    end
+
+    measure_on = 1'b1;
+    measured_words = 0;
+    window_start = $realtime;
+    repeat (14) begin
+      wait_ns(400.0);
+      read_status();
+      if (governing != first_governing) begin
+        fail($sformatf("governance moved to %s with near-equal delays", GROUP_NAME[governing]));
+        first_governing = governing;
+      end
+      if (setpoint != fill_target()) begin
+        fail($sformatf("SETPOINT %0d with near-equal delays, expected %0d", setpoint, fill_target()));
+      end
+      expect_near("governing fill", group_fill(governing), fill_target(), 3);
+    end
+    measure_on = 1'b0;
+    window_ns = $realtime - window_start;
+    $display("FIGURE output_gbps %.3f", real'(measured_words) * 256.0 / window_ns);
+    if (output_wraps == 0) begin
+      fail("no multiframe wrap at the output");
+    end
+    if (selection_changes != changes) begin
+      fail($sformatf("%0d changes of the output group in steady traffic", selection_changes - changes));
+    end
+  endtask
+
+  // Commanded switches, signal fails on each group, stale beats and the register map, at the
+  // default loop settings
+  task automatic run_switching();
+    real delay [4];
+    longint since;
+    logic [31:0] value;
+    delay = '{0.0, 1.0, 100.0, 101.0};
+    configure(-100.0, 252, 5000, delay);
+    power_up();
+    check_register_map();
+    poll_on = 1'b1;
+    wait_output(1, 40.0, "from power-up");
+    check_member_status();
+
+    // signal fail on the standby group, then on the selected one, which returns at a frame start
+    fault_start(3);
+    expect_steady(1, 400.0, "on a signal fail of the standby group");
+    fault_end(3);
+    expect_steady(1, 400.0, "after the standby group recovered");
+    wait_output_window(0, 3000);
+    fault_start(0);
+    expect_immediate_switch(2, failed_since[1], "signal fail on W0");
+    wait_ns(300.0);
+    fault_end(0);
+    since = cycle;
+    expect_frame_switch(1, since, 7800, "after W0 recovered");
+
+    // a command meets signal fail of the group it asks for, and takes effect once that group is back
+    wait_output_beat(3600);
+    fault_start(2);
+    write_setting(CONTROL, 32'h1);
+    wait_settings();
+    expect_steady(1, 2500.0, "on CONTROL.SELECT = 1 while P0 has signal fail");
+    fault_end(2);
+    since = cycle;
+    expect_frame_switch(2, since, 7800, "after P0 recovered with P preferred");
+
+    // a commanded switch back to W at the next frame start
+    wait_output_beat(3800);
+    since = cycle;
+    write_setting(CONTROL, 32'h0);
+    wait_settings();
+    expect_frame_switch(1, since, 2600, "after CONTROL.SELECT = 0");
+
+    // P recovers from a fault and W fails 100 ns later: P's stored beats from the fault must not leave
+    wait_ns(300.0);
+    fault_start(2);
+    wait_ns(2000.0);
+    fault_end(2);
+    wait_ns(100.0);
+    fault_start(0);
+    wait_output(2, 3.0, "after W0 failed with P recovering");
+    if (switch_cycle < failed_since[1] + 100) begin
+      fail($sformatf("P taken %0d cycles after W0 failed, before its stale beats were read",
+                     switch_cycle - failed_since[1]));
+    end
+
+    // both groups failing: no output, and the read position runs on
+    wait_ns(300.0);
+    expect_advance = 1'b1;
+    fault_start(3);
+    wait_ns(1000.0);
+    fault_end(0);
+    wait_output(1, 3.0, "after W0 recovered with both groups failed");
+    expect_near("read position step without a group", jump_size,
+                $rtoi(real'(jump_cycles) * core_period_ns * BEATS_PER_NS), 20);
+    expect_advance = 1'b0;
+    fault_end(3);
+    expect_steady(1, 1000.0, "after both groups recovered");
+
+    apb_read(SWITCH_COUNT_ADDRESS, value);
+    if (value != 32'(selection_changes)) begin
+      fail($sformatf("SWITCH_COUNT %0d after %0d changes of the output group", value, selection_changes));
+    end
+  endtask
+
+  // P locks first, W locks 400 beats later and governs. W fails and recovers, the W0 lane clocks
+  // stop and W relocks, and at last a W0 lane is held in reset.
+  task automatic run_later_working();
+    real delay [4];
+    longint since;
+    delay = '{400.0, 401.0, 0.0, 1.0};
+    configure(0.0, 252, 5000, delay);
+    power_up();
+    write_setting(FILL_TARGET, 32'd480);
+    fast_loop();
+    poll_on = 1'b1;
+
+    // P is taken first by the acquisition, and W, once locked, governs and slews to T
+    wait_status(32'h0000_0020, 32'h0000_0020, 40.0, "waiting for P to lock ahead of W");
+    for (int count = 0; count < 10 && (group_fill(2) < 0 || group_fill(2) > 2000); count++) begin
+      read_status();
+    end
+    expect_near("P fill after the acquisition", group_fill(2), fill_target(), 40);
+    wait_output(1, 20.0, "once W locked");
+    wait_status(32'h0000_0004, 32'h0, 5.0, "waiting for W to govern");
+    wait_setpoint(fill_target(), 15.0, "while W slews in");
+    wait_ns(2000.0);
+    read_status();
+    expect_near("W fill after the slew", group_fill(1), fill_target(), 20);
+    expect_near("P fill after the slew", group_fill(2), fill_target() + 400, 20);
+
+    // signal fail of the later group: P at once, governance and setpoint stay
+    wait_output_window(0, 3000);
+    fault_start(0);
+    expect_immediate_switch(2, failed_since[1], "signal fail on W0");
+    read_status();
+    if (governing != 1 || setpoint != fill_target()) begin
+      fail($sformatf("signal fail on W0 moved governance to %s or SETPOINT to %0d", GROUP_NAME[governing],
+                     setpoint));
+    end
+    wait_ns(300.0);
+    fault_end(0);
+    since = cycle;
+    expect_frame_switch(1, since, 7800, "after W0 recovered");
+
+    // the W0 lane clocks stop: W loses lock, P governs and is taken at once, and W0 relocks
+    wait_ns(1000.0);
+    since = cycle;
+    member_clock_stop(0, 60.0);
+    if (output_group != 2 || switch_cycle < since) begin
+      fail("output still on W after the W0 lane clocks stopped");
+    end
+    read_status();
+    if (governing != 2) begin
+      fail("governance stayed with W after the W0 lane clocks stopped");
+    end
+    expect_near("SETPOINT with P governing", setpoint, group_fill(2), 20);
+    wait_status(32'h0000_0014, 32'h0000_0010, 40.0, "waiting for W to relock and govern");
+    wait_output(1, 10.0, "after W0 relocked");
+
+    // a lane of the governing group held in reset: P governs and is taken at once
+    wait_ns(1500.0);
+    lane_reset_assert(1);
+    expect_governing_soon(2, "after a W0 lane was held in reset");
+    if (output_group != 2) begin
+      fail("output still on W with a W0 lane held in reset");
+    end
+    expect_steady(2, 2500.0, "while a W0 lane is held in reset");
+  endtask
+
+  // W locks first and P governs 400 beats later. P fails on standby, then returns 800 beats earlier.
+  task automatic run_later_protect();
+    real delay [4];
+    int changes;
+    delay = '{0.0, 1.0, 400.0, 401.0};
+    configure(100.0, 252, 5000, delay);
+    power_up();
+    write_setting(FILL_TARGET, 32'd300);
+    write_setting(GUARD, {16'd900, 16'd64});
+    fast_loop();
+    poll_on = 1'b1;
+    wait_output(1, 40.0, "from power-up with W ahead");
+    read_status();
+    expect_near("W fill after the acquisition", group_fill(1), fill_target(), 8);
+    wait_status(32'h0000_0024, 32'h0000_0024, 10.0, "waiting for P to lock and govern");
+    wait_setpoint(fill_target(), 15.0, "while P slews in");
+    wait_ns(2000.0);
+    read_status();
+    expect_near("W fill after the slew", group_fill(1), fill_target() + 400, 20);
+
+    // signal fail of the later, standby group
+    fault_start(2);
+    expect_steady(1, 1000.0, "on a signal fail of the later standby group");
+    read_status();
+    if (governing != 2) begin
+      fail("governance left P on its signal fail");
+    end
+    fault_end(2);
+    expect_steady(1, 800.0, "after P0 recovered");
+
+    // P is lost and comes back 400 beats ahead of W, above its band, and the setpoint comes down
+    changes = selection_changes;
+    fork
+      reroute(2, -800.0, 1000.0);
+      reroute(3, -800.0, 1000.0);
+    join
+    wait_ns(200.0);
+    read_status();
+    if (governing != 1) begin
+      fail("governance stayed with P while its lanes were in reset");
+    end
+    expect_near("SETPOINT after P was lost", setpoint, fill_target() + 400, 20);
+    wait_status(32'h0000_00A0, 32'h0000_00A0, 50.0, "waiting for P to become eligible again");
+    if (setpoint > fill_target() + 300 || setpoint < fill_target() || group_fill(2) > guard_high() + 1) begin
+      fail($sformatf("P eligible with SETPOINT %0d and P at %0d", setpoint, group_fill(2)));
+    end
+    if (selection_changes != changes) begin
+      fail("output left W while P came back");
+    end
+
+  endtask
+
+  // The only healthy group is locked but outside the band when the other is lost, and once that
+  // group returns further behind than the band allows, its rise stops with EXCESS_DELAY
+  task automatic run_outside_band();
+    real delay [4];
+    delay = '{1500.0, 1501.0, 0.0, 1.0};
+    configure(-100.0, 252, 1000, delay);
+    power_up();
+    fast_loop();
+    poll_on = 1'b1;
+    wait_output(1, 40.0, "from power-up with W locking first");
+    wait_status(32'h0000_0020, 32'h0000_0020, 20.0, "waiting for P to lock");
+    wait_ns(1000.0);
+    read_status();
+    if (group_fill(2) < guard_high() || (status_word & 32'h80) != 0 || governing != 1) begin
+      fail($sformatf("P locked at %0d with STATUS 0x%08h", group_fill(2), status_word));
+    end
+
+    // W stops delivering, and P is loaded and taken
+    member_pause(0, 80.0);
+    wait_output(2, 3.0, "after W was lost with P outside the band");
+    read_status();
+    expect_near("P fill after the reload", group_fill(2), fill_target(), 20);
+    expect_steady(2, 1500.0, "after the reload");
+
+    // W relocks far behind and governs; the rise stops at P's upper guard
+    wait_status(32'h0000_0008, 32'h0000_0008, 40.0, "waiting for EXCESS_DELAY");
+    wait_ns(1500.0);
+    read_status();
+    if (fills[2] > guard_high() || fills[3] > guard_high() || group_fill(2) < guard_high() - 40 || !excess ||
+        governing != 1) begin
+      fail($sformatf("P at %0d, EXCESS_DELAY %b and governing %s with W 1500 beats behind", group_fill(2), excess,
+                     GROUP_NAME[governing]));
+    end
+    if (output_group != 2) begin
+      fail("output left P while W was out of its band");
+    end
+  endtask
+
+  // Settings that show at once whether the core took the reset values: P preferred, and the later
+  // group W held at T = 300 below GUARD.LOW = 400, which the reset value of 64 would let back in
+  task automatic program_witness();
+    write_setting(CONTROL, 32'h1);
+    write_setting(FILL_TARGET, 32'd300);
+    write_setting(GUARD, {16'd960, 16'd400});
+    write_setting(MEMBER_CFG, 32'h0000_0002);
+  endtask
+
+  task automatic expect_witness(string what);
+    repeat (4) begin
+      read_status();
+      if (selected != 2 || group_eligible[1] || group_fill(1) >= 400) begin
+        fail($sformatf("settings in force lost %s: selected %s, W eligible %0d at %0d", what, GROUP_NAME[selected],
+                       group_eligible[1], group_fill(1)));
+        return;
+      end
+      wait_ns(200.0);
+    end
+  endtask
+
+  // Core reset alone after programming, then APB resets after an even and an odd number of writes
+  // and one just after a write
+  task automatic run_resets();
+    real delay [4];
+    logic [31:0] value;
+    int changes;
+    delay = '{200.0, 201.0, 0.0, 1.0};
+    configure(100.0, 252, 5000, delay);
+    power_up();
+    program_witness();
+    write_setting(DPLL_GAIN, {18'd0, 6'd34, 2'd0, 6'd42});
+    write_setting(DPLL_SLEW, 32'd8);
+    wait_settings();
+    poll_on = 1'b1;
+    wait_output(2, 45.0, "from power-up with P preferred");
+    wait_setpoint(300, 10.0, "with FILL_TARGET 300");
+    wait_ns(1500.0);
+    read_status();
+    expect_near("W fill with FILL_TARGET 300", group_fill(1), 300, 10);
+    expect_witness("after programming");
+
+    // core_rst_n alone
+    poll_on = 1'b0;
+    wait_ns(300.0);
+    core_rst_n = 1'b0;
+    stim("kind=reset domain=core value=0");
+    cycles(4);
+    monitor_on = 1'b0;
+    cycles(4);
+    for (int count = 0; count < 8; count++) begin
+      if (odu_valid !== 1'b0) begin
+        fail("odu_valid during core_rst_n");
+      end
+      cycles(1);
+    end
+    core_rst_n = 1'b1;
+    stim("kind=reset domain=core value=1");
+    have_last = 1'b0;
+    pending_marker = 1'b0;
+    output_group = 0;
+    changes = selection_changes;
+    status_valid_from_ns = $realtime + 2500.0;
+    band_armed = '{default: 1'b0};
+    monitor_on = 1'b1;
+    wait_output(2, 40.0, "after core_rst_n alone");
+    wait_ns(2500.0);
+    poll_on = 1'b1;
+    wait_setpoint(300, 10.0, "after core_rst_n, with FILL_TARGET 300 reloaded");
+    wait_ns(1500.0);
+    read_status();
+    expect_near("W fill after core_rst_n", group_fill(1), 300, 10);
+    expect_witness("after core_rst_n");
+    apb_read(SWITCH_COUNT_ADDRESS, value);
+    if (value != 32'(selection_changes - changes)) begin
+      fail($sformatf("SWITCH_COUNT %0d after core_rst_n and %0d changes", value, selection_changes - changes));
+    end
+
+    // apb_presetn alone after six writes, after four more, and one cycle after a write. A write carries
+    // the whole APB copy, so the witness settings are written again after each reset.
+    poll_on = 1'b0;
+    apb_reset_pulse(1'b0, 0, 32'h0);
+    expect_witness("after apb_presetn following six writes");
+    program_witness();
+    wait_settings();
+    apb_reset_pulse(1'b0, 0, 32'h0);
+    expect_witness("after apb_presetn following four writes");
+    program_witness();
+    wait_settings();
+    apb_reset_pulse(1'b1, CONTROL, 32'h1);
+    expect_witness("after apb_presetn just after a write");
+    expect_settings_kept("after apb_presetn just after a write");
+  endtask
+
+  // APB reset alone, with the first transfer in the first cycle after it ends
+  task automatic apb_reset_pulse(bit with_write, int index, logic [31:0] value);
+    logic [31:0] read_value;
+    apb_take_turn();
+    @(negedge apb_clk);
+
+    // a settings write whose acknowledge cannot have returned when the reset is asserted
+    if (with_write) begin
+      stim($sformatf("kind=apb_write addr=0x%03h data=0x%08h", 12'(4 + 4 * index), value));
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b1;
+      apb_paddr = 12'(4 + 4 * index);
+      apb_pwdata = value;
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      @(negedge apb_clk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+    end
+    apb_presetn = 1'b0;
+    stim("kind=reset domain=apb value=0");
+    repeat (6) @(negedge apb_clk);
+    apb_presetn = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ID_ADDRESS;
+    stim("kind=reset domain=apb value=1");
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    #2.5;
+    if (apb_pready !== 1'b1 || apb_prdata != ID_VALUE || apb_pslverr !== 1'b0) begin
+      fail($sformatf("first read after apb_presetn: pready %b prdata 0x%08h pslverr %b", apb_pready, apb_prdata,
+                     apb_pslverr));
+    end
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_serving++;
+    for (int setting = 0; setting < SETTINGS; setting++) begin
+      apb_copy[setting] = setting_reset(setting);
+      apb_read(12'(4 + 4 * setting), read_value);
+      if (read_value != setting_reset(setting)) begin
+        fail($sformatf("setting 0x%03h reads 0x%08h after apb_presetn", 12'(4 + 4 * setting), read_value));
+      end
+    end
+    apb_read(SETTINGS_STATUS_ADDRESS, read_value);
+    if (read_value != 0) begin
+      fail("SETTINGS_STATUS.PENDING after apb_presetn");
+    end
+  endtask
+
+  // The core keeps P preferred and the CRC check off through each APB reset
+  task automatic expect_settings_kept(string what);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int header;
+    apb_read(12'(MEMBER_ERRORS_ADDRESS + 64), count_before);
+    header = wrap(longint'(mfas_of(wrap(longint'(member_newest(2)) + 40)) + 1) * FRAME_BEATS + 1);
+    add_error(2, header, 1, 4'b1000, ERROR_CRC);
+    trace($sformatf("kind=status injected=crc_error member=P0 mfas=%0d", mfas_of(header)));
+    expect_steady(2, 3000.0, what);
+    apb_read(12'(MEMBER_ERRORS_ADDRESS + 64), count_after);
+    if (count_after != count_before) begin
+      fail($sformatf("P0 counted a CRC error with the check off, %s", what));
+    end
+  endtask
+
+  // Watchdog
+  initial begin
+    #1;
+    #(120000.0);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  initial begin
+    core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    lane_rst_n = '0;
+    signal_fail = 4'h0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    lane_period_ns = LANE_PERIOD_NS;
+    start_position = 0;
+    for (int index = 0; index < SETTINGS; index++) begin
+      apb_copy[index] = setting_reset(index);
+      in_force[index] = setting_reset(index);
+    end
+    for (int n = 0; n < 16; n++) begin
+      lane_enable[n] = 1'b0;
+      lane_member[n] = n / 4;
+      lane_logical[n] = n % 4;
+      lane_rotation[n] = 0;
+      lane_period[n] = LANE_PERIOD_NS;
+      lane_origin[n] = 0.0;
+      lane_origin_position[n] = 0;
+      lane_valid_enable[n] = 1'b1;
+      lane_clock_enable[n] = 1'b1;
+    end
+    error_events.delete();
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 1.0;
+    end
+    seed_random(seed);
+    $display("SCENARIO run=%s seed=%0d", test_name, seed);
+
+    case (test_name)
+      "workload": run_workload();
+      "switching": run_switching();
+      "later_working": run_later_working();
+      "later_protect": run_later_protect();
+      "outside_band": run_outside_band();
+      "resets": run_resets();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
