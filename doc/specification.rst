@@ -702,10 +702,18 @@ The scenarios are grouped into eleven runs of ``member_rx_tb``: ``workload``, ``
        ``apb_presetn`` after an odd and an even number of writes and 10 ns after a write
      - settings in force, relock, the first transfer after each release
    * - APB register map
-     - reset values, ``apb_pslverr``, snapshot consistency, ``PENDING``
+     - reset values, ``apb_pslverr`` and ``PENDING``
 
 The top's scenarios are grouped into six runs of ``realigner_tb``: ``workload``, ``switching``,
 ``later_working``, ``later_protect``, ``outside_band`` and ``resets``.
+
+Some behaviour is not covered by the benches yet. The consistency of the fields within one status
+snapshot and an APB transfer during ``apb_presetn`` are not tested. A switch at beat 0 of a frame
+cannot be told from one at beat 1 at the output, because both groups carry the same markers. The
+core's rule to ignore request edges during an APB reset cannot be seen at any port, because the
+settings transfer register is never reset, so a bench with that rule removed still passes. At the
+top the four lanes of each member share one clock phase, and lane skew is covered only by the
+partition's bench.
 
 Short scripts of our own cover what the sign-off command does not: a scan shift simulation through
 every chain of every level, a four-state simulation in which no control output is unknown after
