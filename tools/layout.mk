@@ -17,14 +17,21 @@ NETLIST_member_rx ?= $(SYNTH_BUILD)/member_rx/synth/member_rx.v
 NETLIST_realigner ?= $(SYNTH_BUILD)/realigner/synth/realigner.v
 SDC_member_rx ?= constraints/member_rx.func.sdc
 SDC_realigner ?= constraints/realigner.func.sdc
+SHIFT_SDC_member_rx ?= constraints/member_rx.shift.sdc
+SHIFT_SDC_realigner ?= constraints/realigner.shift.sdc
 
 LAYOUT_COMMON := flow/common.tcl flow/constraints.tcl flow/checks.tcl flow/layout_settings.py \
 	tools/layout.mk $(LAYOUT_HOOKS)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.py flow/macros.py flow/$(1)/settings.tcl \
 	flow/pdn_$(1).tcl $(NETLIST_$(1)) $(SDC_$(1)) $(LAYOUT_COMMON)
-PLACE_INPUTS = flow/place.tcl flow/report.tcl flow/$(1)/settings.tcl $(SDC_$(1)) $(LAYOUT_COMMON) \
+SCAN_INPUTS = flow/scan.tcl flow/scan.py flow/$(1)/settings.tcl $(SDC_$(1)) $(LAYOUT_COMMON) \
 	$(LAYOUT_BUILD)/$(1)/floorplan/$(1).odb
-PARTITION_VIEWS := $(LAYOUT_BUILD)/member_rx/abstract
+PLACE_INPUTS = flow/place.tcl flow/report.tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) \
+	$(LAYOUT_BUILD)/$(1)/scan/$(1).odb
+PARTITION_VIEWS := $(LAYOUT_BUILD)/member_rx/views
+PLACED_ABSTRACT := $(LAYOUT_BUILD)/member_rx/abstract
+PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/member_rx.lef \
+	$(foreach corner,slow typical fast,$(PARTITION_VIEWS)/member_rx_$(corner).lib)
 
 stamps = $(patsubst %,$(LAYOUT_STAMPS)/%.md5,$(1))
 
@@ -35,13 +42,18 @@ $(LAYOUT_STAMPS)/%.md5: % layout-stamp-force
 	@md5sum < $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# One stage of one level: $(1) level, $(2) stage, $(3) input database or empty
+# Constraints of the stitched netlist, which the scan stage writes for every later stage
+FLOW_SDC = $(LAYOUT_BUILD)/$(1)/scan/$(1).func.sdc
+
+# One stage of one level: $(1) level, $(2) stage, $(3) input database or empty, $(4) constraints
+# if not the committed ones
 define run_laypnr
 	@mkdir -p $(LAYOUT_BUILD)/$(1)/$(2)
 	@echo "laypnr: $(1) $(2)"
 	@start=$$(date +%s); \
 	LAYOUT_LEVEL=$(1) LAYOUT_OUT=$(LAYOUT_BUILD)/$(1)/$(2) LAYOUT_IN=$(3) \
-	LAYOUT_NETLIST=$(NETLIST_$(1)) LAYOUT_SDC=$(SDC_$(1)) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	LAYOUT_NETLIST=$(NETLIST_$(1)) LAYOUT_SDC=$(if $(4),$(4),$(SDC_$(1))) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	LAYOUT_SHIFT_SDC=$(SHIFT_SDC_$(1)) \
 	LAYOUT_HOOKS=$(LAYOUT_HOOKS) PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	$(LAYPNR) -exit flow/$(2).tcl > $(LAYOUT_BUILD)/$(1)/$(2)/$(2).log 2>&1; \
 	status=$$?; \
@@ -54,32 +66,103 @@ endef
 $(LAYOUT_BUILD)/member_rx/floorplan/member_rx.odb: $(call stamps,$(call FLOORPLAN_INPUTS,member_rx))
 	$(call run_laypnr,member_rx,floorplan,)
 
-$(LAYOUT_BUILD)/member_rx/place/member_rx.odb: $(call stamps,$(call PLACE_INPUTS,member_rx))
-	$(call run_laypnr,member_rx,place,$(LAYOUT_BUILD)/member_rx/floorplan/member_rx.odb)
+$(LAYOUT_BUILD)/member_rx/scan/member_rx.odb: $(call stamps,$(call SCAN_INPUTS,member_rx))
+	$(call run_laypnr,member_rx,scan,$(LAYOUT_BUILD)/member_rx/floorplan/member_rx.odb)
 
-$(PARTITION_VIEWS)/member_rx.lef: $(call stamps,flow/abstract.tcl $(LAYOUT_COMMON) $(SDC_member_rx) \
+$(LAYOUT_BUILD)/member_rx/place/member_rx.odb: $(call stamps,$(call PLACE_INPUTS,member_rx))
+	$(call run_laypnr,member_rx,place,$(LAYOUT_BUILD)/member_rx/scan/member_rx.odb,$(call FLOW_SDC,member_rx))
+
+$(PLACED_ABSTRACT)/member_rx.lef: $(call stamps,flow/abstract.tcl $(LAYOUT_COMMON) $(SDC_member_rx) \
 		$(LAYOUT_BUILD)/member_rx/place/member_rx.odb)
 	$(call run_laypnr,member_rx,abstract,$(LAYOUT_BUILD)/member_rx/place/member_rx.odb)
 
-$(PARTITION_VIEWS)/member_rx.lib: $(PARTITION_VIEWS)/member_rx.lef
-
 # realigner, on the partition's views
 $(LAYOUT_BUILD)/realigner/floorplan/realigner.odb: $(call stamps,$(call FLOORPLAN_INPUTS,realigner) \
-		$(PARTITION_VIEWS)/member_rx.lef $(PARTITION_VIEWS)/member_rx.lib)
+		$(PARTITION_VIEW_FILES))
 	$(call run_laypnr,realigner,floorplan,)
 
+$(LAYOUT_BUILD)/realigner/scan/realigner.odb: $(call stamps,$(call SCAN_INPUTS,realigner) \
+		$(PARTITION_VIEW_FILES))
+	$(call run_laypnr,realigner,scan,$(LAYOUT_BUILD)/realigner/floorplan/realigner.odb)
+
 $(LAYOUT_BUILD)/realigner/place/realigner.odb: $(call stamps,$(call PLACE_INPUTS,realigner) \
-		$(PARTITION_VIEWS)/member_rx.lef $(PARTITION_VIEWS)/member_rx.lib)
-	$(call run_laypnr,realigner,place,$(LAYOUT_BUILD)/realigner/floorplan/realigner.odb)
+		$(PARTITION_VIEW_FILES))
+	$(call run_laypnr,realigner,place,$(LAYOUT_BUILD)/realigner/scan/realigner.odb,$(call FLOW_SDC,realigner))
+
+$(call FLOW_SDC,member_rx): $(LAYOUT_BUILD)/member_rx/scan/member_rx.odb
+$(call FLOW_SDC,realigner): $(LAYOUT_BUILD)/realigner/scan/realigner.odb
 
 floorplan-member_rx: $(LAYOUT_BUILD)/member_rx/floorplan/member_rx.odb
+scan-member_rx: $(LAYOUT_BUILD)/member_rx/scan/member_rx.odb
+scan-realigner: $(LAYOUT_BUILD)/realigner/scan/realigner.odb
 place-member_rx: $(LAYOUT_BUILD)/member_rx/place/member_rx.odb
 floorplan-realigner: $(LAYOUT_BUILD)/realigner/floorplan/realigner.odb
 place-realigner: $(LAYOUT_BUILD)/realigner/place/realigner.odb
-layout-member_rx: place-member_rx $(PARTITION_VIEWS)/member_rx.lef
+layout-member_rx: place-member_rx $(PLACED_ABSTRACT)/member_rx.lef
 layout-realigner: place-realigner
 layout: layout-member_rx layout-realigner
-.PHONY: floorplan-member_rx place-member_rx floorplan-realigner place-realigner
+.PHONY: floorplan-member_rx scan-member_rx place-member_rx floorplan-realigner scan-realigner place-realigner
+
+# Back end: clock trees, routing, ECO, final views, partition views and GDS
+BACK_COMMON = flow/scenes.tcl flow/report_scenes.tcl flow/checks.tcl flow/$(1)/settings.tcl \
+	$(LAYOUT_COMMON) $(call FLOW_SDC,$(1)) $(SHIFT_SDC_$(1))
+TOP_VIEWS_realigner = $(PARTITION_VIEW_FILES)
+
+define back_end_rules
+$(LAYOUT_BUILD)/$(1)/cts/$(1).odb: $(call stamps,flow/cts.tcl $(call BACK_COMMON,$(1)) $(TOP_VIEWS_$(1)) \
+		$(LAYOUT_BUILD)/$(1)/place/$(1).odb)
+	$$(call run_laypnr,$(1),cts,$(LAYOUT_BUILD)/$(1)/place/$(1).odb,$(call FLOW_SDC,$(1)))
+
+$(LAYOUT_BUILD)/$(1)/route/$(1).odb: $(call stamps,flow/route.tcl $(call BACK_COMMON,$(1)) $(TOP_VIEWS_$(1)) \
+		$(LAYOUT_BUILD)/$(1)/cts/$(1).odb)
+	$$(call run_laypnr,$(1),route,$(LAYOUT_BUILD)/$(1)/cts/$(1).odb,$(call FLOW_SDC,$(1)))
+
+$(LAYOUT_BUILD)/$(1)/eco/$(1).odb: $(call stamps,flow/eco.tcl $(call BACK_COMMON,$(1)) $(TOP_VIEWS_$(1)) \
+		$(LAYOUT_BUILD)/$(1)/route/$(1).odb)
+	$$(call run_laypnr,$(1),eco,$(LAYOUT_BUILD)/$(1)/route/$(1).odb,$(call FLOW_SDC,$(1)))
+
+$(LAYOUT_BUILD)/$(1)/final/$(1).def: $(call stamps,flow/final.tcl $(call BACK_COMMON,$(1)) $(TOP_VIEWS_$(1)) \
+		$(LAYOUT_BUILD)/$(1)/eco/$(1).odb)
+	$$(call run_laypnr,$(1),final,$(LAYOUT_BUILD)/$(1)/eco/$(1).odb,$(call FLOW_SDC,$(1)))
+
+$(LAYOUT_BUILD)/$(1)/final/$(1).gds: $(call stamps,flow/gds.py $(LAYOUT_BUILD)/$(1)/final/$(1).def $(GDS_BLOCKS_$(1)))
+	@echo "klayout: $(1) gds"
+	@klayout -zz -rd layout_def=$(LAYOUT_BUILD)/$(1)/final/$(1).def -rd gds=$$@ \
+		-rd lefs="$(GDS_LEFS_$(1))" -rd blocks="$(GDS_BLOCKS_$(1))" \
+		-r flow/gds.py > $(LAYOUT_BUILD)/$(1)/final/gds.log 2>&1 || { tail -20 $(LAYOUT_BUILD)/$(1)/final/gds.log; exit 1; }
+	@tail -1 $(LAYOUT_BUILD)/$(1)/final/gds.log
+
+cts-$(1): $(LAYOUT_BUILD)/$(1)/cts/$(1).odb
+route-$(1): $(LAYOUT_BUILD)/$(1)/route/$(1).odb
+eco-$(1): $(LAYOUT_BUILD)/$(1)/eco/$(1).odb
+final-$(1): $(LAYOUT_BUILD)/$(1)/final/$(1).def
+gds-$(1): $(LAYOUT_BUILD)/$(1)/final/$(1).gds
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1)
+endef
+
+GDS_LEFS_member_rx :=
+GDS_BLOCKS_member_rx :=
+GDS_LEFS_realigner := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(PARTITION_VIEWS)/member_rx.lef
+GDS_BLOCKS_realigner := $(LAYOUT_BUILD)/member_rx/final/member_rx.gds
+$(foreach level,member_rx realigner,$(eval $(call back_end_rules,$(level))))
+
+# Partition views, one session per corner
+$(PARTITION_VIEW_FILES) &: $(call stamps,flow/views.tcl $(LAYOUT_COMMON) $(call FLOW_SDC,member_rx) \
+		$(LAYOUT_BUILD)/member_rx/final/member_rx.def)
+	@mkdir -p $(PARTITION_VIEWS)
+	@for corner in SS TT FF; do \
+		echo "laypnr: member_rx views $$corner"; \
+		LAYOUT_LEVEL=member_rx LAYOUT_OUT=$(PARTITION_VIEWS) LAYOUT_IN=$(LAYOUT_BUILD)/member_rx/final/member_rx.odb \
+		LAYOUT_SDC=$(call FLOW_SDC,member_rx) LAYOUT_CORNER=$$corner LAYOUT_THREADS=$(LAYOUT_THREADS) \
+		LAYOUT_SPEF=$(LAYOUT_BUILD)/member_rx/final/member_rx.slow.spef \
+		$(LAYPNR) -exit flow/views.tcl > $(PARTITION_VIEWS)/views_$$corner.log 2>&1 \
+		|| { grep -E 'FLOW-FAIL|ERROR|Error' -A12 $(PARTITION_VIEWS)/views_$$corner.log | head -40; exit 1; }; \
+	done
+
+views-member_rx: $(PARTITION_VIEW_FILES)
+back-end-member_rx: gds-member_rx views-member_rx
+back-end-realigner: gds-realigner
+.PHONY: views-member_rx back-end-member_rx back-end-realigner
 
 # Pictures, drawn from the placed DEF
 IMAGE_LEFS_member_rx :=
@@ -94,7 +177,18 @@ doc/images/$(1)_placement.png: $(call stamps,$(LAYOUT_BUILD)/$(1)/place/$(1).odb
 endef
 $(foreach level,member_rx realigner,$(eval $(call image_rule,$(level))))
 
+define routed_image_rule
+doc/images/$(1)_routed.png: $(call stamps,$(LAYOUT_BUILD)/$(1)/final/$(1).def flow/image.tcl)
+	@mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_BUILD)/$(1)/final/$(1).def IMAGE_PNG=$$@ \
+	IMAGE_LEFS="$(IMAGE_LEFS_$(1))" IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) \
+	$(OPENROAD) -no_init -no_splash -threads 1 -exit flow/image.tcl > $(LAYOUT_BUILD)/$(1)/final/image.log 2>&1
+endef
+$(foreach level,member_rx realigner,$(eval $(call routed_image_rule,$(level))))
+
 layout-images: doc/images/member_rx_placement.png doc/images/realigner_placement.png
+routed-images: doc/images/member_rx_routed.png doc/images/realigner_routed.png
+.PHONY: routed-images
 
 # Floorplan targets on the placed layouts
 check-floorplan: place-member_rx place-realigner

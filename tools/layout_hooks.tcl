@@ -3,3 +3,10 @@
 proc hook_report {} {
   report_failing_paths -format tsv -max_count 200 -file $::out_dir/reports/failing_paths.tsv
 }
+
+# Last timing repair on the routed and extracted database: repair, reroute and extract again,
+# with rounds that make things worse taken back.
+proc hook_routed_repair {} {
+  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 0 \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+}
