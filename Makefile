@@ -19,3 +19,163 @@ synth: $(addprefix synth-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
 
 include $(sort $(wildcard tools/*.mk))
+
+# Continuous integration
+#
+# make ci runs every step in CI_STEPS as its own make call, CI_JOBS at a time, and ends with the
+# count of steps that passed. A failed step does not stop the others, but a step whose inputs
+# failed is skipped. Sign-off runs one at a time, so its steps are chained.
+
+CI_STEPS := ci-model synth-member_rx synth-realigner place-member_rx equiv-place-member_rx ci-floorplan \
+	ci-function-member_rx ci-function-realigner ci-early-member_rx ci-early-realigner
+CI_JOBS ?= 3
+CI_SIGNOFF_CORES ?= $(shell nproc)
+CI_RESULTS := $(BUILD)/ci/results
+CI_LOGS := $(BUILD)/ci/logs
+
+# inputs that must have passed, and steps that must only have ended
+CI_NEEDS_place-member_rx := synth-member_rx
+CI_NEEDS_equiv-place-member_rx := place-member_rx
+CI_NEEDS_ci-floorplan := place-member_rx
+CI_NEEDS_ci-early-member_rx := place-member_rx
+CI_NEEDS_ci-early-realigner := synth-realigner
+CI_AFTER_synth-realigner := ci-model
+CI_AFTER_ci-function-realigner := ci-function-member_rx
+CI_AFTER_ci-early-member_rx := ci-function-realigner
+CI_AFTER_ci-early-realigner := ci-early-member_rx
+
+EARLY_INPUT_member_rx := $(BUILD)/member_rx/place/member_rx.def
+EARLY_INPUT_realigner := $(BUILD)/realigner/synth/realigner.v
+
+.PHONY: ci ci-model ci-function ci-early ci-flow $(addprefix ci-function-,$(LEVELS)) \
+	$(addprefix ci-early-,$(LEVELS)) ci-floorplan
+.NOTPARALLEL: ci-function ci-early
+
+ci:
+	@rm -rf $(CI_RESULTS)
+	@mkdir -p $(CI_RESULTS) $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-step-,$(CI_STEPS)) || exit 1; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_RESULTS)/$$step ]; then cat $(CI_RESULTS)/$$step; else echo "$$step not run"; fi; \
+	  if grep -q ' pass ' $(CI_RESULTS)/$$step 2>/dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+$(foreach step,$(CI_STEPS),$(eval ci-step-$(step): | $(addprefix ci-step-,$(CI_NEEDS_$(step)) $(CI_AFTER_$(step)))))
+
+# One step, timed. The step's result goes to a file, so this rule itself never fails.
+ci-step-%:
+	@for need in $(CI_NEEDS_$*); do \
+	  if ! grep -q ' pass ' $(CI_RESULTS)/$$need 2>/dev/null; then \
+	    echo "ci: $* skipped, $$need did not pass"; echo "$* skipped 0 s" > $(CI_RESULTS)/$*; exit 0; \
+	  fi; \
+	done; \
+	echo "ci: $* started"; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory $* < /dev/null; status=$$?; \
+	took=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then result=pass; else result=FAIL; fi; \
+	echo "$* $$result $$took s" > $(CI_RESULTS)/$*; \
+	echo "ci: $* $$result after $$took s"
+
+# Model tests. pytest exits with 5 when it collects nothing, which fails here like any other code.
+MODEL_TESTS ?= tests
+
+ci-model:
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider $(MODEL_TESTS); status=$$?; \
+	if [ $$status -eq 5 ]; then echo "pytest collected no tests"; fi; exit $$status
+
+# Testbench, mutants and the trace of every bench run. A sign-off verdict other than PARTIAL or
+# OPEN fails the step, as does a missing run log.
+ci-function: $(addprefix ci-function-,$(LEVELS))
+
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	@echo "signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/ci_function_$*"
+	@rm -rf $(BUILD)/signoff/ci_function_$*
+	@signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/ci_function_$* < /dev/null; \
+	status=$$?; \
+	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    $(BUILD)/signoff/ci_function_$*/report.json 2>/dev/null || echo none); \
+	case $$status,$$verdict in 0,PARTIAL|0,OPEN) ;; *) echo "FAIL sign-off of $*: verdict $$verdict, exit $$status"; status=1 ;; esac; \
+	mkdir -p $(CI_LOGS)/trace_$*; runs=0; \
+	for log in $(BUILD)/signoff/ci_function_$*/bench/run.*.log; do \
+	  [ -f "$$log" ] || continue; \
+	  runs=$$((runs + 1)); name=$$(basename "$$log" .log); \
+	  if python3 model/check_trace.py "$$log" > "$(CI_LOGS)/trace_$*/$$name.txt" 2>&1; then \
+	    echo "PASS trace $$name: $$(tail -n 1 "$(CI_LOGS)/trace_$*/$$name.txt")"; \
+	  else \
+	    echo "FAIL trace $$name:"; head -n 20 "$(CI_LOGS)/trace_$*/$$name.txt"; status=1; \
+	  fi; \
+	done; \
+	if [ $$runs -eq 0 ]; then echo "FAIL trace: no bench run logs under $(BUILD)/signoff/ci_function_$*/bench"; status=1; fi; \
+	exit $$status
+
+# Flow through placement of the partition, and equivalence of its last netlist
+ci-flow: place-member_rx equiv-place-member_rx
+
+# Early sign-off: constraints and taps of the placed partition, and the top's constraints on its
+# synthesized netlist
+ci-early: $(addprefix ci-early-,$(LEVELS))
+
+$(addprefix ci-early-,$(LEVELS)): ci-early-%:
+	@echo "signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/ci_early_$*"
+	@rm -rf $(BUILD)/signoff/ci_early_$*
+	@signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) -j $(CI_SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/ci_early_$* < /dev/null; \
+	status=$$?; \
+	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    $(BUILD)/signoff/ci_early_$*/report.json 2>/dev/null || echo none); \
+	if [ "$$status,$$verdict" != 0,PARTIAL ]; then echo "FAIL early sign-off of $*: verdict $$verdict, exit $$status"; exit 1; fi
+
+# Floorplan targets of the placed partition
+ci-floorplan:
+	python3 scripts/check_floorplan.py --level member_rx --layout $(BUILD)/member_rx/place
+
+# Project checks of the targets that sign-off does not measure
+#
+# make own-checks runs every one of them, goes on past a failure, and ends with the count that
+# passed. Each check prints its table and PASS or FAIL as its last line. The simulator's checks
+# (four-state-LEVEL, scan-shift-LEVEL) are in tools/checks.mk.
+
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECK_THREADS ?= 2
+
+OWN_CHECKS := $(addprefix four-state-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) \
+	check-gray-buses check-clock-trees check-flat-timing check-vt-share
+
+.PHONY: own-checks check-gray-buses check-clock-trees check-flat-timing check-vt-share
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own-checks: $$check FAIL"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Gray pointer buses of the partition's lane FIFOs, from its final netlist and parasitics
+check-gray-buses:
+	python3 scripts/check_gray_buses.py --level member_rx --layout $(BUILD)/member_rx/final \
+	    --out $(CHECKS_BUILD)/gray_buses --threads $(CHECK_THREADS)
+
+# Clock trees of the partition alone and of the top with its partitions
+check-clock-trees:
+	python3 scripts/check_clock_trees.py --partition-layout $(BUILD)/member_rx/final \
+	    --top-layout $(BUILD)/realigner/final --out $(CHECKS_BUILD)/clock_trees --threads $(CHECK_THREADS)
+
+# Setup and hold of the top with its partitions read flat
+check-flat-timing:
+	python3 scripts/check_flat_timing.py --partition-layout $(BUILD)/member_rx/final \
+	    --top-layout $(BUILD)/realigner/final --out $(CHECKS_BUILD)/flat_timing --threads $(CHECK_THREADS)
+
+# SLVT share of each level's final netlist
+check-vt-share:
+	python3 scripts/check_vt_share.py --level member_rx=$(BUILD)/member_rx/final/member_rx.v \
+	    --level realigner=$(BUILD)/realigner/final/realigner.v

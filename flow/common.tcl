@@ -35,19 +35,29 @@ if {[info exists partition_master]} {
   read_lef $::env(PARTITION_VIEWS)/$partition_master.lef
 }
 
-# Slow corner timing views
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
-      read_liberty $lib
+# Timing views of one corner, the slow one unless the stage names another (SS, TT or FF)
+# The platform's releases of each group; the folder holds a later fast SIMPLE release too, which
+# the platform's corner lists leave out.
+proc corner_libraries {corner} {
+  global platform
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
     }
   }
+  return $files
+}
+
+set timing_corner [expr {[info exists ::env(LAYOUT_CORNER)] ? $::env(LAYOUT_CORNER) : "SS"}]
+foreach lib [corner_libraries $timing_corner] {
+  read_liberty $lib
 }
 if {[info exists sram_master]} {
   read_liberty $platform/lib/NLDM/$sram_master.lib
 }
 if {[info exists partition_master]} {
-  read_liberty $::env(PARTITION_VIEWS)/$partition_master.lib
+  read_liberty $::env(PARTITION_VIEWS)/${partition_master}_[dict get {SS slow TT typical FF fast} $timing_corner].lib
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}

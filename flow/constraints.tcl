@@ -43,13 +43,13 @@ if {[regexp {There are (\d+) unconstrained endpoints} $setup_messages - count] &
   stop_flow "check_setup counted $count unconstrained endpoints and listed $listed"
 }
 
-# The partitions' scan outputs are tied low until the chains are stitched, which their timing
-# model can't show, so the top's scan outputs behind them are let through until then.
-if {[info exists unstitched_scan_outputs]} {
-  set waived [lsearch -all -inline $unconstrained $unstitched_scan_outputs]
-  set unconstrained [lsearch -all -inline -not $unconstrained $unstitched_scan_outputs]
+# The scan outputs carry the chains only while shifting, so the functional constraints leave
+# them untimed and the shift mode times them.
+if {[info exists shift_only_outputs]} {
+  set waived [lsearch -all -inline $unconstrained $shift_only_outputs]
+  set unconstrained [lsearch -all -inline -not $unconstrained $shift_only_outputs]
   if {[llength $waived]} {
-    puts "Note: [llength $waived] unstitched scan outputs left untimed"
+    puts "Note: [llength $waived] scan outputs left to the shift mode"
   }
 }
 if {[llength $unconstrained]} {

@@ -3,7 +3,7 @@ design = "designs/member_rx.json"
 
 [files]
 synth = "build/member_rx/synth/member_rx.v"
-def = "build/member_rx/place/member_rx.def"
+def = "build/member_rx/final/member_rx.def"
 gds = "build/member_rx/final/member_rx.gds"
 
 [[mode]]
@@ -86,3 +86,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones and the chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, transparent while the launching clock is low"

@@ -3,7 +3,7 @@ design = "designs/realigner.json"
 
 [files]
 synth = "build/realigner/synth/realigner.v"
-def = "build/realigner/place/realigner.def"
+def = "build/realigner/final/realigner.def"
 gds = "build/realigner/final/realigner.gds"
 
 [[mode]]
@@ -20,9 +20,9 @@ name = "fakeram7_256x256"
 
 [[macro]]
 name = "member_rx"
-lef = "build/member_rx/abstract/member_rx.lef"
+lef = "build/member_rx/views/member_rx.lef"
 gds = "build/member_rx/final/member_rx.gds"
-lib = { slow = "build/member_rx/abstract/member_rx_slow.lib", typical = "build/member_rx/abstract/member_rx_typical.lib", fast = "build/member_rx/abstract/member_rx_fast.lib" }
+lib = { slow = "build/member_rx/views/member_rx_slow.lib", typical = "build/member_rx/views/member_rx_typical.lib", fast = "build/member_rx/views/member_rx_fast.lib" }
 
 # crossings
 [[crossing]]

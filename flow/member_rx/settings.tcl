@@ -1,7 +1,7 @@
 # Outline
 # The core is sized so that cells, taps and repair buffers fill 62% of it after placement.
-set core_sites 1622
-set core_rows 191
+set core_sites 1837
+set core_rows 216
 set core_space 1.08
 
 # Layers
@@ -23,3 +23,25 @@ set macro_halo_y 0.0
 
 # Placement
 set place_density 0.68
+
+# Scan
+set scan_chains 8
+set clock_ports {core_clk rx_lane_clk_* test_clk}
+set clock_port_cell BUFx12f_ASAP7_75t_SL
+set shift_only_outputs {scan_out\[*\]}
+
+# Clock trees
+set clock_root_cell BUFx12f_ASAP7_75t_SL
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 30
+set first_branch_ports {rx_lane_data_* rx_lane_valid_*}
+set first_branch_cell BUFx12f_ASAP7_75t_SL
+set clock_trees_from_roots 1
+
+# Repair after the trees
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+# Each threshold needs fillers of its own implant.
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,13 +1,13 @@
 # Outline
-set die_width 468.0
-set die_height 156.6
+set die_width 490.5
+set die_height 163.35
 set core_space 1.08
 
 # Partition row along the south edge, W0 W1 P0 P1 from west to east
 set partition_master member_rx
 set partition_order {w0 w1 p0 p1}
 set partition_channel 6.048
-set west_region_width 86.4
+set west_region_width 63.4
 set lane_rows_height 5.4
 
 # Deskew buffer macros along the north edge, two per member
@@ -32,7 +32,7 @@ set output_pin_span 60.0
 set pin_corner_keepout 3.0
 
 # Timing gate
-set unstitched_scan_outputs {scan_out\[*\]}
+set shift_only_outputs {scan_out\[*\]}
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -45,3 +45,28 @@ set macro_halo_y 1.08
 
 # Placement
 set place_density 0.65
+
+# Scan: the top's own chains on scan_in[7:0] and scan_out[7:0]
+set scan_chains 8
+set clock_ports {core_clk apb_clk rx_lane_clk_* test_clk}
+set clock_port_cell BUFx12f_ASAP7_75t_SL
+
+# Clock trees
+# The SRAMs' clock pins join the register tree after it is built, each through a buffer fed at
+# least 60 ps (slow corner) ahead of the nearest leaf, since the write registers sit behind a
+# clock gate on an early branch.
+set clock_root_cell BUFx12f_ASAP7_75t_SL
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 40
+set late_clock_pins {fakeram7_256x256 clk}
+set late_clock_advance 60
+set late_clock_reach 60
+set late_clock_cell BUFx12f_ASAP7_75t_SL
+
+# Repair after the trees
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+# Each threshold needs fillers of its own implant.
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,126 @@
+member_rx back end
+==================
+
+The partition goes from its floorplan through scan, placement, clock trees, routing, the ECO
+check and the final views in one ``make back-end-member_rx``. Figures below are the flow's own,
+at the slow corner (SS) for setup and the fast corner (FF) for hold, in both modes, with
+estimated wires up to the clock trees and extracted ones after routing.
+
+Outline
+-------
+
+Scan and the deskew depth of 16 both came after the outline was set, and together they took the
+placed design from 2,777 to 3,566 um2: 5,713 scan flops are 0.073 um2 each larger than the plain
+ones, and the deskew lanes added 681 registers. In the old core of 87.6 x 51.6 um the placement
+reached 72%, and the placer raised its density on its own::
+
+    [WARNING GPL-0302] Target density 0.6800 is too low for the available free area.
+
+Sized again as in :doc:`member_rx_outline`, 3,566 / (0.62 - 0.004) gives 5,789 um2, which at
+1.7:1 is 1,837 sites by 216 rows, a core of 99.198 x 58.320 um and a die of 101.358 x 60.480 um
+(1.68:1). Placement then fills 62.0% of it. The clock trees and the hold cells take that to
+64.3% on the routed design.
+
+Clock trees
+-----------
+
+The plan is in :doc:`clock_tree_plan`. The first three runs decided how the lane input
+registers are clocked, since they set the hold cells of the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - first branch, SS / FF
+     - lane rest, SS
+     - core_clk, SS
+     - hold cells
+   * - 1
+     - first branch on a ``BUFx12f`` at the mux output
+     - 98 / 60 ps
+     - 164 ps
+     - 171 to 215 ps
+     - 996
+   * - 2
+     - first branch straight on the mux output
+     - 101 / 60 ps
+     - 210 ps
+     - 180 to 221 ps
+     - 1,164
+   * - 3
+     - trees from the mux outputs (``-clk_nets``)
+     - 97 / 51 ps
+     - 165 ps
+     - 158 to 200 ps
+     - 983
+   * - 4
+     - root muxes in SLVT
+     - 70 / 42 ps
+     - 130 ps
+     - 140 to 175 ps
+     - 815
+
+In run 2 the mux drove 33 pins itself and slowed down the rest of its tree. In runs 1 and 2 the
+builder had also buffered the short way from the port to the mux::
+
+    rx_lane_clk_1 (in)                                  2.0
+    clkbuf_0_rx_lane_clk_1/Y (BUFx12f_ASAP7_75t_SL)     14.1
+    clkbuf_leaf_0_rx_lane_clk_1/Y (BUFx6f_ASAP7_75t_SL) 22.8
+    _23723_/Y (OA222x2_ASAP7_75t_SL)                    74.1
+
+and the RVT mux took 42 ps of the first branch's 61 at FF. Runs 3 and 4 fixed both. Sign-off then
+asked for a buffer at every clock port, which adds a ``BUFx12f`` ahead of each mux and brings the
+first branch to 81 ps at SS and 50 ps at FF.
+
+Most hold cells still sit on the lane inputs, which are timed from 0 ps against their own clock
+pin: 665 of the 1,888 cells of an earlier routed run lead to the 128 ``data_in`` registers, about
+five each, and 375 to output ports in the shift mode. The specification counted two per input
+for a first branch at about 40 ps, which the mux and the port buffer alone exceed at this corner.
+
+Routed result
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells, utilization
+     - 22,977, 64.3% (62.0% placed)
+   * - hold cells
+     - 875 after the trees, 271 more on the global routes
+   * - core_clk setup / hold
+     - +228.1 ps (SS) / +12.5 ps (FF)
+   * - lane clocks setup / hold, worst lane
+     - +408.7 ps (SS) / +11.8 ps (FF)
+   * - test_clk setup / hold
+     - +4,552.6 ps (SS) / +11.9 ps (FF)
+   * - core_clk insertion and spread
+     - 144 to 184 ps, 40 ps (SS); 90 to 116 ps, 26 ps (FF)
+   * - lane clock insertion and spread, worst lane
+     - 84 to 145 ps, 62 ps (SS); 51 to 89 ps, 39 ps (FF)
+   * - global route overflow
+     - 0
+   * - router violations
+     - 0
+   * - run time, 8 threads
+     - scan 7 s, placement 9 s, trees 49 s, routing 31 s, ECO 10 s, final 9 s
+
+The ECO stage found nothing that misses on the extracted wires and passed the database on.
+
+Sign-off timing run
+-------------------
+
+``signoff run signoff/member_rx.toml --only slack,electrical,clocks`` on the routed layout before
+the clock port buffers passed ``clocks`` (22 items) and failed two groups::
+
+    fail port_buffers: 6 ports meet logic with no buffer or pad between: core_clk,
+      rx_lane_clk_0, rx_lane_clk_1, rx_lane_clk_2, rx_lane_clk_3 and 1 more
+    fail setup/func/SS: -0.096087 ns, scan_lockup_2_3/Q to
+      g_lane[3].u_lane_fifo.g_gray_sync[3].u_write_gray_sync.stage1$_DFF_P_/SI
+    fail hold/func/FF: -0.02376 ns, scan_lockup_2_3/Q to (the same pin)
+
+The clock ports now get their buffer in the scan stage. The lockup path is a scan path between
+two lane clocks, which the committed functional constraints time between unrelated edges; it
+needs the lockup exception of :doc:`scan_insertion` in ``constraints/member_rx.func.sdc``.
