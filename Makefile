@@ -179,3 +179,23 @@ check-flat-timing:
 check-vt-share:
 	python3 scripts/check_vt_share.py --level member_rx=$(BUILD)/member_rx/final/member_rx.v \
 	    --level realigner=$(BUILD)/realigner/final/realigner.v
+
+# Sign-off
+#
+# Both levels from the current sources to GDS, the sign-off command on each (the partition first,
+# since the top's levels check reads its report), then our own checks. Every step runs even after
+# an earlier one failed, and the target fails if any did.
+
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	for step in back-end-member_rx signoff-run-member_rx back-end-realigner signoff-run-realigner own-checks; do \
+	  echo "== $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAIL"; fi; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: $(addprefix signoff-run-,$(LEVELS))
+$(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
+	signoff run signoff/$*.toml
