@@ -83,17 +83,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=scan +seed=12",
       "+test=workload",
       "+test=tolerance +seed=2",
-      "+test=tolerance_reverse +seed=3",
-      "+test=skew_beyond +seed=4",
-      "+test=lane_reset +seed=5",
       "+test=core_reset +seed=6",
       "+test=crc_errors +seed=7",
-      "+test=lane_lock_loss +seed=8",
+      "+test=clock_stop +seed=11",
       "+test=duplicate_lane +seed=9",
+      "+test=tolerance_reverse +seed=3",
       "+test=valid_stop +seed=10",
-      "+test=clock_stop +seed=11"
+      "+test=skew_beyond +seed=4",
+      "+test=lane_reset +seed=5",
+      "+test=lane_lock_loss +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -224,12 +224,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
+      "+test=scan +seed=8",
+      "+test=outside_band +seed=5",
+      "+test=member_faults +seed=7",
       "+test=workload",
+      "+test=resets +seed=6",
       "+test=switching +seed=2",
       "+test=later_working +seed=3",
-      "+test=later_protect +seed=4",
-      "+test=outside_band +seed=5",
-      "+test=resets +seed=6"
+      "+test=later_protect +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,6 +15,10 @@ package flexo_stream_pkg;
   localparam int ERROR_PAYLOAD = 0;
   localparam int ERROR_MARKER = 1;
   localparam int ERROR_CRC = 2;
+  localparam int ERROR_MFAS = 3;
+
+  // An MFAS error flips the top MFAS bit and keeps the header CRC good, since the CRC is linear
+  localparam logic [31:0] MFAS_FLIP = 32'h8000_0000;
 
   typedef struct {
     int member;
@@ -191,6 +195,13 @@ package flexo_stream_pkg;
           ERROR_PAYLOAD: if (beat >= 2) mask |= 32'hC000_0000;
           ERROR_MARKER: if (beat == 0) mask |= 32'hFFFF_0000;
           ERROR_CRC: if (beat == 1 && lane == 3) mask |= 32'h0000_0001;
+          ERROR_MFAS: begin
+            if (beat == 1 && lane == 0) begin
+              mask |= MFAS_FLIP;
+            end else if (beat == 1 && lane == 3) begin
+              mask |= {16'b0, crc16({MFAS_FLIP, 80'b0})};
+            end
+          end
           default: ;
         endcase
       end
@@ -228,12 +239,12 @@ package flexo_stream_pkg;
     return beat;
   endfunction
 
-  function automatic bit beat_has_error(int member, int position);
-    if (error_events.size() == 0) begin
-      return 1'b0;
-    end
-    for (int lane = 0; lane < 4; lane++) begin
-      if (error_mask(member, position, lane) != 0) begin
+  // A header whose CRC fails on the line
+  function automatic bit header_crc_fails(int member, int position);
+    foreach (error_events[index]) begin
+      if (error_events[index].member == member && error_events[index].kind == ERROR_CRC &&
+          error_events[index].lanes[3] && beat_of(position) == 1 &&
+          wrap(longint'(position) - error_events[index].first) < error_events[index].length) begin
         return 1'b1;
       end
     end
@@ -254,6 +265,36 @@ package flexo_stream_pkg;
       end
     end
     return 1'b0;
+  endfunction
+
+  // MFAS that the header of a frame carries on the line
+  function automatic int sent_mfas(int member, int mfas);
+    int sent;
+    sent = mfas;
+    foreach (error_events[index]) begin
+      if (error_events[index].member == member && error_events[index].kind == ERROR_MFAS &&
+          wrap(longint'(mfas * FRAME_BEATS + 1) - error_events[index].first) < error_events[index].length) begin
+        sent = mfas ^ 128;
+      end
+    end
+    return sent;
+  endfunction
+
+  // Frame whose header carries a given MFAS, of the two candidates the one nearer a reference position
+  function automatic int frame_of_header(int member, int header_mfas, int near);
+    int other;
+    int here;
+    int there;
+    other = header_mfas ^ 128;
+    if (sent_mfas(member, other) != header_mfas) begin
+      return header_mfas;
+    end
+    if (sent_mfas(member, header_mfas) != header_mfas) begin
+      return other;
+    end
+    here = distance(near, header_mfas * FRAME_BEATS);
+    there = distance(near, other * FRAME_BEATS);
+    return (there < 0 ? -there : there) < (here < 0 ? -here : here) ? other : header_mfas;
   endfunction
 
   function automatic void add_error(int member, int first, int length, int lanes, int kind);

@@ -24,6 +24,8 @@ module member_rx_tb;
   logic       core_rst_n;
   logic       test_clk;
   logic [3:0] lane_rst_n;
+  logic       scan_mode;
+  bit         core_clock_on;
 
   // Lane sources
   bit          lane_enable [4];
@@ -121,7 +123,7 @@ module member_rx_tb;
     .cfg_frame_loss      (cfg_frame_loss),
     .cfg_crc_check       (cfg_crc_check),
     .test_clk            (test_clk),
-    .scan_mode           (1'b0),
+    .scan_mode           (scan_mode),
     .scan_en             (1'b0),
     .scan_in             (8'h00),
     .scan_out            (scan_out)
@@ -159,11 +161,14 @@ module member_rx_tb;
   endfunction
 
   // Clocks
+  // The scan run stops core_clk, since test_clk then drives every register.
   initial begin
     core_clk = 1'b0;
     forever begin
       #(0.5 * core_period_ns);
-      core_clk = ~core_clk;
+      if (core_clock_on) begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -198,6 +203,11 @@ module member_rx_tb;
   bit     measure_on;
   longint measured_beats;
   int     wrap_count;
+  int     beat_gap;
+  int     gap_longest;
+  int     gap_at_unlock;
+  int     stream_next;
+  bit     stream_marker;
 
   initial begin
     monitor_on = 1'b0;
@@ -222,6 +232,11 @@ module member_rx_tb;
     measure_on = 1'b0;
     measured_beats = 0;
     wrap_count = 0;
+    beat_gap = 0;
+    gap_longest = 0;
+    gap_at_unlock = 0;
+    stream_next = -1;
+    stream_marker = 1'b0;
     error_count = 0;
   end
 
@@ -236,9 +251,89 @@ module member_rx_tb;
     return newest;
   endfunction
 
+  // Both beat checks ask for the same position in turn, so the last expected beat is kept
+  int           expected_position = -1;
+  int           expected_events = -1;
+  logic [127:0] expected_beat;
+
+  function automatic logic [127:0] expected_member_beat(int position);
+    if (position != expected_position || error_events.size() != expected_events) begin
+      expected_position = position;
+      expected_events = error_events.size();
+      expected_beat = member_beat(member, position);
+    end
+    return expected_beat;
+  endfunction
+
+  function automatic bit is_marker_beat(logic [127:0] beat);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (beat[32 * lane +: 32] != (MARKER | 32'(lane))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Position of a beat whose four words carry payload codes of one position in lane order
+  function automatic bit payload_beat(logic [127:0] beat, output int position);
+    int decoded_member;
+    int decoded_position;
+    int decoded_lane;
+    position = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!payload_fields(beat[32 * lane +: 32], decoded_member, decoded_position, decoded_lane) ||
+          decoded_lane != lane || (lane != 0 && decoded_position != position)) begin
+        return 1'b0;
+      end
+      position = decoded_position;
+    end
+    return 1'b1;
+  endfunction
+
+  // Beat order, locked or not
+  // Every beat of an alignment is a member beat one position after the one before. The position is
+  // found again after each alignment from the header that follows the marker beat, or from a payload
+  // beat, and beats that carry neither are passed over until then.
+  function automatic void check_stream();
+    int position;
+    if (stream_next >= 0) begin
+      position = stream_next;
+    end else if (stream_marker && beat_data[127:112] == 16'b0) begin
+      position = frame_of_header(member, int'(beat_data[31:24]), newest_position()) * FRAME_BEATS + 1;
+    end else if (!payload_beat(beat_data, position)) begin
+      stream_marker = is_marker_beat(beat_data);
+      return;
+    end
+    stream_marker = 1'b0;
+    if (beat_data !== expected_member_beat(position)) begin
+      fail($sformatf("beat %h out of order, expected position %0d: %h", beat_data, position,
+                     expected_member_beat(position)));
+      stream_next = -1;
+      return;
+    end
+    stream_next = wrap(longint'(position) + 1);
+  endfunction
+
   always @(negedge core_clk) begin
-    if (monitor_on) begin
+    if (!monitor_on) begin
+      stream_next = -1;
+      stream_marker = 1'b0;
+    end else begin
       cycle++;
+
+      // beats in order, and the gaps between them
+      if (beat_valid) begin
+        check_stream();
+        beat_gap = 0;
+      end else begin
+        beat_gap++;
+        if (beat_gap > gap_longest) begin
+          gap_longest = beat_gap;
+        end
+      end
+      if (!stat_deskew_aligned) begin
+        stream_next = -1;
+      end
 
       // every beat while locked, and positions without a slip
       if (beat_valid && beat_locked) begin
@@ -248,7 +343,7 @@ module member_rx_tb;
           fail($sformatf("beat_pos %0d after %0d while locked", beat_pos, previous_position));
           trace($sformatf("kind=jump from=%0d to=%0d", previous_position, beat_pos));
         end
-        expected = member_beat(member, int'(beat_pos));
+        expected = expected_member_beat(int'(beat_pos));
         if (beat_data !== expected) begin
           fail($sformatf("beat at %0d is %h, expected %h", beat_pos, beat_data, expected));
         end
@@ -256,7 +351,7 @@ module member_rx_tb;
         if (lag < 0 || lag > 400) begin
           fail($sformatf("beat_pos %0d is %0d beats from the lanes' newest word", beat_pos, lag));
         end
-        if (beat_of(int'(beat_pos)) == 1 && (!beat_has_error(member, int'(beat_pos)) || !cfg_crc_check)) begin
+        if (beat_of(int'(beat_pos)) == 1 && (!header_crc_fails(member, int'(beat_pos)) || !cfg_crc_check)) begin
           pending_header_mfas = mfas_of(int'(beat_pos));
           pending_header_cycle = cycle;
         end
@@ -285,6 +380,7 @@ module member_rx_tb;
       if (!beat_locked && locked_seen) begin
         unlock_count++;
         beats_since_unlock = 0;
+        gap_at_unlock = beat_gap;
       end
       if (!beat_locked && beat_valid && beats_since_unlock < FRAME_BEATS) begin
         beats_since_unlock++;
@@ -348,14 +444,14 @@ module member_rx_tb;
       if (oh_update) begin
         int frame_mfas;
         int age;
-        frame_mfas = int'(oh_mfas);
+        frame_mfas = frame_of_header(member, int'(oh_mfas), newest_position());
         age = distance(newest_position(), frame_mfas * FRAME_BEATS + 1);
         if (oh_stat != header_stat(member, frame_mfas) || oh_iid != header_iid(member) ||
             oh_map != header_map(frame_mfas) || oh_gid != header_gid(member, frame_mfas) ||
             oh_avail != header_avail(member, frame_mfas)) begin
           fail($sformatf("overhead of MFAS %0d does not match its header", frame_mfas));
         end
-        if (cfg_crc_check && beat_has_error(member, frame_mfas * FRAME_BEATS + 1)) begin
+        if (cfg_crc_check && header_crc_fails(member, frame_mfas * FRAME_BEATS + 1)) begin
           fail($sformatf("overhead taken from frame %0d, whose CRC fails", frame_mfas));
         end
         if (age < 0 || age > 600) begin
@@ -456,32 +552,75 @@ module member_rx_tb;
     monitor_on = 1'b1;
   endtask
 
+  // Lane lock after a release: never before the marker that completes it is sent, and soon after
+  task automatic expect_lane_lock(int n, int marker);
+    while (!stat_lane_locked[n]) begin
+      cycles(16);
+      if (distance(lane_position[n], marker) > 100) begin
+        fail($sformatf("lane %0d not locked %0d words after marker %0d", n, distance(lane_position[n], marker),
+                       marker));
+        return;
+      end
+    end
+    if (distance(lane_position[n], marker) < 0) begin
+      fail($sformatf("lane %0d locked with its stream at %0d, before the marker at %0d", n, lane_position[n],
+                     marker));
+    end
+  endtask
+
   // Lane reset alone, with lane words flowing before, during and in the first cycle after it
-  task automatic lane_reset(int n);
+  //
+  // The release is placed two or three words ahead of a marker. The two lane edges after the release
+  // still meet the reset inside its synchronizer, so a marker sent on one of them is lost and the
+  // lane locks on the two markers after it. A marker on the third edge is the first word taken.
+  task automatic lane_reset(int n, bit marker_in_reset);
+    int lead;
+    int marker;
     stim($sformatf("kind=reset domain=lane lane=%0d value=0", 4 * member + n));
     @(negedge lane_clk[n]);
     lane_rst_n[n] = 1'b0;
     unlock_deadline = cycle + 4;
     repeat (12) @(posedge lane_clk[n]);
-    @(negedge lane_clk[n]);
+    lead = marker_in_reset ? 2 : 3;
+    marker = wrap(longint'((lane_position[n] + lead) / FRAME_BEATS + 1) * FRAME_BEATS);
+    while (distance(lane_position[n], marker) < -40) begin
+      cycles(16);
+    end
+    do begin
+      @(negedge lane_clk[n]);
+    end while (lane_position[n] != wrap(longint'(marker) - lead));
     lane_rst_n[n] = 1'b1;
     stim($sformatf("kind=reset domain=lane lane=%0d value=1", 4 * member + n));
     if (!lane_valid[n]) begin
       fail("lane word missing in the first cycle after the lane reset");
     end
     map_stable[n] = 0;
+    expect_lane_lock(n, wrap(longint'(marker) + (marker_in_reset ? 2 : 1) * FRAME_BEATS));
   endtask
 
   // Core reset alone: the lane aligners stay locked and the member relocks
+  //
+  // The reset acts in core_clk behind the two stages of its synchronizer, on assertion and on
+  // release, and stat_lane_locked shows both edges from its output register.
   task automatic core_reset();
     stim("kind=reset domain=core value=0");
     @(negedge core_clk);
     core_rst_n = 1'b0;
-    cycles(3);
+    for (int count = 1; count <= 3; count++) begin
+      @(negedge core_clk);
+      if (count <= 2 && (stat_lane_locked != 4'hF || !beat_locked)) begin
+        fail($sformatf("core_rst_n acted %0d core cycles after the port, inside its synchronizer", count));
+      end
+    end
+    if (stat_lane_locked != 4'h0 || beat_locked || beat_valid || stat_frame_locked || stat_mf_locked ||
+        stat_deskew_aligned) begin
+      fail($sformatf("lanes %b, beat_locked %b, beat_valid %b, locks %b%b, aligned %b three cycles into core_rst_n",
+                     stat_lane_locked, beat_locked, beat_valid, stat_frame_locked, stat_mf_locked,
+                     stat_deskew_aligned));
+    end
     monitor_on = 1'b0;
-    cycles(5);
     for (int count = 0; count < 8; count++) begin
-      if (beat_locked || beat_valid || stat_mf_locked) begin
+      if (beat_locked || beat_valid || stat_mf_locked || stat_lane_locked != 4'h0) begin
         fail("member outputs not cleared during core_rst_n");
       end
       cycles(1);
@@ -493,9 +632,15 @@ module member_rx_tb;
     beats_since_unlock = FRAME_BEATS;
     map_stable = '{default: 0};
     monitor_on = 1'b1;
-    cycles(64);
+    for (int count = 1; count <= 3; count++) begin
+      cycles(1);
+      if (count <= 2 && stat_lane_locked != 4'h0) begin
+        fail($sformatf("stat_lane_locked %b %0d core cycles after core_rst_n rose, inside its synchronizer",
+                       stat_lane_locked, count));
+      end
+    end
     if (stat_lane_locked != 4'hF) begin
-      fail($sformatf("lane lock %b 64 cycles after core_rst_n alone", stat_lane_locked));
+      fail($sformatf("lane lock %b three core cycles after core_rst_n alone", stat_lane_locked));
     end
   endtask
 
@@ -514,11 +659,52 @@ module member_rx_tb;
                     mfas_of(first), count));
   endtask
 
+  task automatic mfas_errors(int count, int frames_ahead);
+    int first;
+    first = next_header(frames_ahead);
+    add_error(member, first, (count - 1) * FRAME_BEATS + 1, 4'b1001, ERROR_MFAS);
+    trace($sformatf("kind=status injected=mfas_error member=%s mfas=%0d frames=%0d", MEMBER_NAME[member],
+                    mfas_of(first), count));
+  endtask
+
   task automatic wait_past(int position);
     while (distance(newest_position(), position) < 200) begin
       cycles(16);
     end
     cycles(400);
+  endtask
+
+  // Hold a lane back by whole words, which moves its delay against the other lanes
+  task automatic hold_lane(int n, int words);
+    if (words > 0) begin
+      @(posedge lane_clk[n]);
+      lane_valid_enable[n] = 1'b0;
+      repeat (words) @(posedge lane_clk[n]);
+      lane_valid_enable[n] = 1'b1;
+    end
+  endtask
+
+  // Lane delays move in steps of at most six words on every lane at once, so each pair of lanes
+  // moves straight from its old skew to its new one and no beat gap nears the no-beat limit
+  task automatic shift_lanes(int words [4]);
+    int remaining [4];
+    int step [4];
+    remaining = words;
+    stim($sformatf("kind=valid_stop member=%s words=%0d,%0d,%0d,%0d", MEMBER_NAME[member], words[0], words[1],
+                   words[2], words[3]));
+    while (remaining[0] + remaining[1] + remaining[2] + remaining[3] > 0) begin
+      for (int n = 0; n < 4; n++) begin
+        step[n] = remaining[n] < 6 ? remaining[n] : 6;
+        remaining[n] -= step[n];
+      end
+      fork
+        hold_lane(0, step[0]);
+        hold_lane(1, step[1]);
+        hold_lane(2, step[2]);
+        hold_lane(3, step[3]);
+      join
+      wait_ns(300.0);
+    end
   endtask
 
   // Tests
@@ -548,11 +734,19 @@ module member_rx_tb;
     end
   endtask
 
+  // Full skew in one phase order, a lane reset, and then the deepest lane moves: another lane leads by
+  // the full tolerance while the first earliest lane sits at seven words
   task automatic run_tolerance(real ppm, bit reverse, int reset_lane);
     int rotation [4];
     int logical [4];
+    int words [4];
+    int shift [4];
     real skew [4];
-    real full;
+    real period;
+    int earliest;
+    int latest;
+    int middle;
+    int leader;
     random_lanes(rotation, logical);
     if (reverse) begin
       rotation = '{31, 16, 0, 1};
@@ -560,19 +754,44 @@ module member_rx_tb;
       rotation = '{1, 0, 31, 7};
     end
     // the latest lane's edges fall just before the earliest lane's, by a little or by half a cycle
-    full = real'(DESKEW_WORDS) * LANE_PERIOD_NS / (1.0 + ppm * 1.0e-6) - (reverse ? 0.6 : 0.05);
+    period = LANE_PERIOD_NS / (1.0 + ppm * 1.0e-6);
+    earliest = reverse ? 3 : 0;
+    latest = reverse ? 0 : 3;
+    leader = reverse ? 1 : 2;
+    middle = reverse ? 2 : 1;
     for (int n = 0; n < 4; n++) begin
-      skew[n] = real'(random_range(1000, 12000)) / 1000.0;
+      words[n] = random_range(1, 10);
+      skew[n] = real'(words[n]) * period - 0.02 * real'(n);
     end
-    skew[reverse ? 3 : 0] = 0.0;
-    skew[reverse ? 0 : 3] = full;
+    words[earliest] = 0;
+    words[latest] = DESKEW_WORDS;
+    skew[earliest] = 0.0;
+    skew[latest] = real'(DESKEW_WORDS) * period - (reverse ? 0.6 : 0.05);
     configure(ppm, 253, 5300, skew, rotation, logical);
     power_up();
     wait_lock(32.0, "with full lane skew");
     expect_locked_through(8000.0, "with full lane skew");
-    lane_reset(reset_lane);
+    lane_reset(reset_lane, !reverse);
     wait_lock(40.0, "after a lane reset");
-    expect_locked_through(3000.0, "after relock");
+    expect_locked_through(2000.0, "after relock");
+
+    shift[leader] = 0;
+    shift[latest] = words[leader];
+    shift[earliest] = DESKEW_WORDS + words[leader] - 7;
+    shift[middle] = DESKEW_WORDS + words[leader] - 11 - words[middle];
+    if (shift[middle] < 0) begin
+      shift[middle] = 0;
+    end
+    shift_lanes(shift);
+    expect_locked_through(2000.0, "with another lane leading by the full skew");
+
+    // One word more than the tolerance, once aligned, fits in some phase orders and raises
+    // stat_deskew_error in others, and every beat stays in order either way.
+    deskew_errors_allowed = 1'b1;
+    shift = '{default: 0};
+    shift[latest] = 1;
+    shift_lanes(shift);
+    wait_ns(2000.0);
   endtask
 
   task automatic run_skew_beyond();
@@ -620,10 +839,10 @@ module member_rx_tb;
     configure(-100.0, 254, 5000, skew, rotation, logical);
     power_up();
     wait_lock(32.0, "from power-up");
-    lane_reset(0);
+    lane_reset(0, 1'b1);
     wait_lock(40.0, "after the reset of lane 0");
     expect_locked_through(2000.0, "after relock");
-    lane_reset(3);
+    lane_reset(3, 1'b0);
     wait_lock(40.0, "after the reset of lane 3");
     expect_locked_through(2000.0, "after relock");
   endtask
@@ -671,6 +890,12 @@ module member_rx_tb;
     end
     expect_locked_through(1000.0, "after a single bad header with cfg_frame_loss 2");
 
+    // one unexpected MFAS with a good CRC, after a good frame, keeps multiframe lock
+    mfas_errors(1, 1);
+    first = error_events[error_events.size() - 1].first;
+    wait_past(first);
+    expect_locked_through(500.0, "after one unexpected MFAS with cfg_frame_loss 2");
+
     // two in a row drop frame lock, after a good frame that clears the count
     pulses = crc_pulses;
     crc_errors(2, 1);
@@ -695,6 +920,15 @@ module member_rx_tb;
       fail("stat_crc_error with cfg_crc_check low");
     end
     expect_locked_through(500.0, "on bad headers with cfg_crc_check low");
+
+    // two unexpected MFAS values in a row drop multiframe lock and keep frame lock
+    mfas_errors(2, 0);
+    first = error_events[error_events.size() - 1].first;
+    wait_past(wrap(longint'(first) + FRAME_BEATS));
+    if (beat_locked || stat_mf_locked || !stat_frame_locked) begin
+      fail($sformatf("after two unexpected MFAS values beat_locked %b, multiframe lock %b, frame lock %b",
+                     beat_locked, stat_mf_locked, stat_frame_locked));
+    end
   endtask
 
   task automatic run_lane_lock_loss();
@@ -743,20 +977,21 @@ module member_rx_tb;
     expect_locked_through(2000.0, "after relock");
   endtask
 
-  // Two lanes with the same logical lane number, then the second is given its own and relocks
+  // Two lanes with the same logical lane number, each number missing in turn, then every lane is
+  // given its own number again and lane 2 relocks
   task automatic run_duplicate_lane();
     int rotation [4];
     int logical [4];
     real skew [4];
-    int missing;
+    int pulses;
     random_lanes(rotation, logical);
     for (int n = 0; n < 4; n++) begin
       skew[n] = real'(random_range(0, 6000)) / 1000.0;
     end
-    missing = logical[2];
-    logical[2] = logical[0];
     deskew_errors_allowed = 1'b1;
     configure(0.0, 254, 5300, skew, rotation, logical);
+    lane_logical[2] = logical[0];
+    stim($sformatf("kind=lane_delay lane=%0d logical=%0d", 4 * member + 2, logical[0]));
     power_up();
     wait_ns(20000.0);
     if (deskew_pulses == 0) begin
@@ -768,12 +1003,72 @@ module member_rx_tb;
     trace($sformatf("kind=status deskew_errors=%0d lanes=%b map=%h", deskew_pulses, stat_lane_locked,
                     stat_lane_map));
 
-    lane_logical[2] = missing;
-    stim($sformatf("kind=lane_delay lane=%0d logical=%0d", 4 * member + 2, missing));
-    lane_reset(2);
+    // the marker number changes with no lane reset, so the lanes stay locked
+    for (int copy = 0; copy < 4; copy++) begin
+      if (copy == 2) begin
+        continue;
+      end
+      while (beat_of(newest_position()) < 200 || beat_of(newest_position()) > FRAME_BEATS - 200) begin
+        cycles(50);
+      end
+      lane_logical = logical;
+      lane_logical[copy] = logical[copy == 0 ? 1 : 0];
+      stim($sformatf("kind=lane_delay lane=%0d logical=%0d", 4 * member + copy, lane_logical[copy]));
+      pulses = deskew_pulses;
+      wait_past(wrap(longint'(mfas_of(newest_position()) + 1) * FRAME_BEATS));
+      if (deskew_pulses == pulses) begin
+        fail($sformatf("no stat_deskew_error with logical lane %0d missing", logical[copy]));
+      end
+    end
+    if (lock_count != 0) begin
+      fail("beat_locked with two lanes on one logical lane number");
+    end
+
+    lane_logical = logical;
+    stim($sformatf("kind=lane_delay lane=%0d logical=%0d", 4 * member, logical[0]));
+    lane_reset(2, 1'b1);
     wait_lock(40.0, "after lane 2 took its own logical lane number");
     deskew_errors_allowed = 1'b0;
     expect_locked_through(2000.0, "after relock");
+  endtask
+
+  // Pauses of every lane, lengthened by a fraction of a word each time until the member has gone
+  // exactly 31 core cycles without a beat, which keeps the lock. A pause that reaches 32 cycles must
+  // drop it within three cycles, and the member then relocks before the next pause.
+  task automatic beat_gap_steps();
+    real pause_ns;
+    longint unlocks;
+    bit reached;
+    pause_ns = 25.0 * lane_period[0];
+    reached = 1'b0;
+    for (int step = 0; step < 40 && !reached; step++) begin
+      unlocks = unlock_count;
+      gap_longest = 0;
+      stim($sformatf("kind=valid_stop member=%s lanes=0,1,2,3 ns=%.1f", MEMBER_NAME[member], pause_ns));
+      for (int n = 0; n < 4; n++) begin
+        lane_valid_enable[n] = 1'b0;
+      end
+      #(pause_ns);
+      for (int n = 0; n < 4; n++) begin
+        lane_valid_enable[n] = 1'b1;
+      end
+      wait_ns(100.0);
+      if (unlock_count != unlocks) begin
+        if (gap_at_unlock < 32 || gap_at_unlock > 35) begin
+          fail($sformatf("beat_locked fell after %0d cycles without a beat", gap_at_unlock));
+        end
+        wait_lock(40.0, "after a pause of every lane");
+      end else if (gap_longest >= 32) begin
+        fail($sformatf("beat_locked held through %0d cycles without a beat", gap_longest));
+      end else if (gap_longest == 31) begin
+        reached = 1'b1;
+        trace($sformatf("kind=status gap_cycles=%0d beat_locked=%0d", gap_longest, beat_locked));
+      end
+      pause_ns += 0.3;
+    end
+    if (!reached) begin
+      fail("no pause left a gap of exactly 31 cycles without a beat");
+    end
   endtask
 
   // A lane that stops delivering, then the other lanes stop as long, so the skew is as before
@@ -791,6 +1086,9 @@ module member_rx_tb;
     power_up();
     wait_lock(32.0, "from power-up");
     wait_ns(1500.0);
+    if (!stop_clock) begin
+      beat_gap_steps();
+    end
 
     deskew_errors_allowed = 1'b1;
     unlocks = unlock_count;
@@ -808,6 +1106,8 @@ module member_rx_tb;
       fail("beat_locked held 60 cycles after a lane stopped");
     end else if (cycle > stop_cycle + 48) begin
       fail($sformatf("beat_locked fell %0d cycles after a lane stopped", cycle - stop_cycle));
+    end else if (gap_at_unlock < 32 || gap_at_unlock > 35) begin
+      fail($sformatf("beat_locked fell after %0d cycles without a beat", gap_at_unlock));
     end
     while (cycle < stop_cycle + 60) begin
       cycles(1);
@@ -829,6 +1129,88 @@ module member_rx_tb;
     expect_locked_through(2000.0, "after relock");
   endtask
 
+  // Scan mode with scan_en low: test_clk drives every register and the reset synchronizers are
+  // bypassed, so each reset acts on the next test_clk edge. The lanes send one word a test_clk cycle
+  // in step with it, and core_clk is stopped.
+  task automatic run_scan();
+    int rotation [4];
+    int logical [4];
+    real skew [4];
+    real deadline;
+    random_lanes(rotation, logical);
+    skew = '{default: 0.0};
+    configure(0.0, 100, 5420, skew, rotation, logical);
+    for (int n = 0; n < 4; n++) begin
+      lane_period[n] = 10.0;
+      lane_origin[n] = 5.0;
+    end
+    stim("kind=reset domain=core value=0");
+    repeat (8) @(negedge test_clk);
+    core_rst_n = 1'b1;
+    lane_rst_n = 4'hF;
+    stim("kind=reset domain=core value=1");
+
+    // lane lock and deskew on test_clk
+    deadline = $realtime + 130000.0;
+    while (!(stat_lane_locked == 4'hF && stat_deskew_aligned) && $realtime < deadline) begin
+      @(negedge test_clk);
+    end
+    trace($sformatf("kind=status scan_mode=1 lanes=%b aligned=%b map=%h", stat_lane_locked, stat_deskew_aligned,
+                    stat_lane_map));
+    if (stat_lane_locked != 4'hF || !stat_deskew_aligned) begin
+      fail("lanes not locked and deskewed on test_clk in scan mode");
+      return;
+    end
+
+    // core reset
+    @(negedge test_clk);
+    core_rst_n = 1'b0;
+    stim("kind=reset domain=core value=0");
+    @(negedge test_clk);
+    if (stat_lane_locked != 4'h0 || stat_deskew_aligned) begin
+      fail($sformatf("core_rst_n in scan mode left lanes %b and aligned %b after one test_clk edge",
+                     stat_lane_locked, stat_deskew_aligned));
+    end
+    repeat (4) @(negedge test_clk);
+    core_rst_n = 1'b1;
+    stim("kind=reset domain=core value=1");
+    @(negedge test_clk);
+    if (stat_lane_locked != 4'hF) begin
+      fail($sformatf("lane lock %b one test_clk edge after core_rst_n in scan mode", stat_lane_locked));
+    end
+
+    // Lane resets: the lane registers clear on the first edge, the lane clear reaches the deskew on the
+    // second, and lane lock shows on the fourth, through its two-stage synchronizer and the output
+    // register.
+    deadline = $realtime + 60000.0;
+    while (!stat_deskew_aligned && $realtime < deadline) begin
+      @(negedge test_clk);
+    end
+    if (!stat_deskew_aligned) begin
+      fail("no deskew alignment after core_rst_n in scan mode");
+    end
+    @(negedge test_clk);
+    lane_rst_n = 4'h0;
+    for (int n = 0; n < 4; n++) begin
+      stim($sformatf("kind=reset domain=lane lane=%0d value=0", 4 * member + n));
+    end
+    repeat (2) @(negedge test_clk);
+    if (stat_deskew_aligned) begin
+      fail("stat_deskew_aligned still set two test_clk edges into the lane resets in scan mode");
+    end
+    repeat (2) @(negedge test_clk);
+    if (stat_lane_locked != 4'h0) begin
+      fail($sformatf("stat_lane_locked %b four test_clk edges into the lane resets in scan mode",
+                     stat_lane_locked));
+    end
+    repeat (4) @(negedge test_clk);
+    lane_rst_n = 4'hF;
+    for (int n = 0; n < 4; n++) begin
+      stim($sformatf("kind=reset domain=lane lane=%0d value=1", 4 * member + n));
+    end
+    repeat (4) @(negedge test_clk);
+  endtask
+
   // Watchdog
   initial begin
     run_limit_ns = 160000.0;
@@ -841,6 +1223,8 @@ module member_rx_tb;
   initial begin
     lane_rst_n = 4'h0;
     core_rst_n = 1'b0;
+    scan_mode = 1'b0;
+    core_clock_on = 1'b1;
     cfg_frame_loss = 3'd3;
     cfg_crc_check = 1'b1;
     for (int n = 0; n < 4; n++) begin
@@ -867,6 +1251,8 @@ module member_rx_tb;
     end
     seed_random(seed);
     member = seed % 4;
+    scan_mode = test_name == "scan";
+    core_clock_on = test_name != "scan";
     $display("SCENARIO run=%s seed=%0d", test_name, seed);
 
     case (test_name)
@@ -881,6 +1267,7 @@ module member_rx_tb;
       "duplicate_lane": run_duplicate_lane();
       "valid_stop": run_lane_stop(1'b0);
       "clock_stop": run_lane_stop(1'b1);
+      "scan": run_scan();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

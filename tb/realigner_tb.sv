@@ -84,6 +84,7 @@ module realigner_tb;
   logic        test_clk;
   logic [15:0] lane_rst_n;
   logic [3:0]  signal_fail;
+  logic        scan_mode;
 
   // Lane sources
   bit          lane_enable [16];
@@ -214,7 +215,7 @@ module realigner_tb;
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
     .test_clk            (test_clk),
-    .scan_mode           (1'b0),
+    .scan_mode           (scan_mode),
     .scan_en             (1'b0),
     .scan_in             (40'h0),
     .scan_out            (scan_out)
@@ -255,11 +256,16 @@ module realigner_tb;
   endfunction
 
   // Clocks
+  // The scan run stops core_clk and apb_clk, since test_clk then drives every register.
+  bit functional_clocks_on;
+
   initial begin
     core_clk = 1'b0;
     forever begin
       #(0.5 * core_period_ns);
-      core_clk = ~core_clk;
+      if (functional_clocks_on) begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -268,7 +274,9 @@ module realigner_tb;
     #1.3;
     forever begin
       #5.0;
-      apb_clk = ~apb_clk;
+      if (functional_clocks_on) begin
+        apb_clk = ~apb_clk;
+      end
     end
   end
 
@@ -422,8 +430,10 @@ module realigner_tb;
   endtask
 
   // Lines: all four members carry one source, so one period serves every lane. The lanes of a member
-  // share one phase here, since lane skew is the partition bench's subject and common edges keep the
-  // runs short.
+  // lead its latest lane by whole words, up to 15, in a different order in each member, so that every
+  // deskew FIFO runs at several depths. The member's delay is that of its latest lane.
+  localparam int LANE_LEAD [4][4] = '{'{15, 10, 5, 0}, '{0, 15, 10, 5}, '{4, 7, 9, 0}, '{5, 0, 15, 10}};
+
   real member_delay_ns [4];
   int  member_logical [4][4];
   int  start_position;
@@ -465,7 +475,7 @@ module realigner_tb;
       lane_logical[n] = member_logical[n / 4][n % 4];
       lane_rotation[n] = random_range(0, 31);
       lane_period[n] = lane_period_ns;
-      lane_origin[n] = 40.0 + member_delay_ns[n / 4];
+      lane_origin[n] = 40.0 + member_delay_ns[n / 4] - real'(LANE_LEAD[n / 4][n % 4]) * lane_period_ns;
       lane_origin_position[n] = start_position;
       lane_valid_enable[n] = 1'b1;
       lane_clock_enable[n] = 1'b1;
@@ -922,6 +932,18 @@ module realigner_tb;
     end
   endtask
 
+  // Release a lane reset on the lane edge that leaves its stream at a position
+  task automatic wait_lane_release(int n, int position);
+    while (distance(lane_position[n], position) < -40) begin
+      cycles(16);
+    end
+    do begin
+      @(negedge lane_clk[n]);
+    end while (lane_position[n] != position);
+    lane_rst_n[n] = 1'b1;
+    stim($sformatf("kind=reset domain=lane lane=%0d value=1", n));
+  endtask
+
   // A member's route changes while its lanes are held in reset
   task automatic reroute(int member, real change_beats, real outage_ns);
     for (int n = 4 * member; n < 4 * member + 4; n++) begin
@@ -938,7 +960,7 @@ module realigner_tb;
     member_delay_ns[member] += change_beats * lane_period_ns;
     stim($sformatf("kind=lane_delay member=%s beats=%.1f", MEMBER_NAME[member], member_delay_ns[member] / lane_period_ns));
     for (int n = 4 * member; n < 4 * member + 4; n++) begin
-      lane_origin[n] = 40.0 + member_delay_ns[member];
+      lane_origin[n] = 40.0 + member_delay_ns[member] - real'(LANE_LEAD[member][n % 4]) * lane_period_ns;
       lane_enable[n] = 1'b1;
     end
     wait_ns(20.0);
@@ -994,8 +1016,8 @@ module realigner_tb;
                        value, map));
       end
       apb_read(12'(MEMBER_OH0_ADDRESS + 32 * member), value);
-      mfas = int'(value[7:0]);
-      if (value != {header_map(mfas), header_iid(member), header_stat(member, mfas), 8'(mfas)}) begin
+      mfas = frame_of_header(member, int'(value[7:0]), member_newest(member));
+      if (value != {header_map(mfas), header_iid(member), header_stat(member, mfas), 8'(sent_mfas(member, mfas))}) begin
         fail($sformatf("MEMBER_OH0 of %s is 0x%08h", MEMBER_NAME[member], value));
       end
       apb_read(12'(MEMBER_OH1_ADDRESS + 32 * member), value);
@@ -1171,7 +1193,7 @@ module realigner_tb;
     int  first_governing;
     int  changes;
     delay = '{0.0, 2.0, 4.5, 6.5};
-    configure(100.0, 251, 5200, delay);
+    configure(100.0, 251, 5390, delay);
     power_up();
     write_setting(DPLL_GAIN, {18'd0, 6'd26, 2'd0, 6'd38});
     write_setting(DPLL_SLEW, 32'd64);
@@ -1221,7 +1243,7 @@ module realigner_tb;
     longint since;
     logic [31:0] value;
     delay = '{0.0, 1.0, 100.0, 101.0};
-    configure(-100.0, 252, 5000, delay);
+    configure(-100.0, 252, 5390, delay);
     power_up();
     check_register_map();
     poll_on = 1'b1;
@@ -1296,7 +1318,7 @@ module realigner_tb;
     real delay [4];
     longint since;
     delay = '{400.0, 401.0, 0.0, 1.0};
-    configure(0.0, 252, 5000, delay);
+    configure(0.0, 252, 5390, delay);
     power_up();
     write_setting(FILL_TARGET, 32'd480);
     fast_loop();
@@ -1360,7 +1382,7 @@ module realigner_tb;
     real delay [4];
     int changes;
     delay = '{0.0, 1.0, 400.0, 401.0};
-    configure(100.0, 252, 5000, delay);
+    configure(100.0, 252, 5390, delay);
     power_up();
     write_setting(FILL_TARGET, 32'd300);
     write_setting(GUARD, {16'd900, 16'd64});
@@ -1445,6 +1467,172 @@ module realigner_tb;
     end
   endtask
 
+  // Lock bits of MEMBER_STATUS never read set before the marker that completes them has been sent.
+  // A snapshot is older than the read, so comparing it with the lane positions at the read is safe.
+  bit watch_on [4];
+  int lane_lock_from [16];
+  int frame_lock_from [4];
+
+  function automatic int member_latest(int member);
+    int latest;
+    latest = lane_position[4 * member];
+    for (int n = 4 * member + 1; n < 4 * member + 4; n++) begin
+      if (distance(lane_position[n], latest) < 0) begin
+        latest = lane_position[n];
+      end
+    end
+    return latest;
+  endfunction
+
+  task automatic watch_locks();
+    logic [31:0] value;
+    forever begin
+      for (int member = 0; member < 4; member++) begin
+        if (watch_on[member]) begin
+          apb_read(12'(MEMBER_STATUS_ADDRESS + 32 * member), value);
+          for (int lane = 0; lane < 4; lane++) begin
+            if (value[lane] && lane_lock_from[4 * member + lane] >= 0 &&
+                distance(lane_position[4 * member + lane], lane_lock_from[4 * member + lane]) < 0) begin
+              fail($sformatf("lane %0d of %s reads locked with its stream at %0d, before the marker at %0d", lane,
+                             MEMBER_NAME[member], lane_position[4 * member + lane], lane_lock_from[4 * member + lane]));
+              lane_lock_from[4 * member + lane] = -1;
+            end
+          end
+          if (value[5] && frame_lock_from[member] >= 0 &&
+              distance(member_latest(member), frame_lock_from[member]) < 0) begin
+            fail($sformatf("%s reads frame locked with its latest lane at %0d, before the marker at %0d",
+                           MEMBER_NAME[member], member_latest(member), frame_lock_from[member]));
+            frame_lock_from[member] = -1;
+          end
+        end
+      end
+      wait_ns(500.0);
+    end
+  endtask
+
+  task automatic expect_member_status(int member, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] status;
+    apb_read(12'(MEMBER_STATUS_ADDRESS + 32 * member), status);
+    if ((status & mask) != value) begin
+      fail($sformatf("MEMBER_STATUS of %s is 0x%08h, expected 0x%08h under 0x%08h, %s", MEMBER_NAME[member], status,
+                     value, mask, what));
+    end
+  endtask
+
+  // Wait until a lane's stream reaches a position
+  task automatic wait_lane(int n, int position);
+    while (distance(lane_position[n], position) < 0) begin
+      cycles(16);
+    end
+  endtask
+
+  // Member faults seen through the registers of the top. W carries unexpected MFAS values and a CRC
+  // error that keep its lock. P1 misses the marker that would confirm one lane and then twice the one
+  // that would confirm its frame, P0 loses every lane to three frames without markers, and W0 lanes
+  // held in reset are released next to a marker. P is then taken from none once P1, the later of its
+  // members to lock, is no longer stale, and a guard band above its fill, with a higher target, moves
+  // p_r back.
+  task automatic run_member_faults();
+    real delay [4];
+    int first_marker;
+    int marker;
+    logic [31:0] value;
+    delay = '{0.0, 3.0, 40.0, 41.0};
+    configure(0.0, 12, 5390, delay);
+    first_marker = wrap(longint'(start_position / FRAME_BEATS + 1) * FRAME_BEATS);
+    watch_on = '{default: 1'b0};
+    lane_lock_from = '{default: -1};
+    frame_lock_from = '{default: -1};
+
+    // P1: a lane confirm missed at power-up, and then two frame confirms
+    add_error(3, wrap(longint'(first_marker) + FRAME_BEATS), 1, 1 << member_logical[3][3], ERROR_MARKER);
+    add_error(3, wrap(longint'(first_marker) + 4 * FRAME_BEATS), 1, 1 << member_logical[3][0], ERROR_MARKER);
+    add_error(3, wrap(longint'(first_marker) + 6 * FRAME_BEATS), 1, 1 << member_logical[3][0], ERROR_MARKER);
+    lane_lock_from[15] = wrap(longint'(first_marker) + 3 * FRAME_BEATS);
+    frame_lock_from[3] = wrap(longint'(first_marker) + 8 * FRAME_BEATS);
+    trace($sformatf("kind=status injected=marker_loss member=P1 from=%0d", first_marker + FRAME_BEATS));
+
+    // P0: three frames without markers once its lanes are locked
+    add_error(2, wrap(longint'(first_marker) + 2 * FRAME_BEATS), 2 * FRAME_BEATS + 1, 4'hF, ERROR_MARKER);
+    trace($sformatf("kind=status injected=marker_loss member=P0 from=%0d frames=3",
+                    first_marker + 2 * FRAME_BEATS));
+
+    // W: one unexpected MFAS on W0 and two in a row on W1, then a CRC error on W0. Once FRAME_LOSS is
+    // 2, W1 has single unexpected MFAS values with a good frame between them.
+    add_error(0, wrap(longint'(first_marker) + 4 * FRAME_BEATS + 1), 1, 4'hF, ERROR_MFAS);
+    add_error(1, wrap(longint'(first_marker) + 4 * FRAME_BEATS + 1), FRAME_BEATS + 1, 4'hF, ERROR_MFAS);
+    add_error(0, wrap(longint'(first_marker) + 5 * FRAME_BEATS + 1), 1, 4'b1000, ERROR_CRC);
+    add_error(1, wrap(longint'(first_marker) + 7 * FRAME_BEATS + 1), 1, 4'hF, ERROR_MFAS);
+    add_error(1, wrap(longint'(first_marker) + 9 * FRAME_BEATS + 1), 1, 4'hF, ERROR_MFAS);
+    trace($sformatf("kind=status injected=mfas_error member=W0 mfas=%0d frames=1", mfas_of(first_marker) + 4));
+    trace($sformatf("kind=status injected=mfas_error member=W1 mfas=%0d frames=2", mfas_of(first_marker) + 4));
+    trace($sformatf("kind=status injected=crc_error member=W0 mfas=%0d", mfas_of(first_marker) + 5));
+
+    power_up();
+    watch_on[3] = 1'b1;
+    fork
+      watch_locks();
+    join_none
+    wait_output(1, 40.0, "from power-up");
+
+    // P0's lanes are lost after the third frame without markers
+    wait_lane(11, wrap(longint'(first_marker) + 4 * FRAME_BEATS + 1500));
+    expect_member_status(2, 32'h0000_00FF, 32'h0, "after three frames without markers");
+
+    // W kept its locks through its MFAS and CRC errors, and counted the one CRC error
+    wait_lane(1, wrap(longint'(first_marker) + 5 * FRAME_BEATS + 1500));
+    expect_member_status(0, 32'h0000_00FF, 32'h0000_00FF, "after one unexpected MFAS and a CRC error");
+    expect_member_status(1, 32'h0000_00FF, 32'h0000_00FF, "after two unexpected MFAS values in a row");
+    apb_read(MEMBER_ERRORS_ADDRESS, value);
+    if (value != 32'h0000_0001) begin
+      fail($sformatf("MEMBER_ERRORS of W0 is 0x%08h after one CRC error", value));
+    end
+    if (output_group != 1 || selection_changes != 1) begin
+      fail("output left W during its MFAS and CRC errors");
+    end
+
+    // W0 lanes 1 and 2 held in reset, and released next to a marker
+    lane_reset_assert(1);
+    lane_reset_assert(2);
+    write_setting(MEMBER_CFG, 32'h0000_0012);
+    wait_settings();
+    wait_ns(2500.0);
+    expect_member_status(0, 32'h0000_00FF, 32'h0000_0009, "with lanes 1 and 2 held in reset");
+    marker = wrap(longint'((lane_position[1] + 20) / FRAME_BEATS + 1) * FRAME_BEATS);
+    lane_lock_from[1] = wrap(longint'(marker) + 2 * FRAME_BEATS);
+    lane_lock_from[2] = wrap(longint'(marker) + FRAME_BEATS);
+    watch_on[0] = 1'b1;
+    fork
+      wait_lane_release(1, wrap(longint'(marker) - 2));
+      wait_lane_release(2, wrap(longint'(marker) - 3));
+    join
+
+    // P is taken from none, from P1's first beat after its lock on
+    wait_output(2, 60.0, "once P0 and P1 locked");
+    if (distance(switch_position, wrap(longint'(first_marker) + 9 * FRAME_BEATS + 16)) < 0) begin
+      fail($sformatf("P taken at %0d, before P1's first beat after its lock", switch_position));
+    end
+    wait_ns(400.0);
+
+    // a guard band above P's fill and a higher target: P is reloaded with p_r moved back
+    write_setting(FILL_TARGET, 32'd900);
+    write_setting(GUARD, {16'd960, 16'd600});
+    wait_settings();
+    wait_output(2, 5.0, "after the reload with T = 900");
+    wait_ns(800.0);
+    if (output_group != 2) begin
+      fail("output left P after the reload with T = 900");
+    end
+    watch_on = '{default: 1'b0};
+    apb_read(SWITCH_COUNT_ADDRESS, value);
+    if (value != 32'(selection_changes)) begin
+      fail($sformatf("SWITCH_COUNT %0d after %0d changes of the output group", value, selection_changes));
+    end
+    expect_member_status(0, 32'h0000_000F, 32'h0000_000F, "once its lanes relocked");
+    wait_lane(5, wrap(longint'(first_marker) + 9 * FRAME_BEATS + 1000));
+    expect_member_status(1, 32'h0000_00FF, 32'h0000_00FF, "after single unexpected MFAS values with FRAME_LOSS 2");
+  endtask
+
   // Settings that show at once whether the core took the reset values: P preferred, and the later
   // group W held at T = 300 below GUARD.LOW = 400, which the reset value of 64 would let back in
   task automatic program_witness();
@@ -1473,7 +1661,7 @@ module realigner_tb;
     logic [31:0] value;
     int changes;
     delay = '{200.0, 201.0, 0.0, 1.0};
-    configure(100.0, 252, 5000, delay);
+    configure(100.0, 252, 5390, delay);
     power_up();
     program_witness();
     write_setting(DPLL_GAIN, {18'd0, 6'd34, 2'd0, 6'd42});
@@ -1518,6 +1706,12 @@ module realigner_tb;
     read_status();
     expect_near("W fill after core_rst_n", group_fill(1), 300, 10);
     expect_witness("after core_rst_n");
+    for (int member = 0; member < 4; member++) begin
+      apb_read(12'(MEMBER_ERRORS_ADDRESS + 32 * member), value);
+      if (value != 0) begin
+        fail($sformatf("MEMBER_ERRORS of %s is 0x%08h after core_rst_n", MEMBER_NAME[member], value));
+      end
+    end
     apb_read(SWITCH_COUNT_ADDRESS, value);
     if (value != 32'(selection_changes - changes)) begin
       fail($sformatf("SWITCH_COUNT %0d after core_rst_n and %0d changes", value, selection_changes - changes));
@@ -1609,6 +1803,132 @@ module realigner_tb;
     end
   endtask
 
+  // A settings write whose request toggle reaches the core around the cycle in which the core leaves
+  // its reset. The core reloads the APB copy after the reset, so the written target must be in force
+  // and PENDING must clear within 1 us wherever the release falls against the toggle. DPLL_SLEW of 1
+  // brings the setpoint, which the reset returns to 512, up to the target in force at once.
+  task automatic run_reset_meets_write();
+    logic [31:0] value;
+    real access_ns;
+    int target;
+    power_up();
+    write_setting(DPLL_SLEW, 32'd1);
+    wait_settings();
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      target = 600 + attempt;
+      apb_take_turn();
+      @(negedge apb_clk);
+      core_rst_n = 1'b0;
+      stim("kind=reset domain=core value=0");
+      stim($sformatf("kind=apb_write addr=0x%03h data=0x%08h", FILL_TARGET_ADDRESS, target));
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b1;
+      apb_paddr = FILL_TARGET_ADDRESS;
+      apb_pwdata = 32'(target);
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      @(posedge apb_clk);
+      access_ns = $realtime;
+      @(negedge apb_clk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+      apb_serving++;
+      apb_copy[FILL_TARGET] = 32'(target);
+
+      // the request toggle leaves on the second apb_clk edge after the access phase
+      #(access_ns + 20.0 - 1.1 + 1.0 * real'(attempt) - $realtime);
+      core_rst_n = 1'b1;
+      stim("kind=reset domain=core value=1");
+      trace($sformatf("kind=status release_ns=%.1f toggle_ns=%.1f", $realtime, access_ns + 20.0));
+      wait_ns(2500.0);
+      apb_read(SETTINGS_STATUS_ADDRESS, value);
+      if (value != 0) begin
+        fail($sformatf("SETTINGS_STATUS.PENDING still set 2.5 us after core_rst_n rose %.1f ns from the request toggle",
+                       -1.1 + 1.0 * real'(attempt)));
+      end
+      apb_read(SETPOINT_ADDRESS, value);
+      if (value != 32'(target)) begin
+        fail($sformatf("SETPOINT %0d after core_rst_n met the write of FILL_TARGET %0d", value, target));
+      end
+    end
+  endtask
+
+  // Scan mode with scan_en low: test_clk drives both clock roots of the top and every root of the
+  // partitions, and the reset synchronizers are bypassed, so a reset acts and lets go on the next
+  // test_clk edge. The APB requester runs on test_clk, and no lane is driven.
+  task automatic scan_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                               output logic [31:0] read_data, output logic error);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(negedge test_clk);
+    apb_penable = 1'b1;
+    #2.5;
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("apb_pready low in the access phase at 0x%03h in scan mode", address));
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge test_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic scan_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    logic error;
+    scan_transfer(1'b0, address, 32'h0, value, error);
+    if (value !== expected || error !== 1'b0) begin
+      fail($sformatf("read of 0x%03h in scan mode gives 0x%08h with apb_pslverr %b, expected 0x%08h, %s", address,
+                     value, error, expected, what));
+    end
+  endtask
+
+  task automatic run_scan();
+    logic [31:0] value;
+    logic error;
+    stim("kind=reset domain=core value=0");
+    stim("kind=reset domain=apb value=0");
+    repeat (6) @(negedge test_clk);
+
+    // the first transfer starts on the edge that follows the release
+    core_rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    stim("kind=reset domain=core value=1");
+    stim("kind=reset domain=apb value=1");
+    scan_expect(ID_ADDRESS, ID_VALUE, "in the first transfer after the resets");
+    stim("kind=apb_write addr=0x004 data=0x00000001");
+    scan_transfer(1'b1, CONTROL_ADDRESS, 32'h1, value, error);
+    scan_expect(CONTROL_ADDRESS, 32'h1, "after a write");
+    for (int count = 0; count < 40; count++) begin
+      scan_transfer(1'b0, SETTINGS_STATUS_ADDRESS, 32'h0, value, error);
+      if (value == 0) begin
+        break;
+      end
+    end
+    if (value != 0) begin
+      fail("SETTINGS_STATUS.PENDING still set after 40 reads in scan mode");
+    end
+    scan_expect(STATUS_ADDRESS, 32'h0, "with no lane driven");
+
+    // apb_presetn acts on the next edge, and a write right after its release is taken
+    apb_presetn = 1'b0;
+    stim("kind=reset domain=apb value=0");
+    repeat (4) @(negedge test_clk);
+    apb_presetn = 1'b1;
+    stim("kind=reset domain=apb value=1");
+    stim("kind=apb_write addr=0x008 data=0x00000155");
+    scan_transfer(1'b1, FILL_TARGET_ADDRESS, 32'h155, value, error);
+    scan_expect(CONTROL_ADDRESS, 32'h0, "after apb_presetn");
+    scan_expect(FILL_TARGET_ADDRESS, 32'h155, "written in the first transfer after apb_presetn");
+    trace("kind=status selected=none scan_mode=1");
+  endtask
+
   // Watchdog
   initial begin
     #1;
@@ -1656,6 +1976,8 @@ module realigner_tb;
       core_period_ns = 1.0;
     end
     seed_random(seed);
+    scan_mode = test_name == "scan";
+    functional_clocks_on = test_name != "scan";
     $display("SCENARIO run=%s seed=%0d", test_name, seed);
 
     case (test_name)
@@ -1665,6 +1987,9 @@ module realigner_tb;
       "later_protect": run_later_protect();
       "outside_band": run_outside_band();
       "resets": run_resets();
+      "member_faults": run_member_faults();
+      "scan": run_scan();
+      "reset_meets_write": run_reset_meets_write();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
