@@ -1,7 +1,7 @@
 # Testbench runs: every plusargs entry of a level's design description, in Poppy (sim-LEVEL) and in
 # Verilator (bench-time-LEVEL, which also times the runs against the 40 s budget of a level).
-# A run passes only when the simulator exits cleanly, no line says BENCH FAIL and the last line of
-# the bench's own output is BENCH PASS.
+# A run passes only when the simulator exits cleanly, no line says BENCH FAIL, the last line of
+# the bench's own output is BENCH PASS and the trace checker passes on the log.
 
 POPPY ?= poppy
 VERILATOR ?= verilator
@@ -11,6 +11,7 @@ SIM_DESIGNS ?= designs
 SIM_MODELS ?= tb/models/fakeram7_256x256.sv tb/models/ICGx1_ASAP7_75t_R.sv
 SIM_THREADS ?= 2
 BENCH_BUDGET_S ?= 40
+SIM_TRACE_CHECK ?= python3 model/check_trace.py
 
 sim_saved_goal := $(.DEFAULT_GOAL)
 
@@ -40,6 +41,8 @@ FORCE_SIM:
 define sim_judge
 if [ $(3) -ne 0 ] || grep -q "BENCH FAIL" $(1) || [ "$$(grep -v '^- ' $(1) | tail -n 1)" != "BENCH PASS" ]; then \
   echo "FAIL $(2) (see $(1))"; status=1; \
+elif ! $(SIM_TRACE_CHECK) $(1) > $(1).trace 2>&1; then \
+  echo "FAIL $(2), trace check (see $(1).trace)"; status=1; \
 else \
   echo "PASS $(2)$$(grep -h '^FIGURE' $(1) | sed 's/^FIGURE/,/' | tr '\n' ' ')"; \
 fi
