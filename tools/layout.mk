@@ -9,6 +9,8 @@ LAYOUT_STAMPS := $(LAYOUT_BUILD)/layout_stamps
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 IMAGE_WIDTH_member_rx ?= 700
 IMAGE_WIDTH_realigner ?= 2000
+ROUTED_IMAGE_WIDTH_member_rx ?= 600
+ROUTED_IMAGE_WIDTH_realigner ?= 1200
 
 layout_saved_goal := $(.DEFAULT_GOAL)
 
@@ -181,7 +183,7 @@ define routed_image_rule
 doc/images/$(1)_routed.png: $(call stamps,$(LAYOUT_BUILD)/$(1)/final/$(1).def flow/image.tcl)
 	@mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_BUILD)/$(1)/final/$(1).def IMAGE_PNG=$$@ \
-	IMAGE_LEFS="$(IMAGE_LEFS_$(1))" IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) \
+	IMAGE_LEFS="$(IMAGE_LEFS_$(1))" IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH_$(1)) \
 	$(OPENROAD) -no_init -no_splash -threads 1 -exit flow/image.tcl > $(LAYOUT_BUILD)/$(1)/final/image.log 2>&1
 endef
 $(foreach level,member_rx realigner,$(eval $(call routed_image_rule,$(level))))
