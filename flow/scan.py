@@ -75,13 +75,19 @@ def split(items, count):
 
 
 def keep_stage1_inside(chain):
-    """A chain must not end on a synchronizer's first stage: swap in the nearest flop that is none."""
-    position = len(chain) - 1
-    while position > 0 and chain[-1]["stage1"]:
-        position -= 1
-        chain[position], chain[-1] = chain[-1], chain[position]
-    if chain[-1]["stage1"]:
-        sys.exit("scan.py: every flop of a chain is a synchronizer's first stage")
+    """A synchronizer's first stage must feed its second stage alone, so it may not end a chain
+    nor the run of flops before a lockup latch, whose input no scan enable holds. Such a flop is
+    swapped with the nearest one before it on the same tree that is no first stage."""
+    for position in range(len(chain)):
+        last_of_run = position == len(chain) - 1 or chain[position + 1]["clock"] != chain[position]["clock"]
+        if not last_of_run or not chain[position]["stage1"]:
+            continue
+        other = position - 1
+        while other >= 0 and chain[other]["clock"] == chain[position]["clock"] and chain[other]["stage1"]:
+            other -= 1
+        if other < 0 or chain[other]["clock"] != chain[position]["clock"]:
+            sys.exit("scan.py: a run of a chain holds only synchronizer first stages")
+        chain[other], chain[position] = chain[position], chain[other]
 
 
 def bisect(points, limit):

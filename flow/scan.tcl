@@ -5,7 +5,6 @@ source $flow_dir/checks.tcl
 
 read_db $::env(LAYOUT_IN)
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -114,6 +113,17 @@ foreach pattern $clock_ports {
       insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $clock_port_cell \
         -buffer_name [$bterm getName]_port_buffer
     }
+  }
+}
+
+# The scan inputs that already lead somewhere (at the top, the partitions' chains) are held by
+# case analysis in the functional mode, so neither the port buffers nor the design repair would
+# touch them. They get a buffer here, and the repair takes their wires with the rest.
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]] && [$bterm getNet] ne "NULL" &&
+      [llength [[$bterm getNet] getITerms]]} {
+    insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name [$bterm getName]_port_buffer
   }
 }
 
@@ -289,7 +299,7 @@ check_supplies floorplan
 # Functional constraints of the stitched netlist
 # A lockup latch passes the chain from one clock tree into another, a path that the functional
 # clock groups would time between unrelated edges although it carries data only while shifting.
-# It gets the bound of the other crossings, one core period, and the shift mode times it.
+# It gets the bound of the other crossings, 800 ps, and the shift mode times it.
 set source [open $::env(LAYOUT_SDC)]
 set committed [read $source]
 close $source
@@ -297,7 +307,7 @@ set target [open $out_dir/$level.func.sdc w]
 puts -nonewline $target $committed
 if {[llength [get_cells -quiet scan_lockup_*]] && ![string match *scan_lockup_* $committed]} {
   puts $target "\n# scan lockup latches, added by the scan stage"
-  puts $target {set_max_delay 1000 -ignore_clock_latency -from [get_cells scan_lockup_*]}
+  puts $target {set_max_delay 800 -ignore_clock_latency -from [get_cells scan_lockup_*]}
   puts $target {set_false_path -hold -from [get_cells scan_lockup_*]}
 }
 close $target

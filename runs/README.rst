@@ -6,8 +6,8 @@ or the flow, failed ones included. Every run is at the slow corner (SS, 0.63 V, 
 derates, ideal clocks and wires estimated from the placement, and reports the worst setup slack
 (WNS) and total negative slack (TNS) of each clock. Hold is the worst hold slack before the clock
 trees and hold repair, so the lane figure only shows the inputs that still need their delay cells.
-Overflow is that of a global route of the placed design, which is not kept. No run has been routed
-yet, so there is no DRC count.
+Overflow is that of a global route of the placed design, which is not kept, and for routed runs
+that of their own global route. DRC is the router's count of violations after detailed routing.
 
 The lane columns give the worst of the four (partition) or sixteen (top) lane clocks. ``util`` is
 counted as sign-off counts it: cells, taps and macros over the core. All runs used four threads.
@@ -141,10 +141,132 @@ counted as sign-off counts it: cells, taps and macros over the core. All runs us
      - 0
      - not routed
      - 31,392 cells, 4,631 um2, util 64.6%
+   * - :doc:`scan_insertion` 1
+     - member_rx
+     - stopped at scan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every SE and SI pin unconstrained
+   * - :doc:`scan_insertion` 3
+     - member_rx
+     - stopped at placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stitched scan outputs untimed
+   * - :doc:`scan_insertion` 4
+     - member_rx
+     - placed
+     - -83.5 / -83.5
+     - +435.9
+     - +18.2
+     - 0
+     - not routed
+     - 19,722 cells, 3,232 um2, util 72.0%
+   * - :doc:`member_rx_back_end` 1
+     - member_rx
+     - clock trees
+     - +228.6 / 0
+     - +391.0
+     - +6.7
+     - 
+     - not routed
+     - 20,755 cells, 3,339 um2, 996 hold cells
+   * - :doc:`member_rx_back_end` 2
+     - member_rx
+     - clock trees
+     - +235.7 / 0
+     - +353.4
+     - +7.7
+     - 
+     - not routed
+     - 22,925 cells, 1,164 hold cells
+   * - :doc:`member_rx_back_end` 3
+     - member_rx
+     - clock trees
+     - +202.4 / 0
+     - +390.3
+     - +6.2
+     - 
+     - not routed
+     - 22,726 cells, 983 hold cells
+   * - :doc:`member_rx_back_end` 4
+     - member_rx
+     - clock trees
+     - +211.7 / 0
+     - +404.3
+     - +5.7
+     - 
+     - not routed
+     - 22,624 cells, 815 hold cells
+   * - :doc:`member_rx_back_end` routed
+     - member_rx
+     - final views, GDS
+     - +241.9 / 0
+     - +407.5
+     - +8.8
+     - 0
+     - 0
+     - 22,906 cells, util 64.3%
+   * - :doc:`realigner_back_end` 1
+     - realigner
+     - clock trees
+     - +46.2 / 0
+     - +482.6
+     - +9.2
+     - 
+     - not routed
+     - 38,892 cells, 4,109 hold cells
+   * - :doc:`realigner_back_end` 2
+     - realigner
+     - clock trees
+     - +3.9 / 0
+     - +482.3
+     - -177.2
+     - 
+     - not routed
+     - 39,774 cells, 7,821 hold cells
+   * - :doc:`realigner_back_end` 6
+     - realigner
+     - clock trees
+     - +32.1 / 0
+     - +482.6
+     - +7.9
+     - 
+     - not routed
+     - 35,939 cells, 810 hold cells
+   * - :doc:`realigner_back_end` route 1
+     - realigner
+     - stopped at global route
+     - -76.5 / -3,856
+     - 
+     - 
+     - 224
+     - not routed
+     - 20,870 design repair buffers
+   * - :doc:`realigner_back_end` routed
+     - realigner
+     - final views, GDS
+     - +53.6 / 0
+     - +482.5
+     - +5.1
+     - 0
+     - 0
+     - 34,129 cells, util 66.4%
 
-The last two rows are the present layouts, from the netlists of the latest synthesis. The top's
-rows before them used earlier netlists of the same RTL, which was still changing, and row 4 of
-the output registers a netlist of our own from that RTL.
+The placement pass rows were the layouts of the placement pass, from the netlists of that
+synthesis. The top's rows before them used earlier netlists of the same RTL, which was still
+changing, and row 4 of the output registers a netlist of our own from that RTL.
+
+From the clock trees on, every run is timed in four scenes (``func`` and ``shift`` at the slow
+and the fast corner): WNS is at SS, hold is the worst after hold repair at FF in either mode, and
+routed rows are on extracted wires. The two ``routed`` rows are the present layouts. The
+back-end runs used eight threads.
 
 .. toctree::
    :maxdepth: 1
@@ -156,3 +278,7 @@ the output registers a netlist of our own from that RTL.
    setup_repair
    layout_gates
    placement_pass
+   scan_insertion
+   clock_tree_plan
+   member_rx_back_end
+   realigner_back_end

@@ -37,8 +37,9 @@ muxes), so the builder gets the mux outputs as its nets and leaves the short way
 the mux unbuffered. The muxes come from synthesis in RVT; they are changed to SLVT, which takes
 about 17 ps off every register behind them.
 
-The 32 data input registers of each lane (design review R8) are taken off their tree before it is
-built and hang afterwards on one ``BUFx12f`` at the root, the first branch. They are timed from
+The 33 input registers of each lane (32 data bits and valid, design review R8) are taken off
+their tree before it is built and hang afterwards on one ``BUFx12f`` at the root, the first
+branch. They are timed from
 0 ps against their own clock pin, so every picosecond of their insertion costs hold cells.
 
 Tree cells are ``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f`` in SLVT, with a ``BUFx12f`` root.
@@ -51,9 +52,10 @@ Top
 The top's ``core_clk`` tree carries its own registers, the clock gates behind it and the four
 partition ``core_clk`` pins, which the builder balances by the clock insertion of the partition's
 timing view (about 150 ps at the slow corner). The eight SRAM clock pins come off before the tree
-is built and join the nearest leaf of the register tree afterwards, so that the SRAMs are clocked
-with the registers around them and not on a tree of their own. The lane clocks only pass through
-to the partitions.
+is built and join the register tree afterwards, each through a ``BUFx12f`` of its own fed from
+the earliest tree net within 60 um of the pin, so that the SRAMs are clocked a little ahead of
+their write registers and not on a tree of their own (:doc:`realigner_back_end`). The lane clocks
+only pass through to the partitions.
 
 After the trees
 ---------------

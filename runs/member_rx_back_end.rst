@@ -81,46 +81,77 @@ for a first branch at about 40 ps, which the mux and the port buffer alone excee
 Routed result
 -------------
 
+These are the figures of the present layout, with the chains as in :doc:`scan_insertion` (each
+chain half a lane and an eighth of the core) and a buffer on every clock port.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
    * - cells, utilization
-     - 22,977, 64.3% (62.0% placed)
+     - 22,906, 64.3% (21,659 and 62.1% placed)
    * - hold cells
-     - 875 after the trees, 271 more on the global routes
+     - 913 after the trees, 261 more on the global routes
    * - core_clk setup / hold
-     - +228.1 ps (SS) / +12.5 ps (FF)
+     - +241.9 ps (SS) / +10.0 ps (FF)
    * - lane clocks setup / hold, worst lane
-     - +408.7 ps (SS) / +11.8 ps (FF)
+     - +407.5 ps (SS) / +13.1 ps (FF)
    * - test_clk setup / hold
-     - +4,552.6 ps (SS) / +11.9 ps (FF)
-   * - core_clk insertion and spread
-     - 144 to 184 ps, 40 ps (SS); 90 to 116 ps, 26 ps (FF)
-   * - lane clock insertion and spread, worst lane
-     - 84 to 145 ps, 62 ps (SS); 51 to 89 ps, 39 ps (FF)
+     - +4,471.4 ps (SS) / +8.8 ps (FF)
+   * - core_clk insertion and spread from the partition pin
+     - 149 to 188 ps, 39 ps (SS); 95 to 121 ps, 25 ps (FF)
+   * - lane clock insertion and spread from the partition pin, worst lane
+     - 85 to 147 ps, 62 ps (SS); 49 to 89 ps, 39 ps (FF)
    * - global route overflow
      - 0
    * - router violations
      - 0
    * - run time, 8 threads
-     - scan 7 s, placement 9 s, trees 49 s, routing 31 s, ECO 10 s, final 9 s
+     - scan 12 s, placement 17 s, trees 58 s, routing 28 s, ECO 11 s, final 9 s
 
-The ECO stage found nothing that misses on the extracted wires and passed the database on.
+The ECO stage found nothing that misses on the extracted wires and passed the database on. The
+timing views are written from the final layout, one session a corner; the core clock tree inside
+the view is 147 to 169 ps at SS for a sharp edge at the pin.
 
-Sign-off timing run
--------------------
+Sign-off
+--------
 
-``signoff run signoff/member_rx.toml --only slack,electrical,clocks`` on the routed layout before
-the clock port buffers passed ``clocks`` (22 items) and failed two groups::
+The first ``--only slack,electrical,clocks`` run, on the routed layout before the clock port
+buffers, passed ``clocks`` (22 items) and failed two groups::
 
     fail port_buffers: 6 ports meet logic with no buffer or pad between: core_clk,
       rx_lane_clk_0, rx_lane_clk_1, rx_lane_clk_2, rx_lane_clk_3 and 1 more
     fail setup/func/SS: -0.096087 ns, scan_lockup_2_3/Q to
       g_lane[3].u_lane_fifo.g_gray_sync[3].u_write_gray_sync.stage1$_DFF_P_/SI
-    fail hold/func/FF: -0.02376 ns, scan_lockup_2_3/Q to (the same pin)
 
-The clock ports now get their buffer in the scan stage. The lockup path is a scan path between
-two lane clocks, which the committed functional constraints time between unrelated edges; it
-needs the lockup exception of :doc:`scan_insertion` in ``constraints/member_rx.func.sdc``.
+The clock ports now get their buffer in the scan stage. The whole run on the present layout
+(``signoff run signoff/member_rx.toml -j 8 --record``, 15.5 minutes) passed 23 checks, among them
+electrical, clocks, crossings, equiv (with ``scan_en`` at 0), rtl, routing, drc, lvs, ir and
+power, and failed four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack
+     - setup -225.8 ps (SS), hold -20.9 ps (FF), 8 and 5 endpoints
+     - every failing path runs from a lockup latch into the next tree's flop; the functional
+       constraints time it between unrelated lane and core edges and need the lockup bound
+       of :doc:`scan_insertion`
+   * - constrained
+     - 8 outputs without ``set_output_delay`` in ``func``
+     - ``scan_out`` has only a false path in the functional constraints
+   * - exceptions
+     - 1 of 18 exceptions matches no path
+     - that false path, on outputs without a delay
+   * - mutants
+     - nothing fails under the pending row
+     - the bench now catches the mutants that the row lists
+
+A trial of the functional constraints with both changes (an output delay of 0 to 550 ps on
+``scan_out`` against the mean ``core_clk`` arrival, as on the other core-side outputs, and the
+lockup bound) passed slack (30 of 30), constrained and exceptions on an earlier layout of this
+pass, once ``scan_out*`` joins the core-side outputs under ``[[timing.port]]``.

@@ -93,38 +93,77 @@ holds them.
 Routed result
 -------------
 
+These are the figures of the present layout, with the chains of :doc:`scan_insertion` (each
+chain an eighth of the ``apb_clk`` registers and of the ``core_clk`` ones, branch by branch) and a
+buffer on each scan input that leads to a partition.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
    * - cells of the top's own, utilization
-     - 40,266, 67.1% (34,239 and 66.2% placed)
+     - 34,129, 66.4% (33,422 and 66.1% placed)
    * - hold cells
-     - 810 after the trees, 4,256 more on the global routes
+     - 2,006 after the trees, 1,667 on the global routes
    * - core_clk setup / hold
-     - +22.0 ps (SS) / +12.5 ps (FF)
+     - +53.6 ps (SS) / +8.6 ps (FF)
    * - apb_clk setup / hold
-     - +908.5 ps (SS) / +13.4 ps (FF)
+     - +897.7 ps (SS) / +5.1 ps (FF)
    * - lane clocks setup / hold, worst lane
-     - +483.7 ps (SS) / +17.6 ps (FF)
+     - +482.5 ps (SS) / +19.2 ps (FF)
    * - test_clk setup / hold
-     - +1,390.9 ps (SS) / +13.0 ps (FF)
-   * - core_clk at the top's registers
-     - 202 to 489 ps (SS), 129 to 334 ps (FF)
-   * - lane clocks to the partition pin
-     - about 36 ps (SS)
+     - +1,381.0 ps (SS) / +8.6 ps (FF)
    * - global route overflow
      - 0
    * - router violations
      - 0
    * - run time, 8 threads
-     - floorplan 4 s, scan 19 s, placement 85 s, trees 64 s, routing 287 s, ECO 34 s, final 22 s
+     - floorplan 2 s, scan 12 s, placement 32 s, trees 44 s, routing 166 s, ECO 17 s, final 18 s
 
-The ``core_clk`` figures count the partitions' clock pins too, which the tree drives about
-150 ps early, since each partition's own tree adds that much behind its pin. Over the top's own
-registers the clock arrives between 400 and 489 ps (SS). The hold cells of the global route sit
-mostly on shift paths between clock-gate branches and on the status snapshot between the core
-and APB trees in the shift mode (of 5,089 in the routed top: 496 into ``apb_snapshot_q``, 380 into
-``core_snapshot_q``, the rest mainly on scan inputs of the deskew buffers). The chains now keep
-each clock-gate branch together, to be seen in the next run.
+An earlier routed run of the top missed hold by 4.3 ps (FF) on the extracted wires. The ECO
+stage's repair on the routed database, rounds of repair, rerouting and extraction in which
+changes that leave router violations are taken back, brought that to +0.1 ps with 10 hold cells,
+and the router's check of the database it wrote found no violation. On the present layout
+nothing misses, and the ECO stage passes the database on.
+
+Most hold cells of the top sit on paths between trees in the shift mode, where ``test_clk``
+reaches the ``apb_clk`` tree later than the ``core_clk`` one. On an earlier routed run, 2,665 of
+6,061 hold cells led into ``u_status_snapshot.apb_snapshot_q``, whose copy gate is clocked about
+44 ps (FF) after the core snapshot's capture gate in that mode; one such path ended with 51.7 ps
+of slack on extracted wires, so the repair on the global routes pads these generously. Keeping
+each clock-gate branch together in the chains, and ending every chain in ``core_clk``, brought
+the count to 3,673.
+
+Clock insertion over both levels
+--------------------------------
+
+The top's tree drives each partition's ``core_clk`` pin early, by the partition's own tree. At
+SS, with late arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - core_clk
+     - lane clocks
+   * - top's own registers
+     - 405.3 to 457.8 ps (mean 424.9)
+     - 
+   * - partition pins
+     - 214.6 to 226.9 ps
+     - 37.4 to 37.7 ps
+   * - partition registers, pin plus the partition's own tree
+     - 363.5 to 415.1 ps
+     - 117 to 185 ps
+   * - spread over both levels, against the target
+     - 94 ps, 100 ps
+     - 62 ps at most in one lane, 80 ps
+   * - insertion, against the target
+     - 458 ps, 595 ps
+     - 185 ps, 350 ps
+
+These figures come from arrival times at each level, not from a flat timing run across both, so
+they are estimates. The lane input registers sit about 120 ps from the top port (37 ps to the pin
+and 80 to 85 ps inside), as planned. The ``core_clk`` spread leaves 6 ps to the target: the
+partitions' registers sit about 40 ps ahead of the top's own, which has not been traced yet.

@@ -18,8 +18,9 @@ then the main ``core_clk`` tree. Within a branch the flops are taken in bands 2.
 turning at the end of each band, from the corner nearest the last flop. Each chain takes an
 equal share of both walks, so every chain ends in ``core_clk``, the clock that the functional
 constraints can time ``scan_out`` on, and each crosses one tree boundary, through one lockup
-latch. A chain never ends on a synchronizer's first stage: the last flop is swapped with the
-nearest one before it that is no ``stage1``.
+latch. A synchronizer's first stage may feed its second stage alone, so it ends neither a chain nor
+the run of flops ahead of a lockup latch, whose input no scan enable holds: such a flop is
+swapped with the nearest one before it on the same tree that is no ``stage1``.
 
 .. list-table::
    :header-rows: 1
@@ -80,11 +81,21 @@ other crossings on the lockup latches:
 
 .. code-block:: tcl
 
-    set_max_delay 1000 -ignore_clock_latency -from [get_cells scan_lockup_*]
+    set_max_delay 800 -ignore_clock_latency -from [get_cells scan_lockup_*]
     set_false_path -hold -from [get_cells scan_lockup_*]
 
 The committed functional constraints don't have these lines yet, so sign-off still times the one
 lockup of member_rx that crosses between two lane clocks (see :doc:`member_rx_back_end`).
+
+The first layout with one lockup latch per chain failed sign-off's crossing check, because the
+lane part of chain 2 ended on a first stage, which then fed the lockup latch::
+
+    fail synchroniser/*u_lane_fifo.write_gray[*: ... stage 1 of 2
+      (g_lane[1].u_lane_fifo.g_gray_sync[0].u_read_gray_sync.stage1) must feed one flip-flop of
+      its own clock and nothing else, and feeds ...u_read_gray_sync.stage2, scan_lockup_2_2
+
+The rule that kept first stages off the chain's end now holds for the end of every run of flops
+on one tree.
 
 What is not checked here
 ------------------------
