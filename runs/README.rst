@@ -278,6 +278,7 @@ back-end runs used eight threads.
    setup_repair
    layout_gates
    placement_pass
+   signoff_first
    scan_insertion
    clock_tree_plan
    member_rx_back_end
