@@ -10,6 +10,8 @@ is `realigner`.
 
 ![realigner, routed](doc/images/realigner_small.png)
 
+![member_rx, routed](doc/images/member_rx_small.png)
+
 The design is not signed off. Both levels reach GDS, the partition has had a whole sign-off run
 and the top a timing run, and every open item is listed in `signoff/pending` and in the table
 below. The RTL is not frozen yet.
