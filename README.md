@@ -30,7 +30,7 @@ on it is an estimate. Every run of the flow is in [runs/README.rst](runs/README.
 | output throughput (top workload run) | 223.4 Gb/s or more | 223.65 Gb/s | met |
 | partition bench, coverage | all runs pass, 90% of lines and branches | 12 of 12 runs, 99.0% lines, 98.6% branches | met |
 | partition mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | met |
-| top mutants | 85% of 30, 70% of 20 in control | 60%, 55% (bench before its scan and member-fault runs) | open |
+| top mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | met |
 | partition size (logic cells) | at most 1.5 x 52,000 | 20,279 at `DESKEW_DEPTH` 16 | met |
 | top size, own logic | at most 1.5 x 32,000 | 16,937 | met |
 | partition setup and hold, both modes, SS/TT/FF | no negative slack | func setup -226 ps and hold -21 ps, both only on lockup latch to SI paths; shift +4.47 ns and +10 ps | open |
