@@ -231,7 +231,8 @@
       "+test=resets +seed=6",
       "+test=switching +seed=2",
       "+test=later_working +seed=3",
-      "+test=later_protect +seed=4"
+      "+test=later_protect +seed=4",
+      "+test=reset_meets_write +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -666,9 +666,11 @@ constant), and one run keeps the defaults.
    * - sustained workload
      - prints ``FIGURE member_gbps`` (goal 111.7 or more) and gives the activity for power
 
-The scenarios are grouped into eleven runs of ``member_rx_tb``: ``workload``, ``tolerance``,
-``tolerance_reverse``, ``skew_beyond``, ``lane_reset``, ``core_reset``, ``crc_errors``,
-``lane_lock_loss``, ``duplicate_lane``, ``valid_stop`` and ``clock_stop`` (``+test=NAME``).
+The scenarios are grouped into twelve runs of ``member_rx_tb``: ``scan``, ``workload``,
+``tolerance``, ``core_reset``, ``crc_errors``, ``clock_stop``, ``duplicate_lane``,
+``tolerance_reverse``, ``valid_stop``, ``skew_beyond``, ``lane_reset`` and ``lane_lock_loss``
+(``+test=NAME``). The ``scan`` run holds ``scan_mode`` at 1 with ``test_clk`` at every clock root
+and checks that each reset acts on the next ``test_clk`` edge.
 
 .. list-table:: ``realigner_tb``
    :header-rows: 1
@@ -704,16 +706,19 @@ The scenarios are grouped into eleven runs of ``member_rx_tb``: ``workload``, ``
    * - APB register map
      - reset values, ``apb_pslverr`` and ``PENDING``
 
-The top's scenarios are grouped into six runs of ``realigner_tb``: ``workload``, ``switching``,
-``later_working``, ``later_protect``, ``outside_band`` and ``resets``.
+The top's scenarios are grouped into nine runs of ``realigner_tb``: ``scan``, ``outside_band``,
+``member_faults``, ``workload``, ``resets``, ``switching``, ``later_working``, ``later_protect``
+and ``reset_meets_write``. ``member_faults`` injects CRC, MFAS and marker faults and lane resets
+on single members and checks them through the member registers, and ``reset_meets_write``
+releases ``core_rst_n`` just before the APB edge that raises a settings transfer.
 
 Some behaviour is not covered by the benches yet. The consistency of the fields within one status
 snapshot and an APB transfer during ``apb_presetn`` are not tested. A switch at beat 0 of a frame
 cannot be told from one at beat 1 at the output, because both groups carry the same markers. The
 core's rule to ignore request edges during an APB reset cannot be seen at any port, because the
 settings transfer register is never reset, so a bench with that rule removed still passes. At the
-top the four lanes of each member share one clock phase, and lane skew is covered only by the
-partition's bench.
+top the lanes of each member are skewed by whole words only, and sub-word lane skew is covered
+by the partition's bench.
 
 Short scripts of our own cover what the sign-off command does not: a scan shift simulation through
 every chain of every level, a four-state simulation in which no control output is unknown after

@@ -110,11 +110,13 @@ module settings_transfer #(
   assign take = apb_reset_synced_n && !ignore_q && (request_synced != acknowledge_q);
 
   // In a core reset the acknowledge mirrors the request, so a request in flight is absorbed and
-  // carried by the reload. With the APB side also in reset both toggles start from zero.
+  // carried by the reload. With the APB side also in reset both toggles start from zero. Only an
+  // APB reset sets ignore_q: a request that crosses on the last edge of a core reset must still
+  // be taken, or the toggles never agree again.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       acknowledge_q <= apb_reset_synced_n ? request_synced : 1'b0;
-      ignore_q <= 1'b1;
+      ignore_q <= !apb_reset_synced_n;
       settings_q <= RESET_VALUE;
     end else begin
       if (!apb_reset_synced_n) begin

@@ -29,7 +29,9 @@ package flexo_stream_pkg;
   } error_event_t;
 
   // Every lane source and checker reads this list, so a stream and its expectation always agree.
+  // Only payload errors reach beats 2 and on, so those beats skip the list while it has none.
   error_event_t error_events[$];
+  int           payload_events = 0;
 
   // Positions stay within a few multiframes of the range, so subtraction beats a division here
   function automatic int wrap(longint value);
@@ -188,6 +190,9 @@ package flexo_stream_pkg;
     int beat;
     mask = '0;
     beat = beat_of(position);
+    if (beat >= 2 && payload_events == 0) begin
+      return mask;
+    end
     foreach (error_events[index]) begin
       if (error_events[index].member == member && error_events[index].lanes[lane] &&
           wrap(longint'(position) - error_events[index].first) < error_events[index].length) begin
@@ -255,7 +260,7 @@ package flexo_stream_pkg;
   function automatic bit beat_has_fault(int member, int position);
     int beat;
     beat = beat_of(position);
-    if (beat < 2) begin
+    if (beat < 2 || payload_events == 0) begin
       return 1'b0;
     end
     foreach (error_events[index]) begin
@@ -305,6 +310,9 @@ package flexo_stream_pkg;
     event_entry.lanes = lanes;
     event_entry.kind = kind;
     error_events.push_back(event_entry);
+    if (kind == ERROR_PAYLOAD) begin
+      payload_events++;
+    end
   endfunction
 
   // Bench random numbers, so that a run repeats whatever seeds the simulator's own generator

@@ -172,11 +172,15 @@ module member_rx_tb;
     end
   end
 
+  // test_clk runs only in the scan run: a quiet test_clk keeps the clock muxes from waking the
+  // simulator on its edges in every other run.
   initial begin
     test_clk = 1'b0;
     forever begin
       #5.0;
-      test_clk = ~test_clk;
+      if (!core_clock_on) begin
+        test_clk = ~test_clk;
+      end
     end
   end
 
@@ -890,12 +894,6 @@ module member_rx_tb;
     end
     expect_locked_through(1000.0, "after a single bad header with cfg_frame_loss 2");
 
-    // one unexpected MFAS with a good CRC, after a good frame, keeps multiframe lock
-    mfas_errors(1, 1);
-    first = error_events[error_events.size() - 1].first;
-    wait_past(first);
-    expect_locked_through(500.0, "after one unexpected MFAS with cfg_frame_loss 2");
-
     // two in a row drop frame lock, after a good frame that clears the count
     pulses = crc_pulses;
     crc_errors(2, 1);
@@ -945,12 +943,13 @@ module member_rx_tb;
     power_up();
     wait_lock(32.0, "from power-up");
 
-    // one missing marker is tolerated
+    // one missing marker, and an unexpected MFAS with a good CRC in the same frame, are tolerated
     first = next_header(0) - 1;
     add_error(member, first, 1, 4'b0100, ERROR_MARKER);
     trace($sformatf("kind=status injected=marker_loss member=%s logical=2 frames=1", MEMBER_NAME[member]));
+    mfas_errors(1, 0);
     wait_past(first);
-    expect_locked_through(1000.0, "after one missing marker");
+    expect_locked_through(1000.0, "after one missing marker and one unexpected MFAS");
 
     // three in a row lose the lane, then it relocks
     lost_lane = 0;

@@ -280,11 +280,15 @@ module realigner_tb;
     end
   end
 
+  // test_clk runs only in the scan run: a quiet test_clk keeps the clock muxes from waking the
+  // simulator on its edges in every other run.
   initial begin
     test_clk = 1'b0;
     forever begin
       #5.0;
-      test_clk = ~test_clk;
+      if (!functional_clocks_on) begin
+        test_clk = ~test_clk;
+      end
     end
   end
 
