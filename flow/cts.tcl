@@ -15,6 +15,14 @@ set dbu [$block getDefUnits]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Design repair in both modes
+# The placement repaired slew and load in the functional mode alone, where scan_en, the scan
+# inputs and scan_mode are constant, so their nets kept whatever the placer left them. Here the
+# shift scenes see them switch, and -case_ports takes the ports held in both modes too.
+repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+
 proc centre_of {iterms} {
   set x 0
   set y 0
@@ -134,6 +142,10 @@ if {[info exists clock_trees_from_roots] && $clock_trees_from_roots} {
       replace_cell [$driver getName] ${stem}SL
     }
   }
+}
+
+if {[info exists clock_max_sink_slew]} {
+  lappend tree_options -max_sink_slew $clock_max_sink_slew
 }
 
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -max_skew $clock_max_skew \
@@ -310,6 +322,11 @@ foreach mode {func shift} {
   set_propagated_clock [all_clocks]
 }
 set_mode func
+estimate_parasitics -placement
+
+# Partition clock pins, on the placement's wires
+match_partition_clocks -placement
+detailed_placement
 estimate_parasitics -placement
 report_clock_latency > $out_dir/reports/clock_latency_before_repair.rpt
 file delete $out_dir/reports/hold_before_repair.rpt

@@ -41,6 +41,10 @@ if {$overflow > 0} {
 # and overflowed the route. Slew and load limits were repaired at placement.
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Partition clock pins, again on the routes, which slow the top's long tree more than the short
+# ways to the partitions
+match_partition_clocks -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -117,14 +117,40 @@ foreach pattern $clock_ports {
 }
 
 # The scan inputs that already lead somewhere (at the top, the partitions' chains) are held by
-# case analysis in the functional mode, so neither the port buffers nor the design repair would
-# touch them. They get a buffer here, and the repair takes their wires with the rest.
+# case analysis in the functional mode, so neither the port buffers nor the design repair take
+# them. Each gets a buffer at the port and repeaters every scan_repeater_distance on the way to
+# its pin, all kept from later steps. Their names keep no bracket of the port's, which the
+# parasitics would not match.
+set scan_repeaters {}
 foreach bterm [$block getBTerms] {
-  if {[string match {scan_in\[*\]} [$bterm getName]] && [$bterm getNet] ne "NULL" &&
-      [llength [[$bterm getNet] getITerms]]} {
-    insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell BUFx4_ASAP7_75t_R \
-      -buffer_name [$bterm getName]_port_buffer
+  if {![string match {scan_in\[*\]} [$bterm getName]] || [$bterm getNet] eq "NULL" ||
+      ![llength [[$bterm getNet] getITerms]]} {
+    continue
   }
+  set stem [string map {[ _ ] {}} [$bterm getName]]
+  set port_box [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set pin_box [$iterm getBBox]
+    set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set x0 [expr {double([$port_box xCenter]) / $dbu}]
+    set y0 [expr {double([$port_box yCenter]) / $dbu}]
+    set x1 [expr {double([$pin_box xCenter]) / $dbu}]
+    set y1 [expr {double([$pin_box yCenter]) / $dbu}]
+    set steps [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $scan_repeater_distance))}]
+    # From the pin back to the port, each repeater driving the one after it
+    for {set step $steps} {$step >= 1} {incr step -1} {
+      set share [expr {double($step - 1) / $steps}]
+      set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $load \
+        -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] \
+        -buffer_name ${stem}_repeater]
+      lappend scan_repeaters $repeater
+      set load [get_pins [get_full_name $repeater]/A]
+    }
+  }
+}
+if {[llength $scan_repeaters]} {
+  set_dont_touch $scan_repeaters
+  puts "Scan inputs: [llength $scan_repeaters] buffers and repeaters to the partitions"
 }
 
 # First global placement, for the chain order

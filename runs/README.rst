@@ -207,12 +207,12 @@ counted as sign-off counts it: cells, taps and macros over the core. All runs us
    * - :doc:`member_rx_back_end` routed
      - member_rx
      - final views, GDS
-     - +241.9 / 0
-     - +407.5
-     - +8.8
+     - +241.7 / 0
+     - +404.0
+     - +12.4
      - 0
      - 0
-     - 22,906 cells, util 64.3%
+     - 23,099 cells, util 64.5%
    * - :doc:`realigner_back_end` 1
      - realigner
      - clock trees
@@ -252,12 +252,12 @@ counted as sign-off counts it: cells, taps and macros over the core. All runs us
    * - :doc:`realigner_back_end` routed
      - realigner
      - final views, GDS
-     - +53.6 / 0
-     - +482.5
-     - +5.1
+     - +37.2 / 0
+     - +484.0
+     - +9.8
      - 0
      - 0
-     - 34,129 cells, util 66.4%
+     - 36,370 cells, util 66.9%
 
 The placement pass rows were the layouts of the placement pass, from the netlists of that
 synthesis. The top's rows before them used earlier netlists of the same RTL, which was still

@@ -51,7 +51,11 @@ Top
 
 The top's ``core_clk`` tree carries its own registers, the clock gates behind it and the four
 partition ``core_clk`` pins, which the builder balances by the clock insertion of the partition's
-timing view (about 150 ps at the slow corner). The eight SRAM clock pins come off before the tree
+timing view (about 150 ps at the slow corner). After the tree, and again on the global routes,
+delay cells ahead of each partition's ``core_clk`` pin bring its registers to the mean arrival of
+the top's, and delay cells ahead of its ``test_clk`` pin bring that pin in shift to the
+functional arrival of the ``core_clk`` pin, since the partition's timing view has no arc from
+``test_clk`` for the top to balance. The eight SRAM clock pins come off before the tree
 is built and join the register tree afterwards, each through a ``BUFx12f`` of its own fed from
 the earliest tree net within 60 um of the pin, so that the SRAMs are clocked a little ahead of
 their write registers and not on a tree of their own (:doc:`realigner_back_end`). The lane clocks

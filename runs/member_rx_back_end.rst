@@ -82,7 +82,9 @@ Routed result
 -------------
 
 These are the figures of the present layout, with the chains as in :doc:`scan_insertion` (each
-chain half a lane and an eighth of the core) and a buffer on every clock port.
+chain half a lane and an eighth of the core), a buffer on every clock port, and 12 ps of hold in
+hand, since a flat run of both levels read hold inside the partition 5 to 6 ps worse than the
+partition's own run (-6.2 and -5.0 ps into the lockup latches of lanes 0 and 2 at 5 ps).
 
 .. list-table::
    :header-rows: 1
@@ -90,25 +92,25 @@ chain half a lane and an eighth of the core) and a buffer on every clock port.
    * - figure
      - value
    * - cells, utilization
-     - 22,906, 64.3% (21,659 and 62.1% placed)
+     - 23,099, 64.5% (21,659 and 62.1% placed)
    * - hold cells
-     - 913 after the trees, 261 more on the global routes
+     - 1,044 after the trees, 337 more on the global routes
    * - core_clk setup / hold
-     - +241.9 ps (SS) / +10.0 ps (FF)
+     - +241.7 ps (SS) / +12.4 ps (FF)
    * - lane clocks setup / hold, worst lane
-     - +407.5 ps (SS) / +13.1 ps (FF)
+     - +404.0 ps (SS) / +13.8 ps (FF)
    * - test_clk setup / hold
-     - +4,471.4 ps (SS) / +8.8 ps (FF)
+     - +4,469.1 ps (SS) / +12.4 ps (FF)
    * - core_clk insertion and spread from the partition pin
-     - 149 to 188 ps, 39 ps (SS); 95 to 121 ps, 25 ps (FF)
+     - 149 to 189 ps, 40 ps (SS)
    * - lane clock insertion and spread from the partition pin, worst lane
-     - 85 to 147 ps, 62 ps (SS); 49 to 89 ps, 39 ps (FF)
+     - 85 to 147 ps, 62 ps (SS)
    * - global route overflow
      - 0
    * - router violations
      - 0
    * - run time, 8 threads
-     - scan 12 s, placement 17 s, trees 58 s, routing 28 s, ECO 11 s, final 9 s
+     - scan 6 s, placement 11 s, trees 55 s, routing 26 s, ECO 10 s, final 10 s
 
 The ECO stage found nothing that misses on the extracted wires and passed the database on. The
 timing views are written from the final layout, one session a corner; the core clock tree inside

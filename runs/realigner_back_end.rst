@@ -95,7 +95,8 @@ Routed result
 
 These are the figures of the present layout, with the chains of :doc:`scan_insertion` (each
 chain an eighth of the ``apb_clk`` registers and of the ``core_clk`` ones, branch by branch) and a
-buffer on each scan input that leads to a partition.
+buffer on each scan input that leads to a partition, the clock slew at register pins held to
+60 ps in the tree builder, and the partitions' clock pins matched (below).
 
 .. list-table::
    :header-rows: 1
@@ -103,23 +104,23 @@ buffer on each scan input that leads to a partition.
    * - figure
      - value
    * - cells of the top's own, utilization
-     - 34,129, 66.4% (33,422 and 66.1% placed)
+     - 36,370, 66.9% (32,983 and 66.4% placed)
    * - hold cells
-     - 2,006 after the trees, 1,667 on the global routes
+     - 176 after the trees, 2,589 on the global routes
    * - core_clk setup / hold
-     - +53.6 ps (SS) / +8.6 ps (FF)
+     - +37.2 ps (SS) / +10.7 ps (FF)
    * - apb_clk setup / hold
-     - +897.7 ps (SS) / +5.1 ps (FF)
+     - +866.9 ps (SS) / +9.8 ps (FF)
    * - lane clocks setup / hold, worst lane
-     - +482.5 ps (SS) / +19.2 ps (FF)
+     - +484.0 ps (SS) / +16.2 ps (FF)
    * - test_clk setup / hold
-     - +1,381.0 ps (SS) / +8.6 ps (FF)
+     - +1,350.5 ps (SS) / +10.7 ps (FF)
    * - global route overflow
      - 0
    * - router violations
      - 0
    * - run time, 8 threads
-     - floorplan 2 s, scan 12 s, placement 32 s, trees 44 s, routing 166 s, ECO 17 s, final 18 s
+     - floorplan 3 s, scan 14 s, placement 32 s, trees 58 s, routing 157 s, ECO 17 s, final 18 s
 
 An earlier routed run of the top missed hold by 4.3 ps (FF) on the extracted wires. The ECO
 stage's repair on the routed database, rounds of repair, rerouting and extraction in which
@@ -133,7 +134,8 @@ reaches the ``apb_clk`` tree later than the ``core_clk`` one. On an earlier rout
 44 ps (FF) after the core snapshot's capture gate in that mode; one such path ended with 51.7 ps
 of slack on extracted wires, so the repair on the global routes pads these generously. Keeping
 each clock-gate branch together in the chains, and ending every chain in ``core_clk``, brought
-the count to 3,673.
+the count to 3,673 on the next run. The present layout, with the slew bound on the tree, has
+4,626; the count moves by a thousand or so between runs that differ little.
 
 Clock insertion over both levels
 --------------------------------
@@ -148,22 +150,120 @@ SS, with late arrivals:
      - core_clk
      - lane clocks
    * - top's own registers
-     - 405.3 to 457.8 ps (mean 424.9)
+     - 426.0 to 464.7 ps (mean 450.1)
      - 
    * - partition pins
-     - 214.6 to 226.9 ps
+     - 269.2 to 282.1 ps
      - 37.4 to 37.7 ps
    * - partition registers, pin plus the partition's own tree
-     - 363.5 to 415.1 ps
+     - 418.4 to 471.0 ps
      - 117 to 185 ps
    * - spread over both levels, against the target
-     - 94 ps, 100 ps
+     - 53 ps, 100 ps
      - 62 ps at most in one lane, 80 ps
    * - insertion, against the target
-     - 458 ps, 595 ps
+     - 471 ps, 595 ps
      - 185 ps, 350 ps
 
 These figures come from arrival times at each level, not from a flat timing run across both, so
 they are estimates. The lane input registers sit about 120 ps from the top port (37 ps to the pin
-and 80 to 85 ps inside), as planned. The ``core_clk`` spread leaves 6 ps to the target: the
-partitions' registers sit about 40 ps ahead of the top's own, which has not been traced yet.
+and 80 to 85 ps inside), as planned. Before the partitions' clock pins were matched, the
+partitions' registers sat 30 to 50 ps ahead of the top's own, and the spread over both levels was
+76 to 95 ps from run to run.
+
+Sign-off
+--------
+
+The ``--only slack,electrical,clocks`` run on an earlier layout of this pass found the top's scan
+inputs to the partitions unbuffered::
+
+    fail slew/func/SS: 16 pins over; worst u_member_p0/scan_in[2] 1.015 ns (at most 0.3063)
+    fail port_buffers: 25 ports meet logic with no buffer or pad between: scan_in[10], ...
+
+They are held by case analysis in the functional mode, so neither the port buffers nor the
+design repair had taken them. The scan stage now buffers every scan input that leads somewhere.
+The whole run on the next layout (``signoff run signoff/realigner.toml -j 6 --record``, 48
+minutes) passed 18 checks, drc, lvs, routing, electrical, equiv, rtl, bench and macros among
+them, and failed these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - parasitics, power, ir
+     - 64 of 38,120 nets unannotated; power and ir stopped
+     - the new scan input buffers were named after their ports (``scan_in[10]_port_buffer941``),
+       and the brackets inside the name broke the match with the parasitics; renamed since
+   * - clocks
+     - 61.4 ps of clock slew at 6 register pins at TT (at most 60)
+     - leaves of the SRAM word registers; the tree now gets ``-max_sink_slew 60``
+   * - slack
+     - hold -135.1 ps (SS), 5 and 6 endpoints
+     - lockup latch paths in the functional mode, as at the partition
+   * - constrained
+     - 40 outputs without an output delay in ``func``; ``scan_out[39:8]`` unconstrained in both
+       modes
+     - the functional constraints of both levels give ``scan_out`` only a false path, so the
+       partition's timing view has no arc to ``scan_out`` at all
+   * - exceptions
+     - 1 of 18 exceptions matches no path
+     - the false path to ``scan_out``
+   * - crossings
+     - the entry ``other/u_member_*.scan_out`` matches no crossing
+     - the crossing list has no path through the partitions' scan outputs at all, since the
+       partition's timing view has no arc to ``scan_out`` (see constrained)
+   * - gatesim
+     - 14 of 16 runs fail on the synthesized and the final netlist alike, in
+       ``u_member_p0.u_lane_deskew.g_check[0].a_fill_thermometer``
+     - not a layout fault: it fails on the synthesized netlist too
+   * - mutants
+     - nothing fails under the two pending rows
+     - the bench now catches them
+   * - levels
+     - the partition's own run says FAIL
+     - see :doc:`member_rx_back_end`
+
+Partition clock pins
+--------------------
+
+The project's flat run of both levels (``scripts/check_flat_timing.py``) failed hold at FF on the
+layout of the whole sign-off run::
+
+    shift FF test_clk: hold -28.3 ps at 357 endpoints (partition beat_data into even_beat_q)
+    -6.2 and -5.0 ps into the lockup latches of lanes 0 and 2, in every partition copy
+    func FF core_clk: hold -22.3 ps, signal_fail into u_fill_monitor.signal_fail_q
+
+In shift each partition's registers take ``test_clk`` through its ``test_clk`` pin, which the
+``test_clk`` tree reached 20 to 40 ps before the ``core_clk`` tree reaches the ``core_clk`` pin in
+the functional mode, and the partition's timing view has no arc from ``test_clk``, so the top's own
+repair never saw it. And once routed, the top's long ``core_clk`` tree had slowed by about 50 ps
+more than the short ways to the partitions, so the partitions' registers sat ahead of the top's.
+Two steps now follow the tree and run again on the global routes: delay cells ahead of each
+partition's ``core_clk`` pin until its registers (pin plus the partition's own mean of 169 ps at SS)
+meet the mean of the top's registers, and delay cells ahead of each ``test_clk`` pin until it meets
+the functional arrival of the ``core_clk`` pin. Together with the partition's 12 ps of hold in hand
+the flat run then passes at both corners in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func, SS
+     - +37.4 ps (core_clk)
+     - +20.4 ps
+   * - func, FF
+     - +257.2 ps
+     - +6.1 ps (apb_clk)
+   * - shift, SS
+     - +1,416.2 ps
+     - +20.4 ps
+   * - shift, FF
+     - +1,568.9 ps
+     - +10.7 ps
+
+The delay cells of the global routes overshoot by the estimate: one ``BUFx4`` took the pins from
+230 to 310 ps on the routes' estimate and to 269 to 282 ps on the extracted wires.

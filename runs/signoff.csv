@@ -13,3 +13,16 @@ member_rx,setup_slack_ns,-0.225801
 member_rx,synth_cells,20288
 member_rx,timed_endpoints,29031
 member_rx,wire_length_um,87708.3
+realigner,bench_output_gbps,223.645
+realigner,cell_area_um2,5172.31
+realigner,core_area_um2,78712.6
+realigner,die_area_um2,80123.2
+realigner,excepted_endpoints,2390
+realigner,exceptions,18
+realigner,hold_slack_ns,-0.135083
+realigner,max_delays_ns,0.8
+realigner,period_ns,1
+realigner,setup_slack_ns,0.059979
+realigner,synth_cells,16925
+realigner,timed_endpoints,37774
+realigner,wire_length_um,614441

@@ -26,6 +26,7 @@ set place_density 0.68
 
 # Scan
 set scan_chains 8
+set scan_repeater_distance 60
 set clock_ports {core_clk rx_lane_clk_* test_clk}
 set clock_port_cell BUFx12f_ASAP7_75t_SL
 set shift_only_outputs {scan_out\[*\]}
@@ -40,7 +41,8 @@ set clock_trees_from_roots 1
 
 # Repair after the trees
 set setup_margin 10
-set hold_margin 5
+# Hold inside the partition reads 5 to 6 ps worse in a flat run than on its own.
+set hold_margin 12
 
 # Routing
 # Each threshold needs fillers of its own implant.

@@ -48,6 +48,7 @@ set place_density 0.65
 
 # Scan: the top's own chains on scan_in[7:0] and scan_out[7:0]
 set scan_chains 8
+set scan_repeater_distance 60
 set clock_ports {core_clk apb_clk rx_lane_clk_* test_clk}
 set clock_port_cell BUFx12f_ASAP7_75t_SL
 
@@ -58,10 +59,18 @@ set clock_port_cell BUFx12f_ASAP7_75t_SL
 set clock_root_cell BUFx12f_ASAP7_75t_SL
 set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
+# Sign-off holds the clock slew at register pins to 60 ps at the typical corner; a few leaves of
+# the first top reached 61.4 ps.
+set clock_max_sink_slew 60
 set late_clock_pins {fakeram7_256x256 clk}
 set late_clock_advance 60
 set late_clock_reach 60
 set late_clock_cell BUFx12f_ASAP7_75t_SL
+# Each partition's core_clk pin is delayed until its registers, about 169 ps inside at SS (the
+# partition's own tree), meet the mean of the top's registers; its test_clk pin is delayed in
+# shift to the functional arrival of its core_clk pin.
+set partition_clock_match {member_rx core_clk core_clk 169 BUFx4_ASAP7_75t_R}
+set shift_clock_match {member_rx test_clk core_clk BUFx4_ASAP7_75t_R}
 
 # Repair after the trees
 set setup_margin 10
