@@ -54,16 +54,19 @@ set_input_delay {*}$core_reference -max 500 $core_inputs
 set_output_delay {*}$core_reference -min 0 $core_outputs
 set_output_delay {*}$core_reference -max 550 $core_outputs
 
-# scan_out is tied low until the scan step stitches the chains. From then on it carries the chains
-# only while shifting, which the shift mode times.
-set chain_ends {}
-foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only] {
-    if {[get_property $pin is_register_clock]} {
-        lappend chain_ends $pin
-    }
-}
-if {[llength $chain_ends]} {
-    set_false_path -to [get_ports scan_out*]
+# scan_out is tied low until the scan step stitches the chains. From then on each output carries
+# the register that ends its chain, a core_clk register, and the top takes it in this mode into
+# scan data pins alone. It gets the budget of the other core-side outputs.
+set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_reference -max 550 [get_ports scan_out*]
+
+# Scan data pins, from the scan step on. With scan_en held at 0 every scan flop takes its D pin, so
+# no path into an SI pin changes a register in this mode, and the shift mode times them. The
+# placed-netlist equivalence run proves it: with scan_en at 0 the stitched netlist matches the
+# synthesized one.
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_pins]} {
+    set_false_path -to $scan_data_pins
 }
 
 # Resets are asynchronous at the port and reach only the first stage of their reset_sync while

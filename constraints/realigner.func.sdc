@@ -73,8 +73,19 @@ set_input_delay {*}$apb_reference -max 4000 $apb_inputs
 set_output_delay {*}$apb_reference -min 0 $apb_outputs
 set_output_delay {*}$apb_reference -max 4500 $apb_outputs
 
-# The chains carry data only while shifting, and the shift mode times scan_out.
-set_false_path -to [get_ports scan_out*]
+# Each scan output carries the core_clk register that ends its chain, the top's own or a
+# partition's, and gets the budget of the output bus.
+set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_reference -max 500 [get_ports scan_out*]
+
+# Scan data pins of the top's own flops, from the scan step on. With scan_en held at 0 every scan
+# flop takes its D pin, so no path into an SI pin changes a register in this mode, and the shift
+# mode times them. The placed-netlist equivalence run proves it: with scan_en at 0 the stitched
+# netlist matches the synthesized one.
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_pins]} {
+    set_false_path -to $scan_data_pins
+}
 
 # Resets are asynchronous at the port and reach only the first stage of their reset
 # synchronizers while scan_mode is low. The bound keeps the release within one cycle of the

@@ -43,15 +43,6 @@ if {[regexp {There are (\d+) unconstrained endpoints} $setup_messages - count] &
   stop_flow "check_setup counted $count unconstrained endpoints and listed $listed"
 }
 
-# The scan outputs carry the chains only while shifting, so the functional constraints leave
-# them untimed and the shift mode times them.
-if {[info exists shift_only_outputs]} {
-  set waived [lsearch -all -inline $unconstrained $shift_only_outputs]
-  set unconstrained [lsearch -all -inline -not $unconstrained $shift_only_outputs]
-  if {[llength $waived]} {
-    puts "Note: [llength $waived] scan outputs left to the shift mode"
-  }
-}
 if {[llength $unconstrained]} {
   stop_flow "unconstrained endpoints:\n[join $unconstrained \n]"
 }

@@ -323,20 +323,9 @@ foreach inst $scan_flops {
 check_supplies floorplan
 
 # Functional constraints of the stitched netlist
-# A lockup latch passes the chain from one clock tree into another, a path that the functional
-# clock groups would time between unrelated edges although it carries data only while shifting.
-# It gets the bound of the other crossings, 800 ps, and the shift mode times it.
-set source [open $::env(LAYOUT_SDC)]
-set committed [read $source]
-close $source
-set target [open $out_dir/$level.func.sdc w]
-puts -nonewline $target $committed
-if {[llength [get_cells -quiet scan_lockup_*]] && ![string match *scan_lockup_* $committed]} {
-  puts $target "\n# scan lockup latches, added by the scan stage"
-  puts $target {set_max_delay 800 -ignore_clock_latency -from [get_cells scan_lockup_*]}
-  puts $target {set_false_path -hold -from [get_cells scan_lockup_*]}
-}
-close $target
+# The committed constraints hold the chains too: in the functional mode an output delay on each
+# scan output and a false path into the scan data pins, which scan_en at 0 leaves unselected.
+file copy -force $::env(LAYOUT_SDC) $out_dir/$level.func.sdc
 
 write_db $out_dir/$level.odb
 write_def $out_dir/$level.def
