@@ -89,14 +89,14 @@ ci-model:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider $(MODEL_TESTS); status=$$?; \
 	if [ $$status -eq 5 ]; then echo "pytest collected no tests"; fi; exit $$status
 
-# Testbench, mutants and the trace of every bench run. A sign-off verdict other than PARTIAL or
-# OPEN fails the step, as does a missing run log.
+# Testbench, coverage, mutants and the trace of every bench run. A sign-off verdict other than
+# PARTIAL or OPEN fails the step, as does a missing run log.
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
-	@echo "signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/ci_function_$*"
+	@echo "signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/ci_function_$*"
 	@rm -rf $(BUILD)/signoff/ci_function_$*
-	@signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) \
+	@signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) \
 	    --out $(BUILD)/signoff/ci_function_$* < /dev/null; \
 	status=$$?; \
 	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
@@ -146,9 +146,9 @@ CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 
 OWN_CHECKS := $(addprefix four-state-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) \
-	check-gray-buses check-clock-trees check-flat-timing check-vt-share
+	check-final-floorplan check-gray-buses check-clock-trees check-flat-timing check-vt-share
 
-.PHONY: own-checks check-gray-buses check-clock-trees check-flat-timing check-vt-share
+.PHONY: own-checks check-final-floorplan check-gray-buses check-clock-trees check-flat-timing check-vt-share
 
 own-checks:
 	@passed=0; failed=0; \
@@ -159,6 +159,12 @@ own-checks:
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Floorplan targets of both final layouts: partition utilization, outlines, channels, keep-outs
+check-final-floorplan:
+	python3 scripts/check_floorplan.py --level member_rx --layout $(BUILD)/member_rx/final --stage final
+	python3 scripts/check_floorplan.py --level realigner --layout $(BUILD)/realigner/final --stage final \
+	    --partition-lef $(BUILD)/member_rx/views/member_rx.lef
 
 # Gray pointer buses of the partition's lane FIFOs, from its final netlist and parasitics
 check-gray-buses:

@@ -20,9 +20,12 @@ EDGE_AFTER = {
     "FS": {"west": "west", "east": "east"},
 }
 LIMITS = {
-    "member_rx": {"utilization": (60.5, 63.5), "aspect": 1.7, "routing_top": "M6", "power_pins": "M6"},
-    "realigner": {"utilization": None, "aspect": 3.0, "routing_top": "M7", "power_pins": "M9"},
+    "member_rx": {"aspect": 1.7, "routing_top": "M6", "power_pins": "M6"},
+    "realigner": {"aspect": 3.0, "routing_top": "M7", "power_pins": "M9"},
 }
+# Partition utilization, 62% on the final layout. The clock trees and hold cells add 2 to 3
+# points after placement.
+UTILIZATION = {"placed": (58.5, 61.0), "final": (61.0, 63.0)}
 ASPECT_TOLERANCE = 0.05
 CHANNEL_MAX_UM = 8.0
 PARTITION_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
@@ -153,7 +156,7 @@ def member_of(name, members):
     return found[0] if len(found) == 1 else None
 
 
-def check_common(report, level, layout, settings, macros):
+def check_common(report, level, layout, settings, macros, stage):
     limits = LIMITS[level]
     die = layout.die
     width, height = die[2] - die[0], die[3] - die[1]
@@ -188,10 +191,11 @@ def check_common(report, level, layout, settings, macros):
                for c in layout.components.values()
                if not c["master"].startswith(("FILLER", "DECAP")))
     utilization = 100.0 * used / core_area
-    if limits["utilization"]:
-        low, high = limits["utilization"]
+    if level == "member_rx":
+        low, high = UTILIZATION[stage]
         report.check("utilization", low <= utilization <= high,
-                     f"{utilization:.2f}% of {core_area:.1f} um2 core, target 62% ({low} to {high})")
+                     f"{utilization:.2f}% of {core_area:.1f} um2 core on the {stage} layout, "
+                     f"target 62% on the final one ({low} to {high} here)")
     else:
         print(f"NOTE utilization: {utilization:.2f}% of {core_area:.1f} um2 core, no target at this level")
     return utilization
@@ -340,6 +344,7 @@ def main():
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--settings")
     parser.add_argument("--partition-lef")
+    parser.add_argument("--stage", choices=sorted(UTILIZATION), default="placed")
     args = parser.parse_args()
 
     def_path = args.def_path or (args.layout and os.path.join(args.layout, f"{args.level}.def"))
@@ -357,12 +362,12 @@ def main():
 
     print(f"check_floorplan {args.level}: {def_path}")
     report = Report()
-    check_common(report, args.level, layout, settings, macros)
+    check_common(report, args.level, layout, settings, macros, args.stage)
     if args.level == "member_rx":
         check_partition(report, layout, settings)
     else:
         check_top(report, layout, settings, macros)
-    print("NOTE scan chains: not stitched in this pass, not checked")
+    print("NOTE scan chains: not checked here; the scan shift simulation flushes every chain")
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

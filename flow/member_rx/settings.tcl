@@ -1,7 +1,8 @@
 # Outline
-# The core is sized so that cells, taps and repair buffers fill 62% of it after placement.
-set core_sites 1837
-set core_rows 216
+# The core is sized so that cells, taps, clock trees and repair buffers fill 62% of it on the
+# final layout, about 59.7% after placement.
+set core_sites 1874
+set core_rows 220
 set core_space 1.08
 
 # Layers
@@ -29,7 +30,6 @@ set scan_chains 8
 set scan_repeater_distance 60
 set clock_ports {core_clk rx_lane_clk_* test_clk}
 set clock_port_cell BUFx12f_ASAP7_75t_SL
-set shift_only_outputs {scan_out\[*\]}
 
 # Clock trees
 set clock_root_cell BUFx12f_ASAP7_75t_SL

@@ -1,6 +1,6 @@
 # Outline
-set die_width 490.5
-set die_height 163.35
+set die_width 498.5
+set die_height 164.43
 set core_space 1.08
 
 # Partition row along the south edge, W0 W1 P0 P1 from west to east
@@ -30,9 +30,6 @@ set output_pin_layers {M5 M7}
 # Pins
 set output_pin_span 60.0
 set pin_corner_keepout 3.0
-
-# Timing gate
-set shift_only_outputs {scan_out\[*\]}
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
