@@ -105,10 +105,20 @@ module deskew_buffer (
     assign word_data[m] = word_q;
   end
 
+  // The checks start with the first reset, since the registers hold any value before it. The
+  // flag is read only by the checks, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The write register is also the holding register, so a new word must never arrive while the
   // previous one is still waiting.
   always_ff @(posedge clk) begin
-    if (rst_n && odd_taken) begin
+    if (rst_n && checks_armed && odd_taken) begin
       write_hold_free: assert (!write_pending_q || write_granted != 2'b00);
     end
   end

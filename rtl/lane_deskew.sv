@@ -159,13 +159,23 @@ module lane_deskew #(
   end
 
   // invariants
+  // The checks start with the first reset, since the registers hold any value before it. The flag
+  // is read only by the checks, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   a_depth_range: assert property (@(posedge clk) DESKEW_DEPTH >= 8 && DESKEW_DEPTH <= 16);
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_check
-    a_fill_thermometer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_fill_thermometer: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       ((fill[lane] + 1'b1) & fill[lane]) == '0);
 
-    a_marker_at_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_marker_at_head: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       !aligned && !restart && fill[lane][0] |-> entry[lane][0][32]);
   end
 

@@ -178,16 +178,33 @@ module lane_fifo (
   end
 
   // invariants
-  a_no_overflow: assert property (@(posedge write_clk) disable iff (write_rst_n !== 1'b1)
+  // Each side's checks start with its first reset, since the registers hold any value before it.
+  // The flags are read only by the checks, so synthesis drops them.
+  logic write_checks_armed = 1'b0;
+  logic read_checks_armed = 1'b0;
+
+  always_ff @(posedge write_clk) begin
+    if (!write_rst_n) begin
+      write_checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n) begin
+      read_checks_armed <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge write_clk) disable iff (!write_checks_armed || write_rst_n !== 1'b1)
     write_valid && !write_held |-> !write_full);
 
-  a_write_gray_step: assert property (@(posedge write_clk) disable iff (write_rst_n !== 1'b1)
+  a_write_gray_step: assert property (@(posedge write_clk) disable iff (!write_checks_armed || write_rst_n !== 1'b1)
     !write_clear |=> $countones(write_gray ^ $past(write_gray)) <= 1);
 
-  a_read_gray_step: assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1)
+  a_read_gray_step: assert property (@(posedge read_clk) disable iff (!read_checks_armed || read_rst_n !== 1'b1)
     !read_clear |=> $countones(read_gray ^ $past(read_gray)) <= 1);
 
-  a_clear_while_held: assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1)
+  a_clear_while_held: assert property (@(posedge read_clk) disable iff (!read_checks_armed || read_rst_n !== 1'b1)
     read_clear |-> read_held);
 
 endmodule

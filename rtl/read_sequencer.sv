@@ -84,9 +84,19 @@ module read_sequencer (
     end
   end
 
+  // The checks start with the first reset, since the registers hold any value before it. The
+  // flag is read only by the checks, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A blocked write retries in the next cycle, which must be free of a read on its macro.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       read_spacing: assert ((macro_read_q & macro_capture_q) == 2'b00);
     end
   end

@@ -651,8 +651,18 @@ module realigner (
     end
   end
 
+  // The checks start with the first reset, since the registers hold any value before it. The
+  // flag is read only by the checks, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge core_root_clk) begin
-    if (core_reset_n) begin
+    if (!core_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_root_clk) begin
+    if (core_reset_n && checks_armed) begin
       reload_unselected: assert (!read_reload || selected == 2'd0);
       if (selection_steady && selection_age_q >= 5'(SELECTION_SETTLE) && selected != 2'd0) begin
         for (int k = 0; k < 2; k++) begin
