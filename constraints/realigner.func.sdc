@@ -51,7 +51,7 @@ set_load 5 [all_outputs]
 
 # lane inputs, against the lane clock pin since the PHY forwards the clock with the data
 for {set lane 0} {$lane < 16} {incr lane} {
-    set lane_inputs [get_ports [list rx_lane_data_${lane}* rx_lane_valid_$lane]]
+    set lane_inputs [get_ports [list rx_lane_data_${lane}\[*\] rx_lane_valid_$lane]]
     set_input_delay -clock rx_lane_clk_$lane -min 0 $lane_inputs
     set_input_delay -clock rx_lane_clk_$lane -max 400 $lane_inputs
 }
