@@ -63,10 +63,12 @@ set_output_delay {*}$core_reference -max 550 [get_ports scan_out*]
 # Scan data pins, from the scan step on. With scan_en held at 0 every scan flop takes its D pin, so
 # no path into an SI pin changes a register in this mode, and the shift mode times them. The
 # placed-netlist equivalence run proves it: with scan_en at 0 the stitched netlist matches the
-# synthesized one.
+# synthesized one. Where a lockup latch passes a chain from a lane clock into core_clk, the path
+# is still a crossing and keeps the bound of the others.
 set scan_data_pins [get_pins -quiet -hierarchical */SI]
 if {[llength $scan_data_pins]} {
-    set_false_path -to $scan_data_pins
+    set_max_delay 800 -ignore_clock_latency -to $scan_data_pins
+    set_false_path -hold -to $scan_data_pins
 }
 
 # Resets are asynchronous at the port and reach only the first stage of their reset_sync while

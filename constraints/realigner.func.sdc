@@ -74,17 +74,20 @@ set_output_delay {*}$apb_reference -min 0 $apb_outputs
 set_output_delay {*}$apb_reference -max 4500 $apb_outputs
 
 # Each scan output carries the core_clk register that ends its chain, the top's own or a
-# partition's, and gets the budget of the output bus.
+# partition's. Nothing outside samples it in this mode, so it keeps only the bound of one cycle.
+# The chains of u_member_p1 cross the whole die to the west edge.
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
-set_output_delay {*}$core_reference -max 500 [get_ports scan_out*]
+set_output_delay {*}$core_reference -max 0 [get_ports scan_out*]
 
 # Scan data pins of the top's own flops, from the scan step on. With scan_en held at 0 every scan
 # flop takes its D pin, so no path into an SI pin changes a register in this mode, and the shift
 # mode times them. The placed-netlist equivalence run proves it: with scan_en at 0 the stitched
-# netlist matches the synthesized one.
+# netlist matches the synthesized one. Where a lockup latch passes a chain from another clock
+# into core_clk, the path is still a crossing and keeps the bound of the others.
 set scan_data_pins [get_pins -quiet -hierarchical */SI]
 if {[llength $scan_data_pins]} {
-    set_false_path -to $scan_data_pins
+    set_max_delay 800 -ignore_clock_latency -to $scan_data_pins
+    set_false_path -hold -to $scan_data_pins
 }
 
 # Resets are asynchronous at the port and reach only the first stage of their reset

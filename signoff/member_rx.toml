@@ -27,7 +27,7 @@ modes = ["func"]
 input_ns = [0.0, 0.500]
 
 [[timing.port]]
-name = ["beat_*", "stat_*", "oh_*"]
+name = ["beat_*", "stat_*", "oh_*", "scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.550]
 

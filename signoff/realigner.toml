@@ -24,6 +24,12 @@ lef = "build/member_rx/views/member_rx.lef"
 gds = "build/member_rx/final/member_rx.gds"
 lib = { slow = "build/member_rx/views/member_rx_slow.lib", typical = "build/member_rx/views/member_rx_typical.lib", fast = "build/member_rx/views/member_rx_fast.lib" }
 
+# scan outputs in the functional mode, which nothing outside samples
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -62,13 +68,6 @@ scheme = "other"
 from = ["core_rst_n", "apb_presetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the resets act on the next test_clk edge"
-
-[[crossing]]
-scheme = "other"
-from = ["u_member_*.scan_out"]
-to = ["scan_out"]
-modes = ["shift"]
-reason = "the partition chains shift on test_clk through the partition's own clock roots, which its timing view does not show"
 
 [[crossing]]
 scheme = "static"
