@@ -189,13 +189,15 @@ check-vt-share:
 # Sign-off
 #
 # Both levels from the current sources to GDS, the sign-off command on each (the partition first,
-# since the top's levels check reads its report), then our own checks. Every step runs even after
-# an earlier one failed, and the target fails if any did.
+# since the top's levels check reads its report), then our own checks. Both levels are built
+# before either sign-off run, because the top's first build can redo the partition's stages, and
+# the partition's run must judge the GDS that the top holds. Every step runs even after an earlier
+# one failed, and the target fails if any did.
 
 .PHONY: signoff
 signoff:
 	@failed=0; \
-	for step in back-end-member_rx signoff-run-member_rx back-end-realigner signoff-run-realigner own-checks; do \
+	for step in back-end-member_rx back-end-realigner signoff-run-member_rx signoff-run-realigner own-checks; do \
 	  echo "== $$step"; \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAIL"; fi; \
 	done; \
@@ -205,3 +207,19 @@ signoff:
 .PHONY: $(addprefix signoff-run-,$(LEVELS))
 $(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
 	signoff run signoff/$*.toml
+
+# Small pictures of the routed layouts, for the README
+SMALL_IMAGE_WIDTH_member_rx ?= 420
+SMALL_IMAGE_WIDTH_realigner ?= 900
+
+define small_image_rule
+doc/images/$(1)_small.png: $(call stamps,$(LAYOUT_BUILD)/$(1)/final/$(1).def flow/image.tcl)
+	@mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_BUILD)/$(1)/final/$(1).def IMAGE_PNG=$$@ \
+	IMAGE_LEFS="$(IMAGE_LEFS_$(1))" IMAGE_WIDTH=$(SMALL_IMAGE_WIDTH_$(1)) \
+	$(OPENROAD) -no_init -no_splash -threads 1 -exit flow/image.tcl > $(LAYOUT_BUILD)/$(1)/final/small_image.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call small_image_rule,$(level))))
+
+small-images: doc/images/member_rx_small.png doc/images/realigner_small.png
+.PHONY: small-images
