@@ -35,14 +35,21 @@ PLACED_ABSTRACT := $(LAYOUT_BUILD)/member_rx/abstract
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/member_rx.lef \
 	$(foreach corner,slow typical fast,$(PARTITION_VIEWS)/member_rx_$(corner).lib)
 
-stamps = $(patsubst %,$(LAYOUT_STAMPS)/%.md5,$(1))
+# Every rule keeps stamps of its own: make redid the partition's stages, with no reason given,
+# when one stamp file served rules of both levels.
+stamps = $(patsubst %,$(LAYOUT_STAMPS)/$(1)/%.md5,$(2))
+STAMP_SETS := $(foreach level,member_rx realigner,$(foreach stage,floorplan scan place abstract cts route \
+	eco final gds views placement_image routed_image small_image,$(level)/$(stage)))
 
 .PHONY: layout layout-member_rx layout-realigner layout-images check-floorplan layout-stamp-force
 
-$(LAYOUT_STAMPS)/%.md5: % layout-stamp-force
-	@mkdir -p $(@D)
-	@md5sum < $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+define stamp_rule
+$(LAYOUT_STAMPS)/$(1)/%.md5: % layout-stamp-force
+	@mkdir -p $$(@D)
+	@md5sum < $$< > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach set,$(STAMP_SETS),$(eval $(call stamp_rule,$(set))))
 
 # Constraints of the stitched netlist, which the scan stage writes for every later stage
 FLOW_SDC = $(LAYOUT_BUILD)/$(1)/scan/$(1).func.sdc
@@ -65,29 +72,29 @@ define run_laypnr
 endef
 
 # member_rx
-$(LAYOUT_BUILD)/member_rx/floorplan/member_rx.odb: $(call stamps,$(call FLOORPLAN_INPUTS,member_rx))
+$(LAYOUT_BUILD)/member_rx/floorplan/member_rx.odb: $(call stamps,member_rx/floorplan,$(call FLOORPLAN_INPUTS,member_rx))
 	$(call run_laypnr,member_rx,floorplan,)
 
-$(LAYOUT_BUILD)/member_rx/scan/member_rx.odb: $(call stamps,$(call SCAN_INPUTS,member_rx))
+$(LAYOUT_BUILD)/member_rx/scan/member_rx.odb: $(call stamps,member_rx/scan,$(call SCAN_INPUTS,member_rx))
 	$(call run_laypnr,member_rx,scan,$(LAYOUT_BUILD)/member_rx/floorplan/member_rx.odb)
 
-$(LAYOUT_BUILD)/member_rx/place/member_rx.odb: $(call stamps,$(call PLACE_INPUTS,member_rx))
+$(LAYOUT_BUILD)/member_rx/place/member_rx.odb: $(call stamps,member_rx/place,$(call PLACE_INPUTS,member_rx))
 	$(call run_laypnr,member_rx,place,$(LAYOUT_BUILD)/member_rx/scan/member_rx.odb,$(call FLOW_SDC,member_rx))
 
-$(PLACED_ABSTRACT)/member_rx.lef: $(call stamps,flow/abstract.tcl $(LAYOUT_COMMON) $(SDC_member_rx) \
+$(PLACED_ABSTRACT)/member_rx.lef: $(call stamps,member_rx/abstract,flow/abstract.tcl $(LAYOUT_COMMON) $(SDC_member_rx) \
 		$(LAYOUT_BUILD)/member_rx/place/member_rx.odb)
 	$(call run_laypnr,member_rx,abstract,$(LAYOUT_BUILD)/member_rx/place/member_rx.odb)
 
 # realigner, on the partition's views
-$(LAYOUT_BUILD)/realigner/floorplan/realigner.odb: $(call stamps,$(call FLOORPLAN_INPUTS,realigner) \
+$(LAYOUT_BUILD)/realigner/floorplan/realigner.odb: $(call stamps,realigner/floorplan,$(call FLOORPLAN_INPUTS,realigner) \
 		$(PARTITION_VIEW_FILES))
 	$(call run_laypnr,realigner,floorplan,)
 
-$(LAYOUT_BUILD)/realigner/scan/realigner.odb: $(call stamps,$(call SCAN_INPUTS,realigner) \
+$(LAYOUT_BUILD)/realigner/scan/realigner.odb: $(call stamps,realigner/scan,$(call SCAN_INPUTS,realigner) \
 		$(PARTITION_VIEW_FILES))
 	$(call run_laypnr,realigner,scan,$(LAYOUT_BUILD)/realigner/floorplan/realigner.odb)
 
-$(LAYOUT_BUILD)/realigner/place/realigner.odb: $(call stamps,$(call PLACE_INPUTS,realigner) \
+$(LAYOUT_BUILD)/realigner/place/realigner.odb: $(call stamps,realigner/place,$(call PLACE_INPUTS,realigner) \
 		$(PARTITION_VIEW_FILES))
 	$(call run_laypnr,realigner,place,$(LAYOUT_BUILD)/realigner/scan/realigner.odb,$(call FLOW_SDC,realigner))
 
@@ -111,23 +118,23 @@ BACK_COMMON = flow/scenes.tcl flow/report_scenes.tcl flow/checks.tcl flow/$(1)/s
 TOP_VIEWS_realigner = $(PARTITION_VIEW_FILES)
 
 define back_end_rules
-$(LAYOUT_BUILD)/$(1)/cts/$(1).odb: $(call stamps,flow/cts.tcl $(call BACK_COMMON,$(1)) $(TOP_VIEWS_$(1)) \
+$(LAYOUT_BUILD)/$(1)/cts/$(1).odb: $(call stamps,$(1)/cts,flow/cts.tcl $(call BACK_COMMON,$(1)) $(TOP_VIEWS_$(1)) \
 		$(LAYOUT_BUILD)/$(1)/place/$(1).odb)
 	$$(call run_laypnr,$(1),cts,$(LAYOUT_BUILD)/$(1)/place/$(1).odb,$(call FLOW_SDC,$(1)))
 
-$(LAYOUT_BUILD)/$(1)/route/$(1).odb: $(call stamps,flow/route.tcl $(call BACK_COMMON,$(1)) $(TOP_VIEWS_$(1)) \
+$(LAYOUT_BUILD)/$(1)/route/$(1).odb: $(call stamps,$(1)/route,flow/route.tcl $(call BACK_COMMON,$(1)) $(TOP_VIEWS_$(1)) \
 		$(LAYOUT_BUILD)/$(1)/cts/$(1).odb)
 	$$(call run_laypnr,$(1),route,$(LAYOUT_BUILD)/$(1)/cts/$(1).odb,$(call FLOW_SDC,$(1)))
 
-$(LAYOUT_BUILD)/$(1)/eco/$(1).odb: $(call stamps,flow/eco.tcl $(call BACK_COMMON,$(1)) $(TOP_VIEWS_$(1)) \
+$(LAYOUT_BUILD)/$(1)/eco/$(1).odb: $(call stamps,$(1)/eco,flow/eco.tcl $(call BACK_COMMON,$(1)) $(TOP_VIEWS_$(1)) \
 		$(LAYOUT_BUILD)/$(1)/route/$(1).odb)
 	$$(call run_laypnr,$(1),eco,$(LAYOUT_BUILD)/$(1)/route/$(1).odb,$(call FLOW_SDC,$(1)))
 
-$(LAYOUT_BUILD)/$(1)/final/$(1).def: $(call stamps,flow/final.tcl $(call BACK_COMMON,$(1)) $(TOP_VIEWS_$(1)) \
+$(LAYOUT_BUILD)/$(1)/final/$(1).def: $(call stamps,$(1)/final,flow/final.tcl $(call BACK_COMMON,$(1)) $(TOP_VIEWS_$(1)) \
 		$(LAYOUT_BUILD)/$(1)/eco/$(1).odb)
 	$$(call run_laypnr,$(1),final,$(LAYOUT_BUILD)/$(1)/eco/$(1).odb,$(call FLOW_SDC,$(1)))
 
-$(LAYOUT_BUILD)/$(1)/final/$(1).gds: $(call stamps,flow/gds.py $(LAYOUT_BUILD)/$(1)/final/$(1).def $(GDS_BLOCKS_$(1)))
+$(LAYOUT_BUILD)/$(1)/final/$(1).gds: $(call stamps,$(1)/gds,flow/gds.py $(LAYOUT_BUILD)/$(1)/final/$(1).def $(GDS_BLOCKS_$(1)))
 	@echo "klayout: $(1) gds"
 	@klayout -zz -rd layout_def=$(LAYOUT_BUILD)/$(1)/final/$(1).def -rd gds=$$@ \
 		-rd lefs="$(GDS_LEFS_$(1))" -rd blocks="$(GDS_BLOCKS_$(1))" \
@@ -149,7 +156,7 @@ GDS_BLOCKS_realigner := $(LAYOUT_BUILD)/member_rx/final/member_rx.gds
 $(foreach level,member_rx realigner,$(eval $(call back_end_rules,$(level))))
 
 # Partition views, one session per corner
-$(PARTITION_VIEW_FILES) &: $(call stamps,flow/views.tcl $(LAYOUT_COMMON) $(call FLOW_SDC,member_rx) \
+$(PARTITION_VIEW_FILES) &: $(call stamps,member_rx/views,flow/views.tcl $(LAYOUT_COMMON) $(call FLOW_SDC,member_rx) \
 		$(LAYOUT_BUILD)/member_rx/final/member_rx.def)
 	@mkdir -p $(PARTITION_VIEWS)
 	@for corner in SS TT FF; do \
@@ -171,7 +178,7 @@ IMAGE_LEFS_member_rx :=
 IMAGE_LEFS_realigner := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(PARTITION_VIEWS)/member_rx.lef
 
 define image_rule
-doc/images/$(1)_placement.png: $(call stamps,$(LAYOUT_BUILD)/$(1)/place/$(1).odb flow/image.tcl)
+doc/images/$(1)_placement.png: $(call stamps,$(1)/placement_image,$(LAYOUT_BUILD)/$(1)/place/$(1).odb flow/image.tcl)
 	@mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_BUILD)/$(1)/place/$(1).def IMAGE_PNG=$$@ \
 	IMAGE_LEFS="$(IMAGE_LEFS_$(1))" IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) \
@@ -180,7 +187,7 @@ endef
 $(foreach level,member_rx realigner,$(eval $(call image_rule,$(level))))
 
 define routed_image_rule
-doc/images/$(1)_routed.png: $(call stamps,$(LAYOUT_BUILD)/$(1)/final/$(1).def flow/image.tcl)
+doc/images/$(1)_routed.png: $(call stamps,$(1)/routed_image,$(LAYOUT_BUILD)/$(1)/final/$(1).def flow/image.tcl)
 	@mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_BUILD)/$(1)/final/$(1).def IMAGE_PNG=$$@ \
 	IMAGE_LEFS="$(IMAGE_LEFS_$(1))" IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH_$(1)) \
