@@ -190,9 +190,8 @@ check-vt-share:
 #
 # Both levels from the current sources to GDS, the sign-off command on each (the partition first,
 # since the top's levels check reads its report), then our own checks. Both levels are built
-# before either sign-off run, because the top's first build can redo the partition's stages, and
-# the partition's run must judge the GDS that the top holds. Every step runs even after an earlier
-# one failed, and the target fails if any did.
+# before either sign-off run, so that the partition's run judges the GDS that the top holds. Every
+# step runs even after an earlier one failed, and the target fails if any did.
 
 .PHONY: signoff
 signoff:
@@ -213,7 +212,7 @@ SMALL_IMAGE_WIDTH_member_rx ?= 420
 SMALL_IMAGE_WIDTH_realigner ?= 900
 
 define small_image_rule
-doc/images/$(1)_small.png: $(call stamps,$(LAYOUT_BUILD)/$(1)/final/$(1).def flow/image.tcl)
+doc/images/$(1)_small.png: $(call stamps,$(1)/small_image,$(LAYOUT_BUILD)/$(1)/final/$(1).def flow/image.tcl)
 	@mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_BUILD)/$(1)/final/$(1).def IMAGE_PNG=$$@ \
 	IMAGE_LEFS="$(IMAGE_LEFS_$(1))" IMAGE_WIDTH=$(SMALL_IMAGE_WIDTH_$(1)) \
