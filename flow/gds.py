@@ -52,5 +52,8 @@ if missing:
     print(f"gds.py: no layout for {len(missing)} cells, first {missing[:5]}")
     sys.exit(1)
 
-layout.write(gds)
+# Without time stamps the same layout gives the same file, which sign-off's levels check compares.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds, save_options)
 print(f"gds.py: {gds} written, {len(found)} cells from their own layouts")
