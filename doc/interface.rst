@@ -464,7 +464,10 @@ registers are ignored with ``apb_pslverr`` low. Unused bits read as zero.
 Status registers are copied from ``core_clk`` as one snapshot at a time, so the fields of one
 register, and of all status registers read within one snapshot, are consistent, except that for
 up to 16 cycles after a reload of ``p_r`` a snapshot can show the new ``GOVERNING`` and
-``SETPOINT`` with the fills of the old read position. A snapshot is at most 2 us old. Counters and status clear on ``core_rst_n``.
+``SETPOINT`` with the fills of the old read position. A snapshot is at most 2 us old. Counters and
+status clear on ``core_rst_n``. From the release of ``apb_presetn`` every status register reads 0
+until the first snapshot taken after that release has arrived, two handshakes or about 100 ns
+later.
 
 Settings transfer
 -----------------

@@ -184,31 +184,50 @@ module status_snapshot (
     apb_snapshot_q <= core_snapshot_q;
   end
 
+  // Snapshot in force
+  // Both snapshot registers hold any value at power-up, and the core may capture during the APB
+  // reset itself. Status reads therefore return zeros from an APB reset until the second copy
+  // after it, the first whose capture the core made after the reset had ended.
+  logic [1:0] copies_q;
+  logic       snapshot_valid;
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      copies_q <= 2'd0;
+    end else if (acknowledge_synced != copied_q && !snapshot_valid) begin
+      copies_q <= copies_q + 2'd1;
+    end
+  end
+
+  assign snapshot_valid = copies_q == 2'd2;
+
   // Register words
   always_comb begin
     status_words = '0;
-    status_words[0][7:0] = apb_snapshot_q.status;
-    for (int m = 0; m < 4; m++) begin
-      status_words[1 + m] = 32'($signed(apb_snapshot_q.member[m].fill));
-    end
-    status_words[5] = 32'($signed(apb_snapshot_q.setpoint));
-    status_words[6] = apb_snapshot_q.frequency;
-    status_words[7][15:0] = apb_snapshot_q.switch_count;
-    for (int m = 0; m < 4; m++) begin
-      status_words[8 + 5 * m][16:0] = {apb_snapshot_q.member[m].signal_fail,
-                                       apb_snapshot_q.member[m].lane_map,
-                                       apb_snapshot_q.member[m].beat_locked,
-                                       apb_snapshot_q.member[m].mf_locked,
-                                       apb_snapshot_q.member[m].frame_locked,
-                                       apb_snapshot_q.member[m].deskew_aligned,
-                                       apb_snapshot_q.member[m].lane_locked};
-      status_words[9 + 5 * m] = {apb_snapshot_q.member[m].map,
-                                 apb_snapshot_q.member[m].iid,
-                                 apb_snapshot_q.member[m].stat,
-                                 apb_snapshot_q.member[m].mfas};
-      status_words[10 + 5 * m] = {apb_snapshot_q.member[m].avail, 4'd0, apb_snapshot_q.member[m].gid};
-      status_words[11 + 5 * m] = {apb_snapshot_q.member[m].deskew_errors, apb_snapshot_q.member[m].crc_errors};
-      status_words[12 + 5 * m][20:0] = apb_snapshot_q.member[m].position;
+    if (snapshot_valid) begin
+      status_words[0][7:0] = apb_snapshot_q.status;
+      for (int m = 0; m < 4; m++) begin
+        status_words[1 + m] = 32'($signed(apb_snapshot_q.member[m].fill));
+      end
+      status_words[5] = 32'($signed(apb_snapshot_q.setpoint));
+      status_words[6] = apb_snapshot_q.frequency;
+      status_words[7][15:0] = apb_snapshot_q.switch_count;
+      for (int m = 0; m < 4; m++) begin
+        status_words[8 + 5 * m][16:0] = {apb_snapshot_q.member[m].signal_fail,
+                                         apb_snapshot_q.member[m].lane_map,
+                                         apb_snapshot_q.member[m].beat_locked,
+                                         apb_snapshot_q.member[m].mf_locked,
+                                         apb_snapshot_q.member[m].frame_locked,
+                                         apb_snapshot_q.member[m].deskew_aligned,
+                                         apb_snapshot_q.member[m].lane_locked};
+        status_words[9 + 5 * m] = {apb_snapshot_q.member[m].map,
+                                   apb_snapshot_q.member[m].iid,
+                                   apb_snapshot_q.member[m].stat,
+                                   apb_snapshot_q.member[m].mfas};
+        status_words[10 + 5 * m] = {apb_snapshot_q.member[m].avail, 4'd0, apb_snapshot_q.member[m].gid};
+        status_words[11 + 5 * m] = {apb_snapshot_q.member[m].deskew_errors, apb_snapshot_q.member[m].crc_errors};
+        status_words[12 + 5 * m][20:0] = apb_snapshot_q.member[m].position;
+      end
     end
   end
 
