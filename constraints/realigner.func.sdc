@@ -74,10 +74,10 @@ set_output_delay {*}$apb_reference -min 0 $apb_outputs
 set_output_delay {*}$apb_reference -max 4500 $apb_outputs
 
 # Each scan output carries the core_clk register that ends its chain, the top's own or a
-# partition's. Nothing outside samples it in this mode, so it keeps only the bound of one cycle.
-# The chains of u_member_p1 cross the whole die to the west edge.
+# partition's. Nothing outside samples it in this mode, so it keeps 100 ps outside and the rest of
+# the cycle inside, since the chains of u_member_p1 cross the whole die to the west edge.
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
-set_output_delay {*}$core_reference -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_reference -max 100 [get_ports scan_out*]
 
 # Scan data pins of the top's own flops, from the scan step on. With scan_en held at 0 every scan
 # flop takes its D pin, so no path into an SI pin changes a register in this mode, and the shift

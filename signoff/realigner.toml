@@ -28,7 +28,7 @@ lib = { slow = "build/member_rx/views/member_rx_slow.lib", typical = "build/memb
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.100]
 
 # crossings
 [[crossing]]
