@@ -13,6 +13,15 @@ foreach mode {func shift} {
   set_propagated_clock [all_clocks]
 }
 set_mode func
+
+# ECO slew limit, where the level sets one below the libraries'
+if {[info exists eco_slew_limit]} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition $eco_slew_limit [current_design]
+  }
+  set_mode func
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -20,33 +29,62 @@ proc worst_slack {side} {
   sta::time_sta_ui [sta::worst_slack_cmd $side]
 }
 
-# Slew and load limits in both modes
-proc limit_violations {} {
-  set count 0
+# Slew and load limits in both modes: the nets of the pins that break one
+proc limit_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
   foreach mode {func shift} {
     set_mode $mode
     with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
-    incr count [regexp -all {\(VIOLATED\)} $text]
+    foreach line [split $text \n] {
+      if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line - pin_name]} {
+        continue
+      }
+      if {[regexp {^(.*)/([^/]+)$} $pin_name - inst_name term_name] &&
+          [set inst [$block findInst $inst_name]] ne "NULL"} {
+        set net [[$inst findITerm $term_name] getNet]
+      } elseif {[set bterm [$block findBTerm $pin_name]] ne "NULL"} {
+        set net [$bterm getNet]
+      } else {
+        stop_flow "limit report names $pin_name, which is no pin or port"
+      }
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
   }
   set_mode func
-  return $count
+  return [dict values $nets]
 }
 
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
-set limits_before [limit_violations]
-puts [format "ECO: before, worst setup %.1f ps, worst hold %.1f ps, %d limit violations" \
-  $setup_before $hold_before $limits_before]
+set limit_nets_before [limit_nets]
+puts [format "ECO: before, worst setup %.1f ps, worst hold %.1f ps, %d nets over a slew or load limit" \
+  $setup_before $hold_before [llength $limit_nets_before]]
 
-# Only a routed design that misses gets rounds of repair and rerouting. Nets of ports under case
-# analysis in both modes (scan_mode, the scan inputs) are repaired too, since nothing earlier
-# buffered their routed wires.
-if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
+# Only a routed design that misses gets rounds of repair and rerouting. Design repair on routed
+# wires also buffers every long net for sharper edges, 2,441 buffers at the top that the router
+# could not place, so every net that keeps its limits is held while it runs. Nets of ports under
+# case analysis in both modes (scan_mode) are repaired too.
+if {$setup_before < 0 || $hold_before < 0 || [llength $limit_nets_before]} {
+  set held {}
+  if {[llength $limit_nets_before]} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && ![$net isDoNotTouch] && [lsearch -exact $limit_nets_before $net] < 0} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+  }
   set ::routed_design_args {-case_ports}
   run_hook routed_repair
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  puts [format "ECO: after, worst setup %.1f ps, worst hold %.1f ps, %d limit violations" \
-    [worst_slack max] [worst_slack min] [limit_violations]]
+  puts [format "ECO: after, worst setup %.1f ps, worst hold %.1f ps, %d nets over a slew or load limit" \
+    [worst_slack max] [worst_slack min] [llength [limit_nets]]]
   detailed_route -check_only -output_drc $out_dir/reports/route_drc.rpt
   set violations [detailed_route_num_drvs]
   if {$violations > 0} {

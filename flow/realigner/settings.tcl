@@ -73,6 +73,12 @@ set shift_clock_match {member_rx test_clk core_clk BUFx4_ASAP7_75t_R}
 set setup_margin 10
 set hold_margin 5
 
+# ECO on the routed wires
+# Sign-off read the slew of some of the top's long nets up to 70% above the flow's extraction
+# (scan_mode at the partition pins, 1.76 against 1.39 ns), so the ECO holds every net to 80% of
+# the cells' 320 ps.
+set eco_slew_limit 256
+
 # Routing
 # Each threshold needs fillers of its own implant.
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
