@@ -14,3 +14,15 @@ proc hook_routed_repair {} {
   repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 0 -design_args $design_args \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
+
+# Small edits on the routed database: the first call opens the session before the edits, the
+# second places and routes what changed and extracts again.
+proc hook_edits_begin {} {
+  follow_edits
+}
+
+proc hook_edits_end {} {
+  set result [follow_edits -detailed -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]]
+  global_route -end_incremental
+  return $result
+}
