@@ -93,6 +93,42 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $limit_nets_before]} {
 } else {
   puts "ECO: nothing misses, the routed database goes on as it is"
 }
+
+# Shift-mode inputs
+# The inputs count from one test_clk register chosen for both corners at once, which the fast
+# scene read 16.6 ps later than sign-off's own fast-corner choice. So every input path whose hold
+# in shift at FF has less than eco_input_hold_margin in hand gets delay cells at its endpoint.
+if {[info exists eco_input_hold_margin]} {
+  set_mode shift
+  set endpoints {}
+  foreach path [find_timing_paths -scene shift_fast -from [all_inputs] -path_delay min \
+      -slack_max $eco_input_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  puts "ECO: [llength $endpoints] shift inputs under $eco_input_hold_margin ps of hold at FF"
+  if {[llength $endpoints]} {
+    run_hook edits_begin
+    foreach endpoint $endpoints {
+      set added 0
+      while {$added < 4} {
+        set worst [find_timing_paths -scene shift_fast -to [get_pins $endpoint] -path_delay min]
+        if {[get_property [lindex $worst 0] slack] >= $eco_input_hold_margin} {
+          break
+        }
+        insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $endpoint] -buffer_name input_hold
+        estimate_parasitics -placement
+        incr added
+      }
+      puts "ECO: $added delay cells ahead of $endpoint"
+    }
+    run_hook edits_end
+    detailed_route -check_only -output_drc $out_dir/reports/input_hold_drc.rpt
+    if {[detailed_route_num_drvs] > 0} {
+      stop_flow "the route after the input delay cells left [detailed_route_num_drvs] violations"
+    }
+  }
+  set_mode func
+}
 check_supplies place
 
 write_db $out_dir/$level.odb

@@ -78,6 +78,9 @@ set hold_margin 5
 # (scan_mode at the partition pins, 1.76 against 1.39 ns), so the ECO holds every net to 80% of
 # the cells' 320 ps.
 set eco_slew_limit 256
+# The shift inputs count from a reference that reads late at FF with both corners loaded.
+set eco_input_hold_margin 25
+set eco_delay_cell BUFx2_ASAP7_75t_R
 
 # Routing
 # Each threshold needs fillers of its own implant.
