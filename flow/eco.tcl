@@ -122,6 +122,9 @@ if {[info exists eco_input_hold_margin]} {
       puts "ECO: $added delay cells ahead of $endpoint"
     }
     run_hook edits_end
+    # The edits took every filler out, and the rows need them to carry the n-well to the taps.
+    filler_placement $fill_cells
+    global_connect
     detailed_route -check_only -output_drc $out_dir/reports/input_hold_drc.rpt
     if {[detailed_route_num_drvs] > 0} {
       stop_flow "the route after the input delay cells left [detailed_route_num_drvs] violations"
