@@ -41,5 +41,5 @@ set_output_delay {*}$test_reference -max 4000 $test_outputs
 # In shift the partitions' core-side registers take test_clk about 90 ps after the top's own, and
 # the partition's timing view has no arc from test_clk, so only a flat reading of both levels
 # sees their hold (-44.1 ps from rx_lane_rst_n_10 into u_member_p0/lane_clear[2]). Each lane
-# reset keeps 90 ps between its port and the partition pin.
-set_min_delay 90 -from [get_ports rx_lane_rst_n_*] -to [get_pins u_member_*/rx_lane_rst_n_*]
+# reset keeps 90 ps between its port and the partition pin, clock latency aside.
+set_min_delay 90 -ignore_clock_latency -from [get_ports rx_lane_rst_n_*] -to [get_pins u_member_*/rx_lane_rst_n_*]
