@@ -36,10 +36,3 @@ set_input_delay {*}$test_reference -min 0 $test_inputs
 set_input_delay {*}$test_reference -max 4000 $test_inputs
 set_output_delay {*}$test_reference -min 0 $test_outputs
 set_output_delay {*}$test_reference -max 4000 $test_outputs
-
-# Lane resets into the partitions
-# In shift the partitions' core-side registers take test_clk about 90 ps after the top's own, and
-# the partition's timing view has no arc from test_clk, so only a flat reading of both levels
-# sees their hold (-44.1 ps from rx_lane_rst_n_10 into u_member_p0/lane_clear[2]). Each lane
-# reset keeps 90 ps between its port and the partition pin, clock latency aside.
-set_min_delay 90 -ignore_clock_latency -from [get_ports rx_lane_rst_n_*] -to [get_pins u_member_*/rx_lane_rst_n_*]

@@ -98,40 +98,79 @@ if {$setup_before < 0 || $hold_before < 0 || [llength $limit_nets_before]} {
 # The inputs count from one test_clk register chosen for both corners at once, which the fast
 # scene read 16.6 ps later than sign-off's own fast-corner choice. So every input path whose hold
 # in shift at FF has less than eco_input_hold_margin in hand gets delay cells at its endpoint.
+# The lane resets also reach the partitions' core-side registers, which in a flat reading of both
+# levels take test_clk about 90 ps after the inputs' reference, through no arc of the partition's
+# timing view. Each lane reset gets delay cells ahead of its partition pin until the way from its
+# port takes eco_partition_reset_delay at FF.
+proc earliest_arrival {scene pin} {
+  with_output_to_variable text [list report_arrival -scene $scene $pin]
+  if {![regexp {\^\) r ([-\d.]+):[-\d.]+ f ([-\d.]+):} $text - rise fall]} {
+    stop_flow "no arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {min($rise, $fall)}]
+}
+
+proc reset_delay {port pin} {
+  expr {[earliest_arrival shift_fast [get_pins $pin]] - [earliest_arrival shift_fast [get_ports $port]]}
+}
+
+set_mode shift
+set endpoints {}
 if {[info exists eco_input_hold_margin]} {
-  set_mode shift
-  set endpoints {}
   foreach path [find_timing_paths -scene shift_fast -from [all_inputs] -path_delay min \
       -slack_max $eco_input_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
     lappend endpoints [get_full_name [get_property $path endpoint]]
   }
   puts "ECO: [llength $endpoints] shift inputs under $eco_input_hold_margin ps of hold at FF"
-  if {[llength $endpoints]} {
-    run_hook edits_begin
-    foreach endpoint $endpoints {
-      set added 0
-      while {$added < 4} {
-        set worst [find_timing_paths -scene shift_fast -to [get_pins $endpoint] -path_delay min]
-        if {[get_property [lindex $worst 0] slack] >= $eco_input_hold_margin} {
-          break
-        }
-        insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $endpoint] -buffer_name input_hold
-        estimate_parasitics -placement
-        incr added
+}
+set short_resets {}
+if {[info exists eco_partition_reset_delay]} {
+  foreach member $partition_order {
+    for {set lane 0} {$lane < 4} {incr lane} {
+      set port rx_lane_rst_n_[expr {4 * [lsearch -exact $partition_order $member] + $lane}]
+      set pin ${partition_prefix}${member}/rx_lane_rst_n_$lane
+      if {[reset_delay $port $pin] < $eco_partition_reset_delay} {
+        lappend short_resets [list $port $pin]
       }
-      puts "ECO: $added delay cells ahead of $endpoint"
-    }
-    run_hook edits_end
-    # The edits took every filler out, and the rows need them to carry the n-well to the taps.
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -check_only -output_drc $out_dir/reports/input_hold_drc.rpt
-    if {[detailed_route_num_drvs] > 0} {
-      stop_flow "the route after the input delay cells left [detailed_route_num_drvs] violations"
     }
   }
-  set_mode func
+  puts "ECO: [llength $short_resets] lane resets under $eco_partition_reset_delay ps to their partition pin at FF"
 }
+if {[llength $endpoints] || [llength $short_resets]} {
+  run_hook edits_begin
+  foreach endpoint $endpoints {
+    set added 0
+    while {$added < 4} {
+      set worst [find_timing_paths -scene shift_fast -to [get_pins $endpoint] -path_delay min]
+      if {[get_property [lindex $worst 0] slack] >= $eco_input_hold_margin} {
+        break
+      }
+      insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $endpoint] -buffer_name input_hold
+      estimate_parasitics -placement
+      incr added
+    }
+    puts "ECO: $added delay cells ahead of $endpoint"
+  }
+  foreach pair $short_resets {
+    lassign $pair port pin
+    set added 0
+    while {[reset_delay $port $pin] < $eco_partition_reset_delay && $added < 12} {
+      insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $pin] -buffer_name reset_delay
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "ECO: %d delay cells ahead of %s, %.1f ps from %s" $added $pin [reset_delay $port $pin] $port]
+  }
+  run_hook edits_end
+  # The edits took every filler out, and the rows need them to carry the n-well to the taps.
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -check_only -output_drc $out_dir/reports/input_hold_drc.rpt
+  if {[detailed_route_num_drvs] > 0} {
+    stop_flow "the route after the delay cells left [detailed_route_num_drvs] violations"
+  }
+}
+set_mode func
 check_supplies place
 
 write_db $out_dir/$level.odb

@@ -5,6 +5,7 @@ set core_space 1.08
 
 # Partition row along the south edge, W0 W1 P0 P1 from west to east
 set partition_master member_rx
+set partition_prefix u_member_
 set partition_order {w0 w1 p0 p1}
 set partition_channel 6.048
 set west_region_width 63.4
@@ -81,6 +82,8 @@ set eco_slew_limit 256
 # The shift inputs count from a reference that reads late at FF with both corners loaded.
 set eco_input_hold_margin 25
 set eco_delay_cell BUFx2_ASAP7_75t_R
+# The lane resets reach the partitions' core-side registers about 90 ps late in shift.
+set eco_partition_reset_delay 70
 
 # Routing
 # Each threshold needs fillers of its own implant.
