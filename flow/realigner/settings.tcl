@@ -79,8 +79,10 @@ set hold_margin 5
 # (scan_mode at the partition pins, 1.76 against 1.39 ns), so the ECO holds every net to 80% of
 # the cells' 320 ps.
 set eco_slew_limit 256
-# The shift inputs count from a reference that reads late at FF with both corners loaded.
-set eco_input_hold_margin 25
+# The shift inputs count from a reference that reads late at FF with both corners loaded, and a
+# flat reading of both levels counts from a mean that the partitions' lane registers bring
+# earlier still (apb_presetn: +35 ps here, -7.5 ps flat).
+set eco_input_hold_margin 50
 set eco_delay_cell BUFx2_ASAP7_75t_R
 # The lane resets reach the partitions' core-side registers about 90 ps late in shift.
 set eco_partition_reset_delay 70
