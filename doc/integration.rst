@@ -68,8 +68,8 @@ Interface page states. The resets are held inactive during shift.
 Port placement
 --------------
 
-The outline is about 500 x 160 um until the first placement gives its own, and the LEF is the
-reference for pin positions.
+The outline is 498.5 x 164.43 um, frozen with the RTL, and the LEF is the reference for pin
+positions.
 
 .. list-table::
    :header-rows: 1

@@ -402,6 +402,10 @@ until it has left reset.
        edges later, after the synchronizer has released the logic
 
 A status read in the first 2 us after a core reset can still return the snapshot taken before it.
+After ``apb_presetn`` the status registers read 0 until the second snapshot copy, since the core
+may have captured its snapshot while the APB reset was still held, and at power-up both snapshot
+registers hold any value. Without this, a read 35 ns after power-up once showed a lane as locked
+before any marker had arrived (a gate-level run from a random start).
 
 Sizes and margins
 -----------------
@@ -493,6 +497,12 @@ Partition size
    the marker search, deskew and framing need fewer cells than the first estimate assumed. The
    cell bar of the specification's limits stays as it is.
 
+   The first routed layouts showed that the clock trees, the scan repeaters and the hold cells add
+   about 2.5 points of utilization after placement. Since the 62% is what sign-off counts on the
+   final layout, we size the core for it there: 1,874 sites by 220 rows (101.196 x 59.4 um,
+   6,011 um2), which is about 59.8% after placement and 62.3% once routed. The partition's die is
+   103.356 x 61.56 um (1.68:1).
+
 Top size
    Four partitions and three 8 um channels are 452 um wide. A west strip of about 40 um for the
    APB registers, the DPLL and the clock and reset entry, and small edge margins, give about
@@ -500,6 +510,11 @@ Top size
    and 84 um of macro, about 160 um. The top is thus about 500 x 160 um, 3.1:1. Its own logic is
    planned at 16,000 cells. Both outlines are estimates until the first placement, and the top's
    outline becomes a locked goal at RTL freeze.
+
+   With the partition above, the top is 498.5 x 164.43 um (3.03:1, 81,968 um2). The four
+   partitions and their three channels of 6.372 um take 432.5 um and the west strip 63.4 um. The
+   height holds 5.4 um of lane port rows, the partition, the channel below the SRAMs and the
+   84 um macros.
 
 Partition port budgets
    The partition's budgets follow from the top's, so that the two levels add up to the top's
@@ -582,15 +597,15 @@ IR drop
 Floorplan
 ---------
 
-The top is a rectangle of about 500 x 160 um. The partitions ``u_member_w0``, ``u_member_w1``,
+The top is a rectangle of 498.5 x 164.43 um. The partitions ``u_member_w0``, ``u_member_w1``,
 ``u_member_p0`` and ``u_member_p1`` sit in a row along the south edge in that order from west to
-east, with channels of 8 um between them and a few microns of rows below them for the lane port
-buffers. Above each partition, along the north edge, sit its member's two macros, 33.25 x 84 um
-each. Their pins are on one long edge on M4, so the west macro of each pair is mirrored and both
-pin edges face a channel of about 40 um between them. That channel holds the member's write
-packing, holding register and prefetch. The selector and output registers sit in the channels at
-the middle of the macro row, and the output bus rises on M5 and M7 over the macros to the north
-edge. The west strip holds ``apb_regs``, the DPLL and the clock and reset entry.
+east, with channels of 6.372 um between them (8 um at most) and a few microns of rows below them
+for the lane port buffers. Above each partition, along the north edge, sit its member's two
+macros, 33.25 x 84 um each. Their pins are on one long edge on M4, so the west macro of each pair
+is mirrored and both pin edges face a channel of about 40 um between them. That channel holds the
+member's write packing, holding register and prefetch. The selector and output registers sit in
+the channels at the middle of the macro row, and the output bus rises on M5 and M7 over the macros
+to the north edge. The west strip holds ``apb_regs``, the DPLL and the clock and reset entry.
 
 .. list-table::
    :header-rows: 1
@@ -608,9 +623,9 @@ edge. The west strip holds ``apb_regs``, the DPLL and the clock and reset entry.
      - APB, ``signal_fail``, ``core_clk``, ``core_rst_n`` and test ports (172 pins), on M4 and M6
      - none
 
-The partition is a rectangle of about 107 x 63 um (1.7:1) at 62% utilization. Each lane's aligner
-and FIFO write side take a quarter of the south band, in lane order above their pins, and the
-core side fills the north, next to the ``beat_`` pins. The Gray buses thus cross a few tens of
+The partition is a rectangle of 103.356 x 61.56 um (1.68:1) at 62% utilization. Each lane's
+aligner and FIFO write side take a quarter of the south band, in lane order above their pins, and
+the core side fills the north, next to the ``beat_`` pins. The Gray buses thus cross a few tens of
 microns.
 
 Partitions route on M1 to M6 and bring their power pins up on M6. The top routes signals on M1 to
@@ -728,11 +743,36 @@ channel widths, outline aspect, SLVT share, keep-outs, pin sides, macro orientat
 routing layers). Each script fails when it cannot run, and is seen to fail once on a bad input.
 
 Sign-off is ``signoff run`` on each level in both modes at the slow and fast corners, with
-extracted parasitics and 5% OCV. CI runs the bench checks with mutants (and coverage from RTL
-freeze on), the flow through global placement of
-``member_rx`` with an equivalence check of its last netlist, the early sign-off run on every level
-and the floorplan and scan script. ``make signoff`` rebuilds every level from a clean checkout
-and runs the sign-off command and our scripts.
+extracted parasitics and 5% OCV. CI runs the bench checks with coverage and mutants, the flow
+through global placement of ``member_rx`` with an equivalence check of its last netlist, the early
+sign-off run on every level and the floorplan and scan script. ``make signoff`` rebuilds every
+level from a clean checkout and runs the sign-off command and our scripts.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a9c9a68. A later change to it needs a reason from a report, a review
+or a failing test, and its commit names that reason. The outline is frozen with it, and joins the
+specification's limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - area
+     - aspect
+     - core and utilization
+   * - ``realigner``
+     - 498.5 x 164.43 um
+     - 81,968 um2
+     - 3.03:1
+     - 496.314 x 162.27 um, partitions in a row with channels of 6.372 um
+   * - ``member_rx``
+     - 103.356 x 61.56 um
+     - 6,363 um2
+     - 1.68:1
+     - 101.196 x 59.4 um, 62% on the final layout
 
 Limits and estimates
 --------------------
