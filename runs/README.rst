@@ -204,7 +204,7 @@ counted as sign-off counts it: cells, taps and macros over the core. All runs us
      - 
      - not routed
      - 22,624 cells, 815 hold cells
-   * - :doc:`member_rx_back_end` routed
+   * - :doc:`member_rx_back_end` routed 1
      - member_rx
      - final views, GDS
      - +241.7 / 0
@@ -249,7 +249,7 @@ counted as sign-off counts it: cells, taps and macros over the core. All runs us
      - 224
      - not routed
      - 20,870 design repair buffers
-   * - :doc:`realigner_back_end` routed
+   * - :doc:`realigner_back_end` routed 1
      - realigner
      - final views, GDS
      - +37.2 / 0
@@ -258,6 +258,33 @@ counted as sign-off counts it: cells, taps and macros over the core. All runs us
      - 0
      - 0
      - 36,370 cells, util 66.9%
+   * - :doc:`member_rx_back_end` routed 2
+     - member_rx
+     - final views, GDS
+     - +226.3 / 0
+     - +371.1
+     - +13.4
+     - 0
+     - 0
+     - 23,249 cells, util 62.3%
+   * - :doc:`signoff_whole` top 2
+     - realigner
+     - final views, GDS
+     - +5.1 / 0
+     - +485.8
+     - +10.2
+     - 0
+     - 0
+     - 37,745 cells, util 66.7%
+   * - :doc:`realigner_back_end` routed 2
+     - realigner
+     - final views, GDS
+     - +5.1 / 0
+     - +485.8
+     - +10.2
+     - 0
+     - 0
+     - 37,849 cells, util 66.7%
 
 The placement pass rows were the layouts of the placement pass, from the netlists of that
 synthesis. The top's rows before them used earlier netlists of the same RTL, which was still
@@ -265,7 +292,10 @@ changing, and row 4 of the output registers a netlist of our own from that RTL.
 
 From the clock trees on, every run is timed in four scenes (``func`` and ``shift`` at the slow
 and the fast corner): WNS is at SS, hold is the worst after hold repair at FF in either mode, and
-routed rows are on extracted wires. The two ``routed`` rows are the present layouts. The
+routed rows are on extracted wires. The ``routed 2`` rows are the present layouts, the
+partition's of commit 866b396 (unchanged, bit for bit, through commit 301ca1a) and the top's of
+commit 301ca1a, and the ``top 2`` row the layout of the top's second whole sign-off run (commit
+a71f07a). The ``routed 1`` rows had the partition's first outline, 64.5% used once routed. The
 back-end runs used eight threads.
 
 .. toctree::
@@ -279,6 +309,7 @@ back-end runs used eight threads.
    layout_gates
    placement_pass
    signoff_first
+   signoff_whole
    scan_insertion
    clock_tree_plan
    member_rx_back_end

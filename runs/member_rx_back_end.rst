@@ -81,10 +81,12 @@ for a first branch at about 40 ps, which the mux and the port buffer alone excee
 Routed result
 -------------
 
-These are the figures of the present layout, with the chains as in :doc:`scan_insertion` (each
-chain half a lane and an eighth of the core), a buffer on every clock port, and 12 ps of hold in
-hand, since a flat run of both levels read hold inside the partition 5 to 6 ps worse than the
-partition's own run (-6.2 and -5.0 ps into the lockup latches of lanes 0 and 2 at 5 ps).
+These are the figures of the layout of commit 866b396, with the chains as in
+:doc:`scan_insertion` (each chain half a lane and an eighth of the core), a buffer on every clock
+port, and 12 ps of hold in hand, since a flat run of both levels read hold inside the partition
+5 to 6 ps worse than the partition's own run (-6.2 and -5.0 ps into the lockup latches of lanes 0
+and 2 at 5 ps). The core is 1,874 sites by 220 rows, sized for 62% on the final layout. The
+earlier core of 1,837 by 216 rows was 62.1% placed and 64.5% routed.
 
 .. list-table::
    :header-rows: 1
@@ -92,25 +94,25 @@ partition's own run (-6.2 and -5.0 ps into the lockup latches of lanes 0 and 2 a
    * - figure
      - value
    * - cells, utilization
-     - 23,099, 64.5% (21,659 and 62.1% placed)
+     - 23,249, 62.3% (21,631 and 59.8% placed)
    * - hold cells
-     - 1,044 after the trees, 337 more on the global routes
+     - 1,090 after the trees, 369 more on the global routes
    * - core_clk setup / hold
-     - +241.7 ps (SS) / +12.4 ps (FF)
+     - +226.3 ps (SS) / +19.7 ps (FF)
    * - lane clocks setup / hold, worst lane
-     - +404.0 ps (SS) / +13.8 ps (FF)
+     - +371.1 ps (SS) / +15.3 ps (FF)
    * - test_clk setup / hold
-     - +4,469.1 ps (SS) / +12.4 ps (FF)
+     - +4,453.6 ps (SS) / +13.4 ps (FF)
    * - core_clk insertion and spread from the partition pin
-     - 149 to 189 ps, 40 ps (SS)
+     - 143 to 181 ps, 39 ps (SS)
    * - lane clock insertion and spread from the partition pin, worst lane
-     - 85 to 147 ps, 62 ps (SS)
+     - 80 to 142 ps, 62 ps (SS)
    * - global route overflow
      - 0
    * - router violations
      - 0
    * - run time, 8 threads
-     - scan 6 s, placement 11 s, trees 55 s, routing 26 s, ECO 10 s, final 10 s
+     - scan 5 s, placement 8 s, trees 64 s, routing 26 s, ECO 11 s, final 10 s
 
 The ECO stage found nothing that misses on the extracted wires and passed the database on. The
 timing views are written from the final layout, one session a corner; the core clock tree inside

@@ -93,10 +93,11 @@ holds them.
 Routed result
 -------------
 
-These are the figures of the present layout, with the chains of :doc:`scan_insertion` (each
-chain an eighth of the ``apb_clk`` registers and of the ``core_clk`` ones, branch by branch) and a
-buffer on each scan input that leads to a partition, the clock slew at register pins held to
-60 ps in the tree builder, and the partitions' clock pins matched (below).
+These are the figures of the layout of commit 301ca1a, with the chains of :doc:`scan_insertion`
+(each chain an eighth of the ``apb_clk`` registers and of the ``core_clk`` ones, branch by
+branch), a port buffer and repeaters on each scan input that leads to a partition, the clock
+slew at register pins held to 60 ps in the tree builder, the partitions' clock pins matched
+(below), and the partitions of 103.356 x 61.56 um in a die of 498.5 x 164.43 um.
 
 .. list-table::
    :header-rows: 1
@@ -104,23 +105,31 @@ buffer on each scan input that leads to a partition, the clock slew at register 
    * - figure
      - value
    * - cells of the top's own, utilization
-     - 36,370, 66.9% (32,983 and 66.4% placed)
+     - 37,849, 66.7% (32,315 and 65.9% placed)
    * - hold cells
-     - 176 after the trees, 2,589 on the global routes
+     - 590 after the trees, 3,881 more on the global routes and in the ECO stage
+   * - delay cells of the ECO stage
+     - 96 on the 16 lane resets, 8 on 4 shift input paths
    * - core_clk setup / hold
-     - +37.2 ps (SS) / +10.7 ps (FF)
+     - +5.1 ps (SS) / +15.4 ps (FF)
    * - apb_clk setup / hold
-     - +866.9 ps (SS) / +9.8 ps (FF)
+     - +882.8 ps (SS) / +10.2 ps (FF)
    * - lane clocks setup / hold, worst lane
-     - +484.0 ps (SS) / +16.2 ps (FF)
+     - +485.8 ps (SS) / +15.3 ps (FF)
    * - test_clk setup / hold
-     - +1,350.5 ps (SS) / +10.7 ps (FF)
+     - +1,361.4 ps (SS) / +13.2 ps (FF)
    * - global route overflow
      - 0
    * - router violations
      - 0
    * - run time, 8 threads
-     - floorplan 3 s, scan 14 s, placement 32 s, trees 58 s, routing 157 s, ECO 17 s, final 18 s
+     - floorplan 3 s, scan 11 s, placement 42 s, trees 71 s, routing 273 s, ECO 255 s, final 11 s
+
+The ECO stage found 51 nets over the top's ECO slew limit of 256 ps, repaired all but three of
+them in three rounds, and cost core_clk setup 35 ps on the flow's extraction (+40.2 to +5.1 ps).
+It then placed the delay cells of the shift inputs and the lane resets in one routed-edit
+session (see :doc:`signoff_whole`). Sign-off read this layout's setup as +27.6 ps at SS and its
+hold as +12.1 ps.
 
 An earlier routed run of the top missed hold by 4.3 ps (FF) on the extracted wires. The ECO
 stage's repair on the routed database, rounds of repair, rerouting and extraction in which

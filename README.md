@@ -12,50 +12,60 @@ is `realigner`.
 
 ![member_rx, routed](doc/images/member_rx_small.png)
 
-The design is not signed off. Both levels reach GDS, the partition has had a whole sign-off run
-and the top a timing run, and every open item is listed in `signoff/pending` and in the table
-below. The RTL is not frozen yet.
+Both levels are signed off. The sign-off command gave SIGNOFF PASS on the partition, on the
+layout of commit 866b396, which every later build reproduces bit for bit, and on the top, on the
+layout of commit 301ca1a. All nine of our own checks pass on those layouts, and `signoff/pending`
+is empty. The margins are thin in places, and the open points are listed at the end.
+
+The RTL is frozen at commit a9c9a68, and the outline with it (top 498.5 x 164.43 um, partition
+103.356 x 61.56 um). A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 ## Targets and results
 
-Figures are from the sign-off runs on the layouts of commit 9f54cf2, and the clock tree, Gray bus,
-flat timing and SLVT figures from our own checks on the layouts of commit 7b95969; both are
-recorded in [runs/signoff_first.rst](runs/signoff_first.rst). Timing is at the SS corner (0.63 V,
-100 C) with 5% OCV, and hold also at FF. The SRAM view is typical only, so every figure that rests
-on it is an estimate. Every run of the flow is in [runs/README.rst](runs/README.rst).
+Figures come from the whole sign-off runs and our own checks on the layouts of commit 301ca1a,
+recorded in [runs/signoff_whole.rst](runs/signoff_whole.rst). Timing is at the SS corner (0.63 V,
+100 C) with 5% OCV, and hold also at FF. The SRAM view is typical only, so every figure that
+rests on it is an estimate. Every run of the flow is in [runs/README.rst](runs/README.rst).
 
 | target | limit | measured | status |
 |---|---|---|---|
-| member throughput (partition workload run) | 111.7 Gb/s or more | 111.808 Gb/s | met |
+| member throughput (partition workload run) | 111.7 Gb/s or more | 111.81 Gb/s | met |
 | output throughput (top workload run) | 223.4 Gb/s or more | 223.65 Gb/s | met |
-| partition bench, coverage | all runs pass, 90% of lines and branches | 12 of 12 runs, 99.0% lines, 98.6% branches | met |
-| partition mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | met |
-| top mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | met |
+| partition bench, coverage | all runs pass, 90% of lines and branches | 12 of 12 runs, 99.0% lines, 98.7% branches | met |
+| top bench, coverage | all runs pass, 90% of lines and branches | 9 of 9 runs, 98.2% lines, 96.6% branches | met |
+| partition mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | met |
+| top mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (at the bar) | met |
 | partition size (logic cells) | at most 1.5 x 52,000 | 20,279 at `DESKEW_DEPTH` 16 | met |
-| top size, own logic | at most 1.5 x 32,000 | 16,937 | met |
-| partition setup and hold, both modes, SS/TT/FF | no negative slack | func setup -226 ps and hold -21 ps, both only on lockup latch to SI paths; shift +4.47 ns and +10 ps | open |
-| top setup and hold | no negative slack | setup +34 ps (SS), hold -77.5 ps on a lockup latch to SI path | open |
-| flat timing across both levels | no negative slack | setup +22.3 ps, hold -28.3 ps (shift, FF) | open |
-| core_clk skew, insertion over both levels | 100 ps, 595 ps | 88.3 ps, 486.2 ps | met |
-| lane clocks skew, insertion | 80 ps, 350 ps | 40.7 ps, 170.8 ps | met |
-| Gray pointer buses, end to end and skew | 800 ps, 200 ps | 242.5 ps, 37.6 ps | met |
-| SLVT share | 25% at each level | 1.20%, 7.93% | met |
-| partition utilization | 62% | 62.05% placed, 64.3% after clock trees and hold cells | open |
-| top channels | 8 um or less | 6.156 um | met |
-| static IR drop | 0.3% partition, 1.7% top | 0.19% partition; top not analysed | open |
-| DRC, LVS, routing | no marker | partition clean; top not run | open |
-| sign-off verdict | SIGNOFF PASS at both levels | partition FAIL (slack, constrained, exceptions); top not run whole | open |
+| top size, own logic | at most 1.5 x 32,000 | 17,179 | met |
+| partition setup and hold, both modes, SS/TT/FF | no negative slack | setup +236 ps (func, SS), hold +13.0 ps (FF) | met |
+| top setup and hold | no negative slack | setup +27.6 ps (func, SS), hold +12.1 ps (shift, FF); shift setup +1.43 ns | met |
+| flat timing across both levels | no negative slack | setup +5.8 ps (func, SS), hold +3.9 ps (shift, FF) | met |
+| core_clk skew, insertion over both levels | 100 ps, 595 ps | 61.8 ps, 472.7 ps (SS) | met |
+| lane clocks skew, insertion | 80 ps, 350 ps | 41.5 ps, 171.5 ps | met |
+| Gray pointer buses, end to end and skew | 800 ps, 200 ps | 241.1 ps, 28.3 ps | met |
+| SLVT share | 25% at each level | 0.78% partition, 7.64% top | met |
+| partition utilization | 62% | 62.3% on the final layout (59.8% placed) | met |
+| top channels, outline aspect | 8 um or less, about 3:1 | 6.372 um, 3.03:1 | met |
+| static IR drop | 0.3% partition, 1.7% top | 0.21% partition, 0.49% top | met |
+| DRC, LVS, routing | no marker | clean at both levels, on the deck's sampled windows | met |
+| sign-off verdict | SIGNOFF PASS at both levels | partition PASS, top PASS | met |
+
+DRC ran on the windows that sign-off draws (36 of 77 on the partition, 170 of 850 on the top),
+and markers of the rules that stock ASAP7 blocks break too are not judged. ASAP7 has no LVS deck:
+sign-off traces the GDS's metal and vias to the cells' pins and extracts no device.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, as CI runs it: model tests, synthesis, the partition's placement with its floorplan check and equivalence proof, bench, mutant and trace checks of both levels, and the early sign-off runs |
+| `make ci` | the test command, as CI runs it: model tests, synthesis, the partition's placement with its floorplan check and equivalence proof, bench, coverage, mutant and trace checks of both levels, and the early sign-off runs |
 | `make synth` | synthesis of both levels, then `make equiv` proves each netlist equal to its RTL |
 | `make back-end-member_rx`, `make back-end-realigner` | each level from synthesis to GDS and hand-off views |
 | `make sim-member_rx`, `make sim-realigner` | every bench run in the simulator |
-| `make own-checks` | four-state run, scan shift, Gray pointer buses, clock trees, flat timing, SLVT share |
+| `make own-checks` | four-state run, scan shift, floorplan targets of the final layouts, Gray pointer buses, clock trees, flat timing, SLVT share |
 | `make signoff` | both levels to GDS, the sign-off command on each, and our own checks |
+| `make routed-images` | the layout pictures of both levels, drawn from the final layouts |
 
 Outputs go to `build/`, which can be a link to a cache folder. A stage is redone only when the
 content of its inputs changes.
@@ -79,3 +89,24 @@ Python 3 with pytest and NumPy, and the ASAP7 platform of OpenROAD-flow-scripts 
 | `signoff/` | sign-off configurations, the specification's locked limits, and the pending list |
 | `doc/` | specification, interface, integration notes and the review table |
 | `runs/` | the run table and a record of each run that decided something |
+
+## Open points
+
+- The margins are thin: the top's setup is +27.6 ps at SS in sign-off's run, and the flat run of
+  both levels leaves +5.8 ps of setup and +3.9 ps of hold. The top's ECO stage spends 35 ps of
+  setup on the nets that it buffers for slew.
+- The top's mutant bar is met with no spare. Four mutants survive: a constant in
+  `frame_sync`'s index clear, the reset of `read_sequencer`'s prime register, the saturation
+  compare of the switch counter (it needs 65,535 switches), and the APB reset guard of the
+  settings transfer, which no port shows (see the specification). The partition has one
+  survivor in 30 and two in 20, all in `lane_align`.
+- DRC runs on the windows that sign-off draws, 170 of the top's 850 and 36 of the partition's
+  77, and ASAP7 has no LVS deck, so lvs traces metal and vias to the cells' pins and extracts no
+  device.
+- The flow times both corners in one session, and there the inputs' reference register reads up
+  to 17 ps late at FF. The top's ECO stage pads the shift inputs for it, and the lane resets into
+  the partitions for the clock that they take about 90 ps late in shift, which only a flat run
+  shows.
+- Every figure that rests on the SRAM's typical-only view is an estimate, power among them.
+- `make ci` took 13 min 52 s on a clean clone of commit 4686e77 here, with a layout build and a
+  sign-off run beside it.
