@@ -65,7 +65,7 @@ sign-off traces the GDS's metal and vias to the cells' pins and extracts no devi
 | `make sim-member_rx`, `make sim-realigner` | every bench run in the simulator |
 | `make own-checks` | four-state run, scan shift, floorplan targets of the final layouts, Gray pointer buses, clock trees, flat timing, SLVT share |
 | `make signoff` | both levels to GDS, the sign-off command on each, and our own checks |
-| `make routed-images` | the layout pictures of both levels, drawn from the final layouts |
+| `make routed-images small-images` | the layout pictures of both levels, drawn from the final layouts |
 
 Outputs go to `build/`, which can be a link to a cache folder. A stage is redone only when the
 content of its inputs changes.
@@ -108,5 +108,5 @@ Python 3 with pytest and NumPy, and the ASAP7 platform of OpenROAD-flow-scripts 
   the partitions for the clock that they take about 90 ps late in shift, which only a flat run
   shows.
 - Every figure that rests on the SRAM's typical-only view is an estimate, power among them.
-- `make ci` took 13 min 52 s on a clean clone of commit 4686e77 here, with a layout build and a
-  sign-off run beside it.
+- `.ci/run`, which runs `make ci`, took 12 min 45 s on a clean clone of commit 4508b34 here, with
+  nothing else running, and passed all ten steps.
