@@ -218,3 +218,12 @@ Own checks
      - pass, setup +5.8 ps (func, SS), hold +3.9 ps (shift, FF)
    * - SLVT share
      - pass, 0.78% (partition) and 7.64% (top), at most 25%
+
+Clean rebuild
+-------------
+
+``make signoff`` on a fresh clone of commit 5af747f, with an empty build folder, built both levels
+from the RTL, ran the sign-off command on each and then our own checks, in 49 min 22 s with 8
+layout threads. Both runs gave SIGNOFF PASS, their ``record`` checks found every main figure
+within 2% of ``runs/signoff.csv``, and all nine own checks passed. Both GDS files were bit for bit
+those of the runs above. The ``lock`` check had nothing to compare in that clone and was N/A.

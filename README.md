@@ -15,7 +15,9 @@ is `realigner`.
 Both levels are signed off. The sign-off command gave SIGNOFF PASS on the partition, on the
 layout of commit 866b396, which every later build reproduces bit for bit, and on the top, on the
 layout of commit 301ca1a. All nine of our own checks pass on those layouts, and `signoff/pending`
-is empty. The margins are thin in places, and the open points are listed at the end.
+is empty. `make signoff` on a fresh clone of commit 5af747f rebuilt both GDS files bit for bit
+and passed every step. The margins are thin in places, and the open points are listed at the
+end.
 
 The RTL is frozen at commit a9c9a68, and the outline with it (top 498.5 x 164.43 um, partition
 103.356 x 61.56 um). A later RTL change needs a reason from a report, a review or a failing test,
