@@ -42,3 +42,8 @@ corner = "SS"
 [[goal]]
 figure = "bench_member_gbps"
 min = 111.7
+
+# outline at RTL freeze: 103.356 x 61.56 um, sized for 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6363

@@ -80,3 +80,8 @@ macro_mw.fakeram7_256x256 = 9.0
 [[goal]]
 figure = "bench_output_gbps"
 min = 223.4
+
+# outline at RTL freeze: 498.5 x 164.43 um, four partitions in a row with channels of 8 um or less
+[[goal]]
+figure = "die_area_um2"
+max = 81969
