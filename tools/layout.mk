@@ -155,17 +155,24 @@ GDS_LEFS_realigner := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(PA
 GDS_BLOCKS_realigner := $(LAYOUT_BUILD)/member_rx/final/member_rx.gds
 $(foreach level,member_rx realigner,$(eval $(call back_end_rules,$(level))))
 
-# Partition views, one session per corner
-$(PARTITION_VIEW_FILES) &: $(call stamps,member_rx/views,flow/views.tcl $(LAYOUT_COMMON) $(call FLOW_SDC,member_rx) \
-		$(LAYOUT_BUILD)/member_rx/final/member_rx.def)
+# Partition views, one session per corner and mode; the two models of a corner are then joined
+$(PARTITION_VIEW_FILES) &: $(call stamps,member_rx/views,flow/views.tcl flow/merge_liberty.py $(LAYOUT_COMMON) \
+		$(call FLOW_SDC,member_rx) $(SHIFT_SDC_member_rx) $(LAYOUT_BUILD)/member_rx/final/member_rx.def)
 	@mkdir -p $(PARTITION_VIEWS)
 	@for corner in SS TT FF; do \
-		echo "laypnr: member_rx views $$corner"; \
-		LAYOUT_LEVEL=member_rx LAYOUT_OUT=$(PARTITION_VIEWS) LAYOUT_IN=$(LAYOUT_BUILD)/member_rx/final/member_rx.odb \
-		LAYOUT_SDC=$(call FLOW_SDC,member_rx) LAYOUT_CORNER=$$corner LAYOUT_THREADS=$(LAYOUT_THREADS) \
-		LAYOUT_SPEF=$(LAYOUT_BUILD)/member_rx/final/member_rx.slow.spef \
-		$(LAYPNR) -exit flow/views.tcl > $(PARTITION_VIEWS)/views_$$corner.log 2>&1 \
-		|| { grep -E 'FLOW-FAIL|ERROR|Error' -A12 $(PARTITION_VIEWS)/views_$$corner.log | head -40; exit 1; }; \
+		for mode in func shift; do \
+			if [ $$mode = func ]; then sdc=$(call FLOW_SDC,member_rx); else sdc=$(SHIFT_SDC_member_rx); fi; \
+			echo "laypnr: member_rx views $$corner $$mode"; \
+			LAYOUT_LEVEL=member_rx LAYOUT_OUT=$(PARTITION_VIEWS) LAYOUT_IN=$(LAYOUT_BUILD)/member_rx/final/member_rx.odb \
+			LAYOUT_SDC=$$sdc LAYOUT_MODE=$$mode LAYOUT_CORNER=$$corner LAYOUT_THREADS=$(LAYOUT_THREADS) \
+			LAYOUT_SPEF=$(LAYOUT_BUILD)/member_rx/final/member_rx.slow.spef \
+			$(LAYPNR) -exit flow/views.tcl > $(PARTITION_VIEWS)/views_$${corner}_$$mode.log 2>&1 \
+			|| { grep -E 'FLOW-FAIL|ERROR|Error' -A12 $(PARTITION_VIEWS)/views_$${corner}_$$mode.log | head -40; exit 1; }; \
+		done; \
+		name=$$(case $$corner in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac); \
+		python3 flow/merge_liberty.py --functional $(PARTITION_VIEWS)/member_rx_func_$$name.lib \
+			--shift $(PARTITION_VIEWS)/member_rx_shift_$$name.lib --library member_rx_$$name \
+			--output $(PARTITION_VIEWS)/member_rx_$$name.lib || exit 1; \
 	done
 
 views-member_rx: $(PARTITION_VIEW_FILES)
