@@ -232,7 +232,8 @@
       "+test=switching +seed=2",
       "+test=later_working +seed=3",
       "+test=later_protect +seed=4",
-      "+test=reset_meets_write +seed=9"
+      "+test=reset_meets_write +seed=9",
+      "+test=reset_overlap +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,6 +16,7 @@ package flexo_stream_pkg;
   localparam int ERROR_MARKER = 1;
   localparam int ERROR_CRC = 2;
   localparam int ERROR_MFAS = 3;
+  localparam int ERROR_MARKER_COPY = 4;
 
   // An MFAS error flips the top MFAS bit and keeps the header CRC good, since the CRC is linear
   localparam logic [31:0] MFAS_FLIP = 32'h8000_0000;
@@ -29,7 +30,8 @@ package flexo_stream_pkg;
   } error_event_t;
 
   // Every lane source and checker reads this list, so a stream and its expectation always agree.
-  // Only payload errors reach beats 2 and on, so those beats skip the list while it has none.
+  // Only payload errors and marker copies reach beats 2 and on, so those beats skip the list while
+  // it has none of them.
   error_event_t error_events[$];
   int           payload_events = 0;
 
@@ -198,6 +200,7 @@ package flexo_stream_pkg;
           wrap(longint'(position) - error_events[index].first) < error_events[index].length) begin
         case (error_events[index].kind)
           ERROR_PAYLOAD: if (beat >= 2) mask |= 32'hC000_0000;
+          ERROR_MARKER_COPY: if (beat >= 2) mask |= payload_word(member, position, lane) ^ (MARKER | 32'(lane));
           ERROR_MARKER: if (beat == 0) mask |= 32'hFFFF_0000;
           ERROR_CRC: if (beat == 1 && lane == 3) mask |= 32'h0000_0001;
           ERROR_MFAS: begin
@@ -310,7 +313,7 @@ package flexo_stream_pkg;
     event_entry.lanes = lanes;
     event_entry.kind = kind;
     error_events.push_back(event_entry);
-    if (kind == ERROR_PAYLOAD) begin
+    if (kind == ERROR_PAYLOAD || kind == ERROR_MARKER_COPY) begin
       payload_events++;
     end
   endfunction

@@ -577,15 +577,12 @@ module member_rx_tb;
   // The release is placed two or three words ahead of a marker. The two lane edges after the release
   // still meet the reset inside its synchronizer, so a marker sent on one of them is lost and the
   // lane locks on the two markers after it. A marker on the third edge is the first word taken.
-  task automatic lane_reset(int n, bit marker_in_reset);
-    int lead;
-    int marker;
+  task automatic lane_reset_before_marker(int n, int lead, output int marker);
     stim($sformatf("kind=reset domain=lane lane=%0d value=0", 4 * member + n));
     @(negedge lane_clk[n]);
     lane_rst_n[n] = 1'b0;
     unlock_deadline = cycle + 4;
     repeat (12) @(posedge lane_clk[n]);
-    lead = marker_in_reset ? 2 : 3;
     marker = wrap(longint'((lane_position[n] + lead) / FRAME_BEATS + 1) * FRAME_BEATS);
     while (distance(lane_position[n], marker) < -40) begin
       cycles(16);
@@ -599,7 +596,34 @@ module member_rx_tb;
       fail("lane word missing in the first cycle after the lane reset");
     end
     map_stable[n] = 0;
+  endtask
+
+  task automatic lane_reset(int n, bit marker_in_reset);
+    int marker;
+    lane_reset_before_marker(n, marker_in_reset ? 2 : 3, marker);
     expect_lane_lock(n, wrap(longint'(marker) + (marker_in_reset ? 2 : 1) * FRAME_BEATS));
+  endtask
+
+  // A lane that confirms its first marker after a reset while the member's lane clocks stop, and
+  // that comes back with another bit rotation. The marker at the expected word then shows at a new
+  // offset, so the lane takes that offset and locks on the marker after it.
+  task automatic lane_reset_new_rotation(int n);
+    int marker;
+    lane_reset_before_marker(n, 3, marker);
+    while (distance(lane_position[n], wrap(longint'(marker) + 300)) < 0) begin
+      cycles(16);
+    end
+    stim($sformatf("kind=valid_stop member=%s lanes=0,1,2,3 clock=1 ns=60", MEMBER_NAME[member]));
+    for (int k = 0; k < 4; k++) begin
+      lane_clock_enable[k] = 1'b0;
+    end
+    wait_ns(60.0);
+    lane_rotation[n] = (lane_rotation[n] + 11) % 32;
+    stim($sformatf("kind=lane_delay lane=%0d rotation=%0d", 4 * member + n, lane_rotation[n]));
+    for (int k = 0; k < 4; k++) begin
+      lane_clock_enable[k] = 1'b1;
+    end
+    expect_lane_lock(n, wrap(longint'(marker) + 2 * FRAME_BEATS));
   endtask
 
   // Core reset alone: the lane aligners stay locked and the member relocks
@@ -849,6 +873,9 @@ module member_rx_tb;
     lane_reset(3, 1'b0);
     wait_lock(40.0, "after the reset of lane 3");
     expect_locked_through(2000.0, "after relock");
+    lane_reset_new_rotation(0);
+    wait_lock(40.0, "after lane 0 came back with another bit rotation");
+    expect_locked_through(2000.0, "after relock");
   endtask
 
   task automatic run_core_reset();
@@ -951,17 +978,18 @@ module member_rx_tb;
     wait_past(first);
     expect_locked_through(1000.0, "after one missing marker and one unexpected MFAS");
 
-    // three in a row lose the lane, then it relocks
-    lost_lane = 0;
-    for (int n = 0; n < 4; n++) begin
-      if (logical[n] == 1) begin
-        lost_lane = n;
-      end
-    end
+    // Three in a row lose the lane, which then finds the next marker in hunt. A copy of its marker
+    // passes in the payload while it confirms, and only the marker at the expected word counts, so
+    // the lane locks on the marker after the one that it found.
+    lost_lane = 2;
     deskew_errors_allowed = 1'b1;
     first = next_header(0) - 1;
-    add_error(member, first, 2 * FRAME_BEATS + 1, 4'b0010, ERROR_MARKER);
-    trace($sformatf("kind=status injected=marker_loss member=%s logical=1 frames=3", MEMBER_NAME[member]));
+    add_error(member, first, 2 * FRAME_BEATS + 1, 1 << logical[lost_lane], ERROR_MARKER);
+    trace($sformatf("kind=status injected=marker_loss member=%s logical=%0d frames=3", MEMBER_NAME[member],
+                    logical[lost_lane]));
+    add_error(member, wrap(longint'(first) + 3 * FRAME_BEATS + 2000), 1, 1 << logical[lost_lane], ERROR_MARKER_COPY);
+    trace($sformatf("kind=status injected=marker_copy member=%s logical=%0d position=%0d", MEMBER_NAME[member],
+                    logical[lost_lane], wrap(longint'(first) + 3 * FRAME_BEATS + 2000)));
     wait_past(wrap(longint'(first) + 2 * FRAME_BEATS));
     cycles(200);
     if (stat_lane_locked[lost_lane]) begin
@@ -971,6 +999,7 @@ module member_rx_tb;
       fail("member still locked after three frames without a marker beat");
     end
     trace($sformatf("kind=status lanes=%b frame_locked=%b", stat_lane_locked, stat_frame_locked));
+    expect_lane_lock(lost_lane, wrap(longint'(first) + 4 * FRAME_BEATS));
     wait_lock(40.0, "after the lane's markers returned");
     deskew_errors_allowed = 1'b0;
     expect_locked_through(2000.0, "after relock");

@@ -1664,6 +1664,7 @@ module realigner_tb;
     real delay [4];
     logic [31:0] value;
     int changes;
+    int marker;
     delay = '{200.0, 201.0, 0.0, 1.0};
     configure(100.0, 252, 5390, delay);
     power_up();
@@ -1679,9 +1680,17 @@ module realigner_tb;
     expect_near("W fill with FILL_TARGET 300", group_fill(1), 300, 10);
     expect_witness("after programming");
 
-    // core_rst_n alone
+    // core_rst_n alone, asserted 2.1 ns before P0's latest lane (lane 11) sends a marker. The marker
+    // reaches the lane FIFO after the core has stopped reading it, and words that arrive during a
+    // core reset are dropped, so the marker must not come out after the release and start a deskew
+    // alignment of its own.
     poll_on = 1'b0;
-    wait_ns(300.0);
+    marker = wrap(longint'((lane_position[11] + 200) / FRAME_BEATS + 1) * FRAME_BEATS);
+    wait_lane(11, wrap(longint'(marker) - 40));
+    do begin
+      @(negedge lane_clk[11]);
+    end while (lane_position[11] != wrap(longint'(marker) - 3));
+    #0.75;
     core_rst_n = 1'b0;
     stim("kind=reset domain=core value=0");
     cycles(4);
@@ -1859,6 +1868,179 @@ module realigner_tb;
     end
   endtask
 
+  // SETPOINT read until it equals a value. A snapshot can be older than the read, so only the
+  // deadline decides.
+  task automatic expect_setpoint(int goal, real limit_ns, string what);
+    logic [31:0] value;
+    real deadline;
+    deadline = $realtime + limit_ns;
+    do begin
+      apb_read(SETPOINT_ADDRESS, value);
+    end while (signed_register(value) != goal && $realtime < deadline);
+    if (signed_register(value) != goal) begin
+      fail($sformatf("SETPOINT %0d, waiting for %0d, %s", signed_register(value), goal, what));
+    end
+  endtask
+
+  // One overlap of core_rst_n with a 60 ns apb_presetn, from power-up. Two or three writes go
+  // first, each carried by a transfer of its own, so that the resets meet the request toggle at
+  // either value. From the core reset on, the core holds the reset values and then the APB copy,
+  // which is the reset values apart from the FILL_TARGET that the first transfer after the
+  // releases writes. The settings of before the resets must never be in force again.
+  task automatic reset_overlap_case(int number, int writes, real core_from_ns, real core_to_ns);
+    logic [31:0] value;
+    real origin_ns;
+    real core_release_ns;
+    real release_ns;
+    int before_target;
+    int after_target;
+    int setpoint_now;
+    int setpoint_last;
+    int steps;
+    int highest;
+    bit settled;
+    bit bound_failed;
+    string what;
+    what = $sformatf("after %0d writes and core_rst_n low from %.1f to %.1f ns of apb_presetn", writes,
+                     core_from_ns, core_to_ns);
+    before_target = 1000 + number;
+    after_target = 800 + number;
+
+    // programming, one transfer per write
+    power_up();
+    write_setting(DPLL_SLEW, 32'd1);
+    wait_settings();
+    write_setting(FILL_TARGET, 32'(before_target));
+    wait_settings();
+    if (writes == 3) begin
+      write_setting(GOVERN, {16'd512, 16'd16});
+      wait_settings();
+    end
+    expect_setpoint(fill_target(), 2500.0, {"before the resets ", what});
+
+    // apb_presetn from origin_ns to origin_ns + 60, core_rst_n placed against it
+    apb_take_turn();
+    @(negedge apb_clk);
+    origin_ns = $realtime + 10.0;
+    fork
+      begin
+        #(origin_ns + core_from_ns - $realtime);
+        core_rst_n = 1'b0;
+        stim("kind=reset domain=core value=0");
+        #(core_to_ns - core_from_ns);
+        core_rst_n = 1'b1;
+        core_release_ns = $realtime;
+        stim("kind=reset domain=core value=1");
+      end
+      begin
+        @(negedge apb_clk);
+        apb_presetn = 1'b0;
+        stim("kind=reset domain=apb value=0");
+        repeat (6) @(negedge apb_clk);
+        apb_presetn = 1'b1;
+        stim("kind=reset domain=apb value=1");
+      end
+    join
+    release_ns = $realtime;
+
+    // first transfer, its setup phase from the first apb_clk edge that sees both resets released
+    @(posedge apb_clk);
+    @(negedge apb_clk);
+    stim($sformatf("kind=apb_write addr=0x%03h data=0x%08h", FILL_TARGET_ADDRESS, after_target));
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = FILL_TARGET_ADDRESS;
+    apb_pwdata = 32'(after_target);
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    #2.5;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+      fail($sformatf("first write after the resets: pready %b pslverr %b, %s", apb_pready, apb_pslverr, what));
+    end
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_serving++;
+    for (int index = 0; index < SETTINGS; index++) begin
+      apb_copy[index] = setting_reset(index);
+    end
+    apb_copy[FILL_TARGET] = 32'(after_target);
+
+    // PENDING clears within the reload time of a core reset
+    do begin
+      apb_read(SETTINGS_STATUS_ADDRESS, value);
+    end while (value != 0 && $realtime < release_ns + 1000.0);
+    if (value != 0) begin
+      fail($sformatf("SETTINGS_STATUS.PENDING still set %.0f ns after the resets ended, %s", $realtime - release_ns,
+                     what));
+    end
+    for (int index = 0; index < SETTINGS; index++) begin
+      in_force[index] = apb_copy[index];
+      apb_read(12'(4 + 4 * index), value);
+      if (value != apb_copy[index]) begin
+        fail($sformatf("setting 0x%03h reads 0x%08h after the resets, expected 0x%08h, %s", 12'(4 + 4 * index), value,
+                       apb_copy[index], what));
+      end
+    end
+
+    // Setpoint bound
+    // The core reset returns the setpoint to 512, and the reset values and the APB copy after them
+    // both hold DPLL_SLEW at 1024, so from the core release on the setpoint gains at most one beat
+    // in every 1024 cycles, and one more for the phase of its first step. The settings of before the
+    // resets (DPLL_SLEW 1 and a target above 1000) would add a beat in every cycle that they were in
+    // force. With no group locked the setpoint never falls, so each snapshot taken after the core
+    // reset bounds everything in force before it. Until 2 us after the releases a read can still
+    // return zeros after the APB reset, or the snapshot of before the core reset with its target.
+    setpoint_last = 0;
+    bound_failed = 1'b0;
+    do begin
+      apb_read(SETPOINT_ADDRESS, value);
+      setpoint_now = signed_register(value);
+      steps = $rtoi(($realtime - core_release_ns) / (1024.0 * core_period_ns)) + 1;
+      highest = int'(setting_reset(FILL_TARGET)) + steps;
+      settled = $realtime >= release_ns + 2000.0;
+      if (!bound_failed && (setpoint_now < int'(setting_reset(FILL_TARGET)) || setpoint_now > highest) &&
+          (settled || (value != 0 && setpoint_now != before_target))) begin
+        bound_failed = 1'b1;
+        fail($sformatf("SETPOINT %0d %.0f ns after core_rst_n rose, at most %0d with DPLL_SLEW %0d in force, %s",
+                       setpoint_now, $realtime - core_release_ns, highest, in_force[DPLL_SLEW], what));
+      end
+      if (!bound_failed && settled && setpoint_now < setpoint_last) begin
+        bound_failed = 1'b1;
+        fail($sformatf("SETPOINT fell from %0d to %0d with no group locked, %s", setpoint_last, setpoint_now, what));
+      end
+      if (settled) begin
+        setpoint_last = setpoint_now;
+      end
+    end while ($realtime < release_ns + 2500.0);
+    trace($sformatf("kind=status setpoint=%0d", setpoint_now));
+
+    // a later write takes effect
+    write_setting(DPLL_SLEW, 32'd1);
+    wait_settings();
+    expect_setpoint(fill_target(), 1000.0, {"after the resets ", what});
+  endtask
+
+  // core_rst_n and apb_presetn overlapping in both orders, each timing after an even and an odd
+  // number of settings writes. The core reset is placed in ns from the assertion of apb_presetn,
+  // which is released at 60 ns: asserted first and released inside, inside, ending 3, 2, 1 and 0 ns
+  // before the APB release, ending 0.5, 4 and 20 ns after it, and around the whole APB reset. A core
+  // reset of four or five cycles that ends up to 3 ns before the APB release reaches the settings
+  // crossing as the APB side leaves reset, where the request and acknowledge toggles can be left
+  // apart.
+  task automatic run_reset_overlap();
+    real core_from [10];
+    real core_to [10];
+    core_from = '{-2.0, 25.0, 53.0, 53.0, 55.0, 56.0, 56.0, 58.0, 57.0, -4.0};
+    core_to = '{3.0, 30.0, 57.0, 58.0, 59.0, 60.0, 60.5, 64.0, 80.0, 72.0};
+    for (int timing = 0; timing < 10; timing++) begin
+      reset_overlap_case(2 * timing, 2, core_from[timing], core_to[timing]);
+      reset_overlap_case(2 * timing + 1, 3, core_from[timing], core_to[timing]);
+    end
+  endtask
+
   // Scan mode with scan_en low: test_clk drives both clock roots of the top and every root of the
   // partitions, and the reset synchronizers are bypassed, so a reset acts and lets go on the next
   // test_clk edge. The APB requester runs on test_clk, and no lane is driven.
@@ -1994,6 +2176,7 @@ module realigner_tb;
       "member_faults": run_member_faults();
       "scan": run_scan();
       "reset_meets_write": run_reset_meets_write();
+      "reset_overlap": run_reset_overlap();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
