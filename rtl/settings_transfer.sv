@@ -3,9 +3,11 @@
 // A settings write marks the APB copy dirty, and when no transfer is in flight the whole copy is
 // loaded into the transfer register, whose request toggle follows one APB cycle later. The core
 // takes the transfer register when it sees the toggle and returns it as the acknowledge. An APB
-// reset loads the request from the synchronized acknowledge, and the core ignores the request from
-// the moment it sees that reset until both toggles agree again. After each of its own resets the
-// core asks for one reload of the APB copy, by a four-phase handshake that a short reset cannot lose.
+// reset loads the request from the synchronized acknowledge, and from the moment the core sees that
+// reset it takes no request until both toggles agree again. A request that still differs when the
+// reset ends is only acknowledged, so the toggles agree without stale settings. After each of its
+// own resets the core asks for one reload of the APB copy, by a four-phase handshake that a short
+// reset cannot lose.
 module settings_transfer #(
   parameter int unsigned        WIDTH = 87,
   parameter logic [WIDTH - 1:0] RESET_VALUE = '0
@@ -112,7 +114,9 @@ module settings_transfer #(
   // In a core reset the acknowledge mirrors the request, so a request in flight is absorbed and
   // carried by the reload. With the APB side also in reset both toggles start from zero. Only an
   // APB reset sets ignore_q: a request that crosses on the last edge of a core reset must still
-  // be taken, or the toggles never agree again.
+  // be taken. A request that the APB side leaves unequal to the acknowledge after its reset, as
+  // when the cleared acknowledge of a core reset reaches it after its last reset edge, is
+  // acknowledged without its settings, or the toggles would never agree again.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       acknowledge_q <= apb_reset_synced_n ? request_synced : 1'b0;
@@ -127,6 +131,8 @@ module settings_transfer #(
       if (take) begin
         acknowledge_q <= request_synced;
         settings_q <= transfer_q;
+      end else if (apb_reset_synced_n && ignore_q && (request_synced != acknowledge_q)) begin
+        acknowledge_q <= request_synced;
       end
     end
   end
