@@ -8,8 +8,12 @@ file mkdir $out_dir/reports
 source $flow_dir/$level/settings.tcl
 set_thread_count $::env(LAYOUT_THREADS)
 
+proc has_hook {name} {
+  expr {[llength [info procs ::hook_$name]] > 0}
+}
+
 proc run_hook {name} {
-  if {[llength [info procs ::hook_$name]]} {
+  if {[has_hook $name]} {
     ::hook_$name
   }
 }
@@ -61,3 +65,16 @@ if {[info exists partition_master]} {
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# Hold repair, with the level's delay cells allowed for it alone. The platform bars every cell of
+# fractional drive, the delay cells among them, and a plain buffer gives a third of their delay.
+proc repair_hold {margin} {
+  global hold_delay_cells
+  if {[info exists hold_delay_cells]} {
+    unset_dont_use $hold_delay_cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[info exists hold_delay_cells]} {
+    set_dont_use $hold_delay_cells
+  }
+}

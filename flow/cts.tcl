@@ -233,11 +233,7 @@ proc net_arrival {net} {
 # the read path the same time; the read data leave the SRAM late enough for hold.
 if {[dict size $macro_clocks]} {
   estimate_parasitics -placement
-  foreach mode {func shift} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-  }
-  set_mode func
+  propagate_clocks
 }
 set sram_buffers {}
 dict for {root_name iterms} $macro_clocks {
@@ -317,29 +313,26 @@ if {[llength $sram_buffers]} {
 
 # Constraints again with the trees in place
 reread_modes
-foreach mode {func shift} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+propagate_clocks
 estimate_parasitics -placement
 
 # Partition clock pins, on the placement's wires
 match_partition_clocks -placement
+balance_test_clock -placement
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency > $out_dir/reports/clock_latency_before_repair.rpt
 file delete $out_dir/reports/hold_before_repair.rpt
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  set_mode [lindex [split $scene _] 0]
+foreach scene $scene_names {
+  set_mode $scene
   report_checks -scene $scene -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
     -slack_max 0 -format end >> $out_dir/reports/hold_before_repair.rpt
 }
-set_mode func
+set_mode func_slow
 
 # Repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $out_dir/reports/check_placement.rpt

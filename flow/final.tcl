@@ -8,11 +8,7 @@ read_db $::env(LAYOUT_IN)
 define_scenes
 source $platform/setRC.tcl
 reread_modes
-foreach mode {func shift} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+propagate_clocks
 
 # Layout and netlist, written ahead of extraction
 check_supplies place
@@ -20,8 +16,13 @@ write_db $out_dir/$level.odb
 write_def $out_dir/$level.def
 write_verilog $out_dir/$level.v
 write_verilog -include_pwr_gnd $out_dir/$level.pg.v
-foreach mode {func shift} {
-  write_sdc -mode $mode $out_dir/$level.$mode.sdc
+# The mode's file is that of its slow scene. The fast scene's names other reference registers for
+# the port budgets, and nothing else differs.
+foreach scene $scene_names {
+  write_sdc -mode $scene $out_dir/$level.$scene.sdc
+}
+foreach kind {func shift} {
+  file copy -force $out_dir/$level.${kind}_slow.sdc $out_dir/$level.$kind.sdc
 }
 
 # Parasitics
@@ -32,6 +33,12 @@ foreach corner {typical fast} {
   file copy -force $out_dir/$level.slow.spef $out_dir/$level.$corner.spef
 }
 read_spef $out_dir/$level.slow.spef
+
+# The ten worst hold paths from the inputs in shift at FF, to set beside sign-off's own reading
+set_mode shift_fast
+report_checks -scene shift_fast -from [all_inputs] -path_delay min -group_path_count 10 \
+  -endpoint_path_count 1 -format end -digits 1 > $out_dir/reports/shift_input_hold.rpt
+set_mode func_slow
 
 set overflow 0
 source $flow_dir/report_scenes.tcl

@@ -34,9 +34,8 @@ set figures [list \
 # Slack by scene and clock, in ps
 set timing_report $out_dir/reports/timing.rpt
 close [open $timing_report w]
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  set mode [lindex [split $scene _] 0]
-  set_mode $mode
+foreach scene $scene_names {
+  set_mode $scene
   foreach clock [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] {
     set worst_setup [find_timing_paths -scene $scene -path_group $clock -path_delay max \
       -group_path_count 1 -endpoint_path_count 1]
@@ -61,11 +60,11 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
       -fields {fanout capacitance slew} -digits 1 >> $timing_report
   }
 }
-set_mode func
+set_mode func_slow
 
 # Clock insertion and the spread of arrivals at register clock pins per corner, in ps
 foreach scene {func_slow func_fast} {
-  set_mode func
+  set_mode $scene
   foreach clock [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] {
     with_output_to_variable text [list report_clock_latency -scenes $scene -clocks $clock -digits 1]
     if {[regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\n\s*([-\d.]+)\s+skew} $text -> low high spread]} {
@@ -75,10 +74,12 @@ foreach scene {func_slow func_fast} {
   }
 }
 file delete $out_dir/reports/clock_skew.rpt $out_dir/reports/clock_latency.rpt
-foreach scene {func_slow func_fast shift_slow shift_fast} {
+foreach scene $scene_names {
+  set_mode $scene
   report_clock_skew -scenes $scene -digits 1 >> $out_dir/reports/clock_skew.rpt
   report_clock_latency -scenes $scene -digits 1 >> $out_dir/reports/clock_latency.rpt
 }
+set_mode func_slow
 
 report_cell_usage > $out_dir/reports/cell_usage.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/electrical.rpt

@@ -9,11 +9,7 @@ define_scenes
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 reread_modes
-foreach mode {func shift} {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
-set_mode func
+propagate_clocks
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set block [ord::get_db_block]
 
@@ -45,8 +41,15 @@ global_route -start_incremental
 # Partition clock pins, again on the routes, which slow the top's long tree more than the short
 # ways to the partitions
 match_partition_clocks -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+balance_test_clock -global_routing
+# Setup repair here changes the cells of failing paths alone where the hook allows it. Sizing
+# every cell for slack on the routes sped up many paths that met, and hold then took 1,811 cells.
+if {[has_hook route_setup_repair]} {
+  run_hook route_setup_repair
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 tee -variable route_messages {global_route -allow_congestion -verbose}

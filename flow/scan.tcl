@@ -86,8 +86,14 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL"} {
     set output [new_net "${name}_scan_q"]
   }
+  # The scan flop joins the placement group of the flop that it replaces (the output registers'
+  # region at the top), which the destroyed instance takes with it.
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [new_inst SDFHx${drive}_ASAP7_75t_$vt $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   [$scan_inst findITerm CLK] connect $clock
   [$scan_inst findITerm D] connect $data
   [$scan_inst findITerm QN] connect $output

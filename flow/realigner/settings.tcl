@@ -15,9 +15,11 @@ set lane_rows_height 5.4
 set sram_master fakeram7_256x256
 set sram_channel 19.44
 
-# Output registers in the middle of the channel below the SRAMs
+# Output registers in the middle of the channel below the SRAMs. Held within 100 um, once the
+# scan flops kept the region, they and their selector packed its west end and the global route
+# overflowed there by 198.
 set output_register_pattern {*odu_*}
-set output_register_span 100.0
+set output_register_span 200.0
 
 # Layers
 set min_routing_layer M2
@@ -65,27 +67,37 @@ set late_clock_advance 60
 set late_clock_reach 60
 set late_clock_cell BUFx12f_ASAP7_75t_SL
 # Each partition's core_clk pin is delayed until its registers, about 169 ps inside at SS (the
-# partition's own tree), meet the mean of the top's registers; its test_clk pin is delayed in
-# shift to the functional arrival of its core_clk pin.
+# partition's own tree), meet the mean of the top's registers.
 set partition_clock_match {member_rx core_clk core_clk 169 BUFx4_ASAP7_75t_R}
-set shift_clock_match {member_rx test_clk core_clk BUFx4_ASAP7_75t_R}
+# In shift every tree's registers are brought to one mean arrival at SS, through delay cells ahead
+# of the root muxes' test_clk inputs and the partitions' test_clk pins, but for two offsets. Each
+# follows the widest plain register-to-register copy between two trees, which takes no hold cell
+# when its launching tree is the later one. The apb_clk tree stays 60 ps ahead for the status
+# copy of about 700 bits from the core_clk tree; with the trees 35 ps apart it still took 715
+# hold cells. The settings, about 100 bits the other way, pay instead. The partitions' registers,
+# about 178 ps inside their test_clk pin, stay 20 ps behind the top's core_clk tree for the
+# beat, status and overhead outputs (about 230 bits each) that the top copies; with both level
+# they took about 1,200 hold cells.
+set clock_root_pattern *clock_mux.clk_out
+set shift_tree_advance {u_apb_clock_mux.clk_out 60}
+set shift_clock_match {member_rx test_clk 178 20}
+set test_clock_delay_cell BUFx4_ASAP7_75t_R
 
 # Repair after the trees
 set setup_margin 10
+# Hold ahead of routing keeps 5 ps in hand. With none, 401 ends missed the ECO's margin on the
+# routed wires, and the ECO's 2,709 hold cells there took rounds of rerouting.
 set hold_margin 5
+set hold_delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ECO on the routed wires
 # Sign-off read the slew of some of the top's long nets up to 70% above the flow's extraction
 # (scan_mode at the partition pins, 1.76 against 1.39 ns), so the ECO holds every net to 80% of
 # the cells' 320 ps.
 set eco_slew_limit 256
-# The shift inputs count from a reference that reads late at FF with both corners loaded, and a
-# flat reading of both levels counts from a mean that the partitions' lane registers bring
-# earlier still (apb_presetn: +35 ps here, -7.5 ps flat).
-set eco_input_hold_margin 50
-set eco_delay_cell BUFx2_ASAP7_75t_R
-# The lane resets reach the partitions' core-side registers about 90 ps late in shift.
-set eco_partition_reset_delay 70
+# Hold at FF is aimed 12 ps past zero on the routed wires, so that a flat reading of both levels,
+# which reads a block's inner hold 4 to 6 ps worse, keeps 10 ps or more.
+set eco_hold_margin 12
 
 # Routing
 # Each threshold needs fillers of its own implant.
