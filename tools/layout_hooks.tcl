@@ -11,8 +11,10 @@ proc hook_routed_repair {} {
   if {[info exists ::routed_design_args]} {
     set design_args $::routed_design_args
   }
-  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin 0 -design_args $design_args \
-    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
+  set hold_margin [expr {[info exists ::eco_hold_margin] ? $::eco_hold_margin : 0}]
+  set hold_option [expr {[info exists ::routed_hold] && !$::routed_hold ? "-skip_hold" : ""}]
+  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $hold_margin -design_args $design_args \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] {*}$hold_option
 }
 
 # Small edits on the routed database: the first call opens the session before the edits, the
@@ -25,4 +27,9 @@ proc hook_edits_end {} {
   set result [follow_edits -detailed -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]]
   global_route -end_incremental
   return $result
+}
+
+# Setup repair on the global routes, on the cells of failing paths alone
+proc hook_route_setup_repair {} {
+  repair_timing -setup -setup_margin $::setup_margin -few_cells
 }
