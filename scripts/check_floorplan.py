@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -38,6 +39,7 @@ class Layout:
         self.components = {}
         self.pins = {}
         self.blockages = []
+        self.regions = {}
         self.read(Path(path).read_text())
 
     def read(self, text):
@@ -51,7 +53,7 @@ class Layout:
                 words = words[2:]
                 if not words:
                     continue
-            if words[0] in ("COMPONENTS", "PINS", "BLOCKAGES"):
+            if words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "REGIONS"):
                 section = words[0]
                 continue
             if words[0] == "UNITS":
@@ -65,9 +67,13 @@ class Layout:
                 self.read_pin(words)
             elif section == "BLOCKAGES" and words[0] == "-":
                 self.read_blockage(words)
+            elif section == "REGIONS" and words[0] == "-":
+                numbers = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
+                self.regions[words[1]] = tuple(numbers[:4])
         if self.units is None or self.die is None:
             raise ValueError("DEF has no UNITS or DIEAREA")
         self.die = tuple(value / self.units for value in self.die)
+        self.regions = {name: tuple(value / self.units for value in box) for name, box in self.regions.items()}
 
     def point_after(self, words, keys):
         for index, word in enumerate(words):
@@ -335,6 +341,23 @@ def check_top(report, layout, settings, macros):
                 break
     report.check("macro halos", not intruders,
                  f"{len(intruders)} cells within {halo_x} x {halo_y} um of a macro {intruders[:3]}")
+
+    # Output registers inside their region in the channel below the SRAMs
+    region = layout.regions.get("output_registers")
+    patterns = settings["output_register_pattern"]
+    patterns = patterns if isinstance(patterns, list) else [patterns]
+    registers = [(name, component) for name, component in layout.components.items()
+                 if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+                 and component["master"].startswith(("SDF", "DFF"))]
+    outside = []
+    for name, component in registers:
+        x0, y0, x1, y1 = box_of(component, macros)
+        if region is None or not (region[0] - 1e-3 <= x0 and x1 <= region[2] + 1e-3
+                                  and region[1] - 1e-3 <= y0 and y1 <= region[3] + 1e-3):
+            outside.append(name)
+    report.check("output registers", region is not None and registers and not outside,
+                 f"{len(registers) - len(outside)} of {len(registers)} inside region {region} "
+                 + (f", outside {outside[:3]}" if outside else ""))
 
 
 def main():
