@@ -4,7 +4,22 @@
 source [file dirname [info script]]/check_design.tcl
 
 set out [open [check_env CHECK_OUT] w]
-puts $out [join {bus bit launch_pin launch_clock_ps arrival_ps startpoints} \t]
+puts $out [join {bus bit launch_pin launch_clock capture_clock launch_clock_ps arrival_ps startpoints} \t]
+
+# Clocks of each register clock pin
+array set clocks_at {}
+foreach clock [all_clocks] {
+  foreach clock_pin [all_registers -clock [get_name $clock] -clock_pins] {
+    lappend clocks_at([get_full_name $clock_pin]) [get_name $clock]
+  }
+}
+proc clocks_of {pin} {
+  set name [get_full_name $pin]
+  if {![info exists ::clocks_at($name)]} {
+    return none
+  }
+  return [join [lsort $::clocks_at($name)] +]
+}
 
 # Both pointers cross through sync_cell, whose first stage is the only register named stage1 in a
 # Gray synchronizer.
@@ -23,8 +38,14 @@ foreach pin $stage1_pins {
   set starts [get_fanin -to $pin -startpoints_only -flat]
   set registers [lsearch -all -inline -not [lmap start $starts {
     expr {[get_property $start is_register_clock] ? $start : ""}}] {}]
+  set capture_clock none
+  foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $cell_pin is_register_clock]} {
+      set capture_clock [clocks_of $cell_pin]
+    }
+  }
   if {[llength $registers] != 1} {
-    puts $out [join [list $bus $bit - - - [llength $starts]] \t]
+    puts $out [join [list $bus $bit - - $capture_clock - - [llength $starts]] \t]
     continue
   }
   set launch [lindex $registers 0]
@@ -44,8 +65,8 @@ foreach pin $stage1_pins {
   }
   set points [get_property [lindex $paths 0] points]
   set arrival [get_property [lindex $points end] arrival]
-  puts $out [join [list $bus $bit [get_full_name $launch] [format %.2f $launch_arrival] \
-    [format %.2f $arrival] [llength $starts]] \t]
+  puts $out [join [list $bus $bit [get_full_name $launch] [clocks_of $launch] $capture_clock \
+    [format %.2f $launch_arrival] [format %.2f $arrival] [llength $starts]] \t]
 }
 close $out
 puts "CHECK-DONE [llength $stage1_pins] synchronizer bits"

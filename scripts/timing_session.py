@@ -1,5 +1,6 @@
 """One session of sta or openroad for a timing check, with a time limit and a verdict on its log."""
 
+import math
 import os
 import re
 import subprocess
@@ -46,7 +47,22 @@ def read_table(path, columns):
     return rows
 
 
+def number(text):
+    """A finite number from a table cell, else ValueError."""
+    value = float(text)
+    if not math.isfinite(value):
+        raise ValueError(f"'{text}' is not a finite number")
+    return value
+
+
+def format_table(header, rows):
+    """Lines of a table in columns, the header first."""
+    rows = [tuple(row) for row in rows]
+    widths = [max(len(str(row[i])) for row in rows + [tuple(header)]) for i in range(len(header))]
+    return ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
+            for row in [tuple(header)] + rows]
+
+
 def print_table(header, rows):
-    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
-    for row in [header] + rows:
-        print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    for line in format_table(header, rows):
+        print(line)
