@@ -144,6 +144,8 @@ ci-floorplan:
 
 CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
+# The clock-tree and Gray-bus reports, which the hand-off takes
+REPORT_DIR ?= $(CHECKS_BUILD)/reports
 
 OWN_CHECKS := $(addprefix four-state-,$(LEVELS)) $(addprefix scan-shift-,$(LEVELS)) \
 	check-final-floorplan check-gray-buses check-clock-trees check-flat-timing check-vt-share
@@ -166,20 +168,37 @@ check-final-floorplan:
 	python3 scripts/check_floorplan.py --level realigner --layout $(BUILD)/realigner/final --stage final \
 	    --partition-lef $(BUILD)/member_rx/views/member_rx.lef
 
-# Gray pointer buses of the partition's lane FIFOs, from its final netlist and parasitics
+# Gray pointer buses of every lane FIFO, in the partition alone and in each copy at the top read
+# flat, both modes at both corners
 check-gray-buses:
-	python3 scripts/check_gray_buses.py --level member_rx --layout $(BUILD)/member_rx/final \
-	    --out $(CHECKS_BUILD)/gray_buses --threads $(CHECK_THREADS)
+	python3 scripts/check_gray_buses.py --partition-layout $(BUILD)/member_rx/final \
+	    --top-layout $(BUILD)/realigner/final --out $(CHECKS_BUILD)/gray_buses \
+	    --report-dir $(REPORT_DIR) --threads $(CHECK_THREADS)
 
-# Clock trees of the partition alone and of the top with its partitions
+# Clock trees of the partition alone and of the top with its partitions, both modes at both corners
 check-clock-trees:
 	python3 scripts/check_clock_trees.py --partition-layout $(BUILD)/member_rx/final \
-	    --top-layout $(BUILD)/realigner/final --out $(CHECKS_BUILD)/clock_trees --threads $(CHECK_THREADS)
+	    --top-layout $(BUILD)/realigner/final --out $(CHECKS_BUILD)/clock_trees \
+	    --report-dir $(REPORT_DIR) --threads $(CHECK_THREADS)
 
 # Setup and hold of the top with its partitions read flat
 check-flat-timing:
 	python3 scripts/check_flat_timing.py --partition-layout $(BUILD)/member_rx/final \
 	    --top-layout $(BUILD)/realigner/final --out $(CHECKS_BUILD)/flat_timing --threads $(CHECK_THREADS)
+
+# Ten worst setup paths of each clock at SS, the top alone and flat, with their nets in the layout.
+# A report, not a check: it fails only when it cannot run. WORST_PATHS_TOP_SPEF can name other
+# parasitics for the top, such as sign-off's extraction.
+WORST_PATHS_TOP ?= $(BUILD)/realigner
+WORST_PATHS_PARTITION ?= $(BUILD)/member_rx
+WORST_PATHS_OUT ?= $(CHECKS_BUILD)/worst_paths
+WORST_PATHS_TOP_SPEF ?=
+
+.PHONY: report-worst-paths
+report-worst-paths:
+	python3 scripts/worst_paths.py --top $(WORST_PATHS_TOP) --partition $(WORST_PATHS_PARTITION) \
+	    --out $(WORST_PATHS_OUT) --threads $(CHECK_THREADS) \
+	    $(if $(WORST_PATHS_TOP_SPEF),--top-spef $(WORST_PATHS_TOP_SPEF))
 
 # SLVT share of each level's final netlist
 check-vt-share:
@@ -188,24 +207,46 @@ check-vt-share:
 
 # Sign-off
 #
-# Both levels from the current sources to GDS, the sign-off command on each (the partition first,
-# since the top's levels check reads its report), then our own checks. Both levels are built
-# before either sign-off run, so that the partition's run judges the GDS that the top holds. Every
-# step runs even after an earlier one failed, and the target fails if any did.
+# Both levels from the current sources to GDS, then two branches side by side: the sign-off command
+# on each level (the partition first, since the top's levels check reads its report, and one run
+# at a time), and our own checks followed by the hand-off and its check of the views. Both levels
+# are built before either branch starts, so that the partition's run judges the GDS that the top
+# holds, and nothing in either branch writes a file that the other reads. Every step runs even
+# after an earlier one failed, and the target fails if any did. SIGNOFF_FLAGS = --release applies
+# the release bars, with nothing open.
 
-.PHONY: signoff
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-runs signoff-checks
 signoff:
 	@failed=0; \
-	for step in back-end-member_rx back-end-realigner signoff-run-member_rx signoff-run-realigner own-checks; do \
+	for step in back-end-member_rx back-end-realigner; do \
 	  echo "== $$step"; \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAIL"; fi; \
 	done; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-runs signoff-checks || failed=$$((failed + 1)); \
 	echo "signoff: $$failed steps failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-runs:
+	@failed=0; \
+	for step in signoff-run-member_rx signoff-run-realigner; do \
+	  echo "== $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAIL"; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+signoff-checks:
+	@failed=0; \
+	for step in own-checks handoff check-views; do \
+	  echo "== $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAIL"; fi; \
+	done; \
 	[ $$failed -eq 0 ]
 
 .PHONY: $(addprefix signoff-run-,$(LEVELS))
 $(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 # Small pictures of the routed layouts, for the README
 SMALL_IMAGE_WIDTH_member_rx ?= 420
@@ -222,3 +263,43 @@ $(foreach level,$(LEVELS),$(eval $(call small_image_rule,$(level))))
 
 small-images: doc/images/member_rx_small.png doc/images/realigner_small.png
 .PHONY: small-images
+
+# Hand-off
+#
+# make handoff gathers what chip integration takes from both levels into $(HANDOFF_OUT): GDS,
+# abstract LEF, netlists with and without power pins, timing models per corner (both modes joined,
+# and each mode alone), parasitics per extraction corner, the written constraints of each mode and
+# corner, the clock-tree and Gray-bus reports, and MANIFEST.tsv. It reads the finished layouts of
+# make back-end-member_rx back-end-realigner and the reports of the own checks, and builds none of
+# them: a missing or stale input stops it. The top's views come from tools/handoff.mk. HANDOFF_BUILD points it at another build
+# folder.
+#
+# make check-views times the top with the partition models against the same top read flat.
+
+CHECK_VIEWS_TOLERANCE ?= 10
+CHECK_VIEWS_JOBS ?= 2
+
+.PHONY: handoff check-views
+
+# The clock-tree and Gray-bus reports are those of the own checks (make check-clock-trees
+# check-gray-buses), which must be newer than both final layouts.
+HANDOFF_REPORTS ?= $(HANDOFF_BUILD)/checks/reports
+
+handoff: handoff-views-realigner
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)/reports
+	@for report in clock_trees.rpt gray_buses.rpt; do \
+	  file=$(HANDOFF_REPORTS)/$$report; \
+	  if [ ! -f $$file ]; then echo "handoff: FAIL no $$file, run make check-clock-trees check-gray-buses"; exit 1; fi; \
+	  for layout in $(HANDOFF_BUILD)/member_rx/final/member_rx.def $(HANDOFF_BUILD)/realigner/final/realigner.def; do \
+	    if [ ! $$file -nt $$layout ]; then echo "handoff: FAIL $$file is older than $$layout"; exit 1; fi; \
+	  done; \
+	  cp $$file $(HANDOFF_OUT)/reports/; \
+	done
+	python3 flow/handoff.py --build $(HANDOFF_BUILD) --out $(HANDOFF_OUT)
+
+check-views:
+	python3 scripts/check_views.py --partition-layout $(HANDOFF_BUILD)/member_rx/final \
+	    --top-layout $(HANDOFF_BUILD)/realigner/final --partition-views $(HANDOFF_BUILD)/member_rx/views \
+	    --explained scripts/check_views_explained.tsv --tolerance $(CHECK_VIEWS_TOLERANCE) \
+	    --out $(HANDOFF_BUILD)/checks/views --jobs $(CHECK_VIEWS_JOBS) --threads $(CHECK_THREADS)
