@@ -285,6 +285,78 @@ counted as sign-off counts it: cells, taps and macros over the core. All runs us
      - 0
      - 0
      - 37,849 cells, util 66.7%
+   * - :doc:`shift_timing_closure` partition
+     - member_rx
+     - final views, GDS
+     - +223.5 / 0
+     - +371.5
+     - +13.3
+     - 0
+     - 0
+     - 23,249 cells, util 62.3%
+   * - :doc:`shift_timing_closure` A
+     - realigner
+     - final views, GDS
+     - +28.0 / 0
+     - +478.9
+     - +8.3
+     - 0
+     - 0
+     - 38,209 cells, util 66.6%
+   * - :doc:`shift_timing_closure` B
+     - realigner
+     - final views, GDS
+     - +63.3 / 0
+     - +478.8
+     - +5.6
+     - 0
+     - 0
+     - 34,487 cells, util 66.2%
+   * - :doc:`shift_timing_closure` C
+     - realigner
+     - final views, GDS
+     - +41.2 / 0
+     - +478.5
+     - +7.4
+     - 0
+     - 0
+     - 34,975 cells, util 66.2%
+   * - :doc:`shift_timing_closure` D
+     - realigner
+     - final views, GDS
+     - +31.5 / 0
+     - +478.3
+     - -10.4
+     - 0
+     - 0
+     - 36,383 cells, util 66.5%
+   * - :doc:`shift_timing_closure` E
+     - realigner
+     - stopped in the ECO
+     -
+     -
+     -
+     - 0
+     -
+     - 2,709 hold cells in the ECO
+   * - :doc:`shift_timing_closure` F
+     - realigner
+     - stopped at global route
+     -
+     -
+     -
+     - 198
+     -
+     - output register region 100 um
+   * - :doc:`shift_timing_closure` G
+     - realigner
+     - final views, GDS
+     - +19.1 / 0
+     - +479.3
+     - +12.1
+     - 0
+     - 0
+     - 35,039 cells, util 66.0%
 
 The placement pass rows were the layouts of the placement pass, from the netlists of that
 synthesis. The top's rows before them used earlier netlists of the same RTL, which was still
@@ -296,7 +368,10 @@ routed rows are on extracted wires. The ``routed 2`` rows are the present layout
 partition's of commit 866b396 (unchanged, bit for bit, through commit 301ca1a) and the top's of
 commit 301ca1a, and the ``top 2`` row the layout of the top's second whole sign-off run (commit
 a71f07a). The ``routed 1`` rows had the partition's first outline, 64.5% used once routed. The
-back-end runs used eight threads.
+back-end runs used eight threads. Runs A to G of the top (closure of the shift timing, hold cells
+and setup margin) sit on the partition's layout of commit e79f91d, and run G is the present top.
+Sign-off's own readings of those layouts are in :doc:`shift_timing_closure` and
+:doc:`signoff_closure`.
 
 .. toctree::
    :maxdepth: 1
@@ -314,3 +389,9 @@ back-end runs used eight threads.
    clock_tree_plan
    member_rx_back_end
    realigner_back_end
+   shift_timing_closure
+   realigner_worst_paths
+   realigner_west_region
+   clock_tree_corners
+   mutant_survivors
+   signoff_closure

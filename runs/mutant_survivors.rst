@@ -1,0 +1,59 @@
+Surviving mutants
+=================
+
+The top met the sign-off command's mutant bar with no spare (26 of 30, 17 of 20 in control logic,
+against 85% and 70%) on the RTL of commit a9c9a68, and the partition left one survivor in 30 and
+two in 20. Each survivor was worked through from the specification: a test where a port or
+register shows the change, and an argument in the specification (Verification, "Mutants that no
+bench run shows") where none can.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - outcome
+   * - ``lane_align``: ``pos_marker && !hit`` inverted (partition)
+     - caught: ``lane_lock_loss`` puts a copy of the marker in the payload while the lost lane
+       confirms its relock, and the lane must lock on the next marker
+   * - ``lane_align``: ``hit`` stuck at 1 as the condition of the lock offset (partition)
+     - caught: ``lane_reset`` stops the member's lane clocks during a confirm and returns with
+       another bit rotation, and the lane must lock exactly one frame later
+   * - ``lane_fifo``: ``core_request`` stuck at 0 (top)
+     - caught: ``resets`` asserts ``core_rst_n`` 2.1 ns before P0's latest lane sends a marker
+   * - ``lane_align``: ``found_valid`` loses its reset (partition)
+     - argued: low after two reset cycles, and a lane reset lasts at least four
+   * - ``lane_align``: a lane reset sets ``word_valid`` (top copy)
+     - argued: the FIFO's write side is held until the reset handshake returns
+   * - ``frame_sync``: the constant in the index clear
+     - argued: every reader of ``index_zero`` waits for a valid beat that overwrites it
+   * - ``read_sequencer``: the prime register's reset
+     - argued: the primed beats always leave with ``odu_valid`` low, so the prime shows at no
+       port (a weakness: the prime serves no visible function)
+   * - ``protection_select``: the switch counter's saturation
+     - argued: it shows after 65,533 changes of the selection, about 0.33 ms of traffic and 25 s
+       of simulation; the command mutates a flattened copy, so the bench cannot preset the count
+   * - ``settings_transfer``: the APB reset guard, two mutants
+     - gone with the guard's old form: the guard's deadlock (``reset_overlap``) changed the RTL
+
+Whole sign-off runs on the layouts of run G (:doc:`shift_timing_closure`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - before, all / control
+     - now, all / control
+     - survivors now
+   * - ``member_rx``
+     - 29 of 30 / 18 of 20
+     - 30 of 30 / 19 of 20
+     - ``found_valid`` reset (argued)
+   * - ``realigner``
+     - 26 of 30 / 17 of 20
+     - 27 of 30 / 19 of 20
+     - index clear, prime reset, switch counter saturation, ``word_valid`` reset (all argued)
+
+The top's sample of mutants changed with its RTL, so its counts are not of the same 50 changes.
+Coverage stays at 99.5% of lines and 99.3% of branches in the partition and 98.2% and 96.6% at
+the top. The ten bench runs of the top take 19.1 s of simulation and the partition's twelve
+15.9 s, inside the 40 s that the architecture allows.
