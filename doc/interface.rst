@@ -485,6 +485,9 @@ more transfer when the first completes, so the last value written always reaches
   reset, reloads it once from the APB copy, so the programmed settings are back in force within
   1 us.
 - A settings write that meets a core reset is applied by that reload.
+- A core reset that overlaps an APB reset, in either order, leaves ``PENDING`` clear within 1 us
+  of the later release. The settings in force go from the reset values to the APB copy, and the
+  settings programmed before the resets never return. The next settings write takes effect.
 
 Protection switching
 --------------------

@@ -125,7 +125,7 @@ Every signal that leaves its clock domain crosses by one of the schemes below, e
      - request and acknowledge toggles over a held bus
    * - ``apb_presetn``
      - port to core
-     - ``sync_cell``, used to ignore settings requests during an APB reset
+     - ``sync_cell``, which holds off settings requests from the start of an APB reset
    * - ``signal_fail``
      - port, already in ``core_clk``
      - input register
@@ -233,9 +233,11 @@ The top
    The APB3 completer decodes only in the access phase and answers every transfer in it. The
    settings live in ``apb_clk`` and are carried to a copy in ``core_clk`` by a request toggle and a
    returned acknowledge toggle, over a settings bus that the APB side holds still while a transfer
-   is pending. The core ignores request edges from the start of an APB reset, which it sees
-   through its own ``sync_cell`` about 3 ns after the port, before the APB side's two-stage reset
-   synchronizer (at least 10 ns) can move the request. When the core leaves its own reset it
+   is pending. The core takes no request from the moment it sees an APB reset, through its own
+   ``sync_cell`` about 3 ns after the port, until both toggles agree again. The APB reset loads
+   the request from the synchronized acknowledge. A request that is still unequal to the
+   acknowledge when the core stops seeing the reset is acknowledged without its settings, so the
+   toggles agree and no stale settings come into force. When the core leaves its own reset it
    sends a reload request back, and the APB side answers it with an ordinary transfer, well
    inside the 1 us that the Interface page allows.
 
@@ -395,8 +397,8 @@ until it has left reset.
      - the first lane word after the write side is released is taken, and the first output word
        must match the reference model
    * - ``apb_presetn``
-     - the APB registers return to reset, the core keeps its settings and ignores settings
-       requests until the toggles agree
+     - the APB registers return to reset, the core keeps its settings and takes no settings
+       request until the toggles agree
      - the first transfer may start its setup phase at the first ``apb_clk`` edge that samples
        ``apb_presetn`` high, as APB3 allows, and it is taken, because its access phase ends two
        edges later, after the synchronizer has released the logic
@@ -576,6 +578,32 @@ Clock trees
         - about 80 ps to the partition pin, the lane input registers on the first branch at about
           120 ps, the rest at 200 ps or less, about 280 ps in all
 
+``test_clk`` in the ``shift`` mode
+   The ``shift`` mode covers the capture cycles as well as the shift cycles. Its constraints leave
+   ``scan_en`` free, so every functional path between registers is timed on ``test_clk`` too, the
+   paths between clock domains among them, and these meet setup and hold at 10 ns like the chains.
+   The specification states no skew figure for ``test_clk``. Its trees follow the data instead.
+   ``test_clk`` enters each tree at its root mux, and delay cells ahead of the muxes and the
+   partitions' ``test_clk`` pins place each tree's registers as below (mean arrival at SS).
+
+   .. list-table::
+      :header-rows: 1
+
+      * - tree
+        - place in shift
+        - because
+      * - top ``core_clk`` tree
+        - the reference
+        -
+      * - top ``apb_clk`` tree
+        - 60 ps ahead of the reference
+        - the status copy of about 700 bits from ``core_clk`` registers into ``apb_clk`` registers
+          then needs no hold cell, and the settings (about 100 bits) take them instead
+      * - partition registers, at the pin plus about 178 ps
+        - 20 ps behind the reference
+        - the beat, status and overhead outputs (about 230 bits a partition), which the top copies
+          into ``core_clk`` registers, then need no hold cell
+
 Hold at the lane inputs
    The lane inputs are timed from 0 ps against the lane clock pin, so each input register needs
    data delay beyond its own clock insertion. With the registers at about 120 ps this is about two
@@ -602,10 +630,13 @@ The top is a rectangle of 498.5 x 164.43 um. The partitions ``u_member_w0``, ``u
 east, with channels of 6.372 um between them (8 um at most) and a few microns of rows below them
 for the lane port buffers. Above each partition, along the north edge, sit its member's two
 macros, 33.25 x 84 um each. Their pins are on one long edge on M4, so the west macro of each pair
-is mirrored and both pin edges face a channel of about 40 um between them. That channel holds the
-member's write packing, holding register and prefetch. The selector and output registers sit in
-the channels at the middle of the macro row, and the output bus rises on M5 and M7 over the macros
-to the north edge. The west strip holds ``apb_regs``, the DPLL and the clock and reset entry.
+is mirrored and both pin edges face a channel of 19.44 um between them. That channel holds the
+member's write packing, holding register and prefetch. The selector sits in
+the channels at the middle of the macro row, and the output registers in a 200 um region of the
+channel below the macros, from where the output bus rises on M5 and M7 over the macros to the north
+edge. The west strip holds ``apb_regs``, the APB sides of the settings transfer and the clock and
+reset entry. The DPLL and the fill monitor sit in the gap between W0's and W1's macros, next to the
+deskew buffers whose positions they read and whose read strobe they drive.
 
 .. list-table::
    :header-rows: 1
@@ -614,13 +645,13 @@ to the north edge. The west strip holds ``apb_regs``, the DPLL and the clock and
      - top
      - partition
    * - south
-     - 16 lanes (560 pins) in member order, each member's 140 under its partition, on M5 and M7
+     - 16 lanes (560 pins) in member order, each member's 140 under its partition, on M5
      - 4 lanes (140 pins) in lane order, on M5
    * - north
      - ``odu_data``, ``odu_valid``, ``odu_mf_start`` (258 pins), on M5 and M7
      - ``beat_``, ``stat_``, ``oh_``, ``cfg_``, clock, reset and scan ports (254 pins), on M5
    * - west
-     - APB, ``signal_fail``, ``core_clk``, ``core_rst_n`` and test ports (172 pins), on M4 and M6
+     - APB, ``signal_fail``, ``core_clk``, ``core_rst_n`` and test ports (172 pins), on M4
      - none
 
 The partition is a rectangle of 103.356 x 61.56 um (1.68:1) at 62% utilization. Each lane's
@@ -636,13 +667,13 @@ Scan
 ----
 
 Flops are swapped to scan flops after the floorplan, and chains are stitched by location after the
-first global placement. Each partition has 8 chains, of about 625 flops each, and the top has 8 of
-its own. The top's ``scan_in[39:0]`` and ``scan_out[39:0]`` carry chains 0 to 7 of the top and
+first global placement. Each partition has 8 chains of 714 or 715 flops, and the top has 8 of
+its own, of 842 flops each. The top's ``scan_in[39:0]`` and ``scan_out[39:0]`` carry chains 0 to 7 of the top and
 8 chains for each partition, from ``u_member_w0`` (8 to 15) to ``u_member_p1`` (32 to 39). In
 ``shift`` every tree carries ``test_clk`` but with its own insertion, so a lockup latch is placed
 wherever a chain passes from one tree to another. No chain ends on a synchronizer's first stage,
 because the first shift cycle would take a possibly metastable value straight to ``scan_out``.
-``scan_en`` gets a buffer tree at each level. At 100 MHz a chain of 625 flops shifts in 6.25 us.
+``scan_en`` gets a buffer tree at each level. At 100 MHz a chain of 842 flops shifts in 8.42 us.
 
 Verification
 ------------
@@ -718,20 +749,22 @@ and checks that each reset acts on the next ``test_clk`` edge.
    * - each lane reset, ``core_rst_n`` and ``apb_presetn`` alone in mid-traffic, including
        ``apb_presetn`` after an odd and an even number of writes and 10 ns after a write
      - settings in force, relock, the first transfer after each release
+   * - ``core_rst_n`` overlapping ``apb_presetn`` in ten timings, after an odd and an even number
+       of writes
+     - ``PENDING`` clears, the old settings never return to force, the first access and a later
+       write are taken
    * - APB register map
      - reset values, ``apb_pslverr`` and ``PENDING``
 
-The top's scenarios are grouped into nine runs of ``realigner_tb``: ``scan``, ``outside_band``,
-``member_faults``, ``workload``, ``resets``, ``switching``, ``later_working``, ``later_protect``
-and ``reset_meets_write``. ``member_faults`` injects CRC, MFAS and marker faults and lane resets
+The top's scenarios are grouped into ten runs of ``realigner_tb``: ``scan``, ``outside_band``,
+``member_faults``, ``workload``, ``resets``, ``switching``, ``later_working``, ``later_protect``,
+``reset_meets_write`` and ``reset_overlap``. ``member_faults`` injects CRC, MFAS and marker faults and lane resets
 on single members and checks them through the member registers, and ``reset_meets_write``
 releases ``core_rst_n`` just before the APB edge that raises a settings transfer.
 
 Some behaviour is not covered by the benches yet. The consistency of the fields within one status
 snapshot and an APB transfer during ``apb_presetn`` are not tested. A switch at beat 0 of a frame
-cannot be told from one at beat 1 at the output, because both groups carry the same markers. The
-core's rule to ignore request edges during an APB reset cannot be seen at any port, because the
-settings transfer register is never reset, so a bench with that rule removed still passes. At the
+cannot be told from one at beat 1 at the output, because both groups carry the same markers. At the
 top the lanes of each member are skewed by whole words only, and sub-word lane skew is covered
 by the partition's bench.
 
@@ -747,6 +780,50 @@ extracted parasitics and 5% OCV. CI runs the bench checks with coverage and muta
 through global placement of ``member_rx`` with an equivalence check of its last netlist, the early
 sign-off run on every level and the floorplan and scan script. ``make signoff`` rebuilds every
 level from a clean checkout and runs the sign-off command and our scripts.
+
+Mutants that no bench run shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check of the sign-off command leaves a few changes alive that no test can catch. Most
+of them change a register that no port reads in any legal input sequence, and one shows only after
+far more traffic than a bench run may carry. We give the reason for each here instead of a test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - why no bench run shows it
+   * - ``frame_sync``: a core or lane reset sets ``index_zero`` instead of clearing it
+     - The reset also clears ``frame_confirm`` and ``frame_locked``, and every reader of
+       ``index_zero`` needs one of them: the confirm step, ``frame_start``, and ``header_strobe``
+       one beat later through ``index_one``. The first valid beat after the reset overwrites
+       ``index_zero``, and ``frame_confirm`` cannot rise before that beat, so no reader sees the
+       wrong value.
+   * - ``read_sequencer``: no prime after a reload of ``p_r``
+     - The prime loads the two words that hold beats ``p_r`` to ``p_r + 3``. Strobes resume three
+       cycles after the reload, and no group can be taken before the settle window ends 16 cycles
+       after it. The loop filter rests from the cycle before the reload, so from the third cycle
+       on the frequency word is the nominal word plus the integral, at least
+       0.8735 x 2^48 - 2^47, which is 0.374 strobes a cycle. At least four strobes therefore pass
+       before a group can be taken, the primed beats leave with ``odu_valid`` low, and the steady
+       reads have refilled both word registers before the first valid word. The prime adds nothing
+       that a port can see.
+   * - ``protection_select``: ``SWITCH_COUNT`` saturates at 0xFFFD instead of 0xFFFF
+     - It shows only after 65,533 changes of ``SELECTED``. A change back to a group that had
+       signal fail waits for its stale beats, at least ``GUARD.LOW`` (8) beats. The fastest legal
+       sequence, both groups failing together and then clearing together, makes two changes in
+       about ten cycles, so the count needs about 0.33 ms of traffic. That takes the simulator
+       some 25 s, more than half of the 40 s that all runs of a level may take. The
+       ``switching``, ``member_faults`` and ``resets`` runs check the count itself.
+   * - ``lane_align``: a lane reset sets ``word_valid`` instead of clearing it
+     - ``word_valid`` is read only by the write side of the lane FIFO, which ignores it while
+       ``write_held`` is high. Every reset cycle sets ``lane_request``, which holds the write side
+       until the acknowledge has come back, never before the second lane edge after the release.
+       The change keeps ``word_valid`` high only up to the first of those edges.
+   * - ``lane_align``: ``found_valid`` loses its reset
+     - ``found_valid`` follows ``match_valid``, which the reset clears, so both are low after two
+       reset cycles. The Interface page holds a lane reset for at least four lane cycles, so
+       ``found_valid`` is low when the reset ends, as its own reset would leave it.
 
 RTL freeze
 ----------
@@ -773,6 +850,21 @@ specification's limits:
      - 6,363 um2
      - 1.68:1
      - 101.196 x 59.4 um, 62% on the final layout
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``settings_transfer`` changed after the ``reset_overlap`` run of ``realigner_tb`` failed on it.
+After an odd number of settings writes, take a core reset of four or five core cycles that ends
+within a few nanoseconds of the rise of ``apb_presetn``. The core, still seeing the APB reset,
+cleared its acknowledge, but the cleared value reached the APB side after its last reset edge, so
+the request stayed at 1. The core left its reset ignoring requests until both toggles agreed,
+which they never did. ``PENDING`` stayed set, and no later settings write reached the core until
+the next core reset. The core now acknowledges a request that is still unequal when it stops
+seeing the APB reset, without taking the transfer register. The toggles then agree, and the
+reload that follows the core's own reset brings the APB copy into force. Taking the transfer
+register instead would put the settings from before the reset back in force for about 45 cycles,
+which the same run rejects.
 
 Limits and estimates
 --------------------
