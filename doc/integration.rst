@@ -2,145 +2,707 @@ Integration notes
 =================
 
 ``realigner`` is a hard block for one ODUC2 protection group, and the chip carries four of them.
-Each contains four ``member_rx`` partitions and eight SRAM macros. The ports, registers and
-behaviour are bound by the Interface page, and the sizes and budgets below are derived in the
-Specification.
+Inside it sit four ``member_rx`` partitions (``u_member_w0``, ``u_member_w1``, ``u_member_p0``,
+``u_member_p1``), eight ``fakeram7_256x256`` macros and the top's own logic. The chip places only
+``realigner``, but the partition's views come along, since the top's netlist and GDS hold
+``member_rx`` as a block of its own. What is seen at the ports and registers is bound by the
+Interface page, and the sizes and budgets are derived in the Specification.
+
+Figures that depend on the final layout (pin positions, clock insertion, chain lengths, IR drop,
+power) are taken from the layouts of release 1.0, in which the partition's layout is that of
+commit e79f91d, and each is marked with its layout. They will move a little with every new build
+of the views.
 
 Hand-off views
 --------------
 
-The Makefile builds every view of both levels from a clean checkout. The Liberty views are written
-from the routed design, each in a session with one corner, from an SDC without the driving cell.
+``make handoff`` builds every view of both levels from a clean checkout and collects them under
+``build/handoff/``, in a folder per level (``member_rx/`` and ``realigner/``) and ``reports/``
+for the clock tree and Gray pointer bus reports. ``MANIFEST.tsv`` lists every file with its level,
+kind, mode, corner, size, MD5 sum, the commit it was built from and a short note, such as the
+reference registers of a constraints file.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 43 43
 
    * - view
+     - how it is made
+     - contents
+   * - GDS
+     - merged by KLayout from the final DEF and the standard cells' own layouts, and for the top
+       the partition's GDS, written without time stamps so that the same layout always gives the
+       same file
+     - ``member_rx``: the partition with its cells. ``realigner``: the top with the four
+       partitions and its cells. The SRAMs stay as their LEF outlines, because the platform has
+       no layout for them.
+   * - LEF abstract
+     - written by the router from the final layout, every occupied layer closed over the whole
+       outline
+     - pins, supply pins and obstructions as in the table under Outline and layers
+   * - netlist
+     - Verilog written from the final layout, with and without supply pins
+     - scan stitched. The top instantiates ``member_rx`` and ``fakeram7_256x256`` as cells.
+   * - Liberty
+     - one library per corner: SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
+       named ``<level>_slow.lib``, ``_typical.lib`` and ``_fast.lib``. A model is written for
+       each mode in its own session, with that corner's libraries alone and the final
+       parasitics, and the two models of a corner are then joined into one library that
+       carries the arcs of both modes. The models of each mode alone come along
+       (``<level>_func_slow.lib``, ``<level>_shift_slow.lib`` and so on).
+     - setup and hold at the inputs, clock-to-output at the outputs, pulse width and period of
+       the clocks, and the clock tree path of every clock pin
+   * - SPEF
+     - one file per extraction corner (slow, typical, fast)
+     - the platform has one set of extraction rules, so the three files hold the same values
+   * - SDC
+     - one file per mode and corner (``func_slow``, ``func_fast``, ``shift_slow``,
+       ``shift_fast``), written by the router from the final layout
+     - stands alone. Every budget that counts from the mean clock arrival names, as its
+       reference pin, the register whose arrival is nearest that mean at that corner, and the
+       manifest names these registers.
+   * - manifest
+     - ``MANIFEST.tsv``, written by ``make handoff``
+     - one row per file of both levels and the two reports
+
+A corner's model is written with only that corner's libraries loaded, because with several
+loaded the model takes the slow clock-to-output at every corner. The models are written from the
+constraints without the input driver, since a driver on a clock port would count into every arc.
+They leave out path exceptions that use ``-through`` or ``-to``, so they can be somewhat tighter
+than the block's own constraints.
+
+The top's models and timing figures are estimates wherever a path passes through an SRAM. Its
+timing view is typical only (0.7 V, 25 C), and we time it at every corner with a 10% derate in
+place of the 5% of the cells.
+
+The Gray pointer bus report and the clock tree report of each mode come from ``make
+check-gray-buses`` and ``make check-clock-trees``, and ``make handoff`` copies them only when they
+are newer than both final layouts.
+
+``make check-views`` times the top with the partition models against the same top read flat, in
+both modes at SS and FF, and fails where the worst slack of a path class differs by more than
+10 ps and the difference is not explained. On the layouts of release 1.0 the differences are at
+most 4.7 ps, apart from one explained class. The resets into the partitions are bounded by a
+``set_max_delay`` that ignores clock latency, and the model's setup arc at ``core_rst_n`` takes off
+the partition's own ``core_clk`` insertion, so the model shows about 140 ps (SS) and 90 ps (FF)
+more slack on these paths than flat timing does. The flat timing check holds that bound.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * -
      - ``member_rx``
      - ``realigner``
-   * - GDS
-     - the partition with its standard cells
-     - the top merged with the four partitions, the eight SRAM macros and the standard cells
-   * - LEF abstract
-     - signal pins on M5, power pins on M6, obstructions on M1 to M6
-     - signal pins on M4 to M7, power on the M9 bump pads, obstructions on M1 to M9
-   * - Liberty
-     - SS (0.63 V, 100 C) and FF, one file per corner
-     - SS and FF, one file per corner
-   * - netlist
-     - Verilog with scan stitched
-     - Verilog with scan stitched, the partitions as instances of ``member_rx``
-   * - SPEF
-     - maximum RC with SS, minimum RC with FF
-     - the same, for the top's own nets
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+   * - die
+     - 103.356 x 61.56 um
+     - 498.5 x 164.43 um
+   * - core
+     - 101.196 x 59.4 um, 1.08 um inside the die
+     - 496.314 x 162.27 um, 1.08 um inside the die
+   * - metal used
+     - M1 to M6, signals on M2 to M6
+     - M1 to M9, signals on M2 to M7 and only M7 over the partitions, M8 and M9 power only
+   * - signal pins
+     - M5 on the south and north edges
+     - M5 on the south edge, M5 and M7 on the north edge, M4 on the west edge
+   * - supply pins
+     - ``VDD``, ``VSS`` on M6
+     - ``VDD``, ``VSS`` on M9
+   * - LEF obstructions
+     - M1 to M6 over the whole outline
+     - M1 to M9 over the whole outline
+   * - pin-free corners
+     - 2.0 um from each corner
+     - 3.0 um from each corner
 
-With the views come the Gray pointer bus report and the clock tree report of each mode.
+The partition leaves M7 and above to its parent, and the top crosses it on M7 only. Over the
+top the chip routes nothing. It reaches the block through the edge pins and feeds the supply at
+the M9 straps from above.
 
-Clocks and resets
------------------
+Inside the top, each partition's footprint carries routing blockages on M1 to M6 (24 rectangles
+in the DEF). The SRAM's own LEF obstructs M1 to M4, so the top crosses the macros on M5 to M7,
+which is where the output bus rises to the north edge. Placement rows keep 2.16 um clear of every
+macro on its east and west sides and 1.08 um on its north and south sides. The 6.372 um channels
+between the partitions are therefore left without rows and carry only wires. The partition has no
+macro and no blockage.
+
+.. list-table:: Blocks inside ``realigner``, lower left corner in um (top layout of release 1.0)
+   :header-rows: 1
+
+   * - member
+     - partition, R0
+     - west SRAM (``g_macro[0]``), MY
+     - east SRAM (``g_macro[1]``), R0
+   * - W0
+     - ``u_member_w0`` at 64.800, 6.480
+     - 73.488, 79.344
+     - 126.240, 79.344
+   * - W1
+     - ``u_member_w1`` at 174.528, 6.480
+     - 183.216, 79.344
+     - 235.968, 79.344
+   * - P0
+     - ``u_member_p0`` at 284.256, 6.480
+     - 292.944, 79.344
+     - 345.696, 79.344
+   * - P1
+     - ``u_member_p1`` at 393.984, 6.480
+     - 402.672, 79.344
+     - 455.424, 79.344
+
+The SRAM instances are ``u_buffer_<member>.g_macro[<n>].u_sram.u_macro``, 33.25 x 84 um each. The
+two of a member face each other across a 19.5 um channel, and the channel between the partitions
+and the SRAM row is 11.3 um high. The output registers are placed in a 200 um region at the middle
+of that channel. The chip's own memory goes in place of the SRAMs in the GDS.
+
+Pin map
+-------
+
+Positions are the pin centres along the edge, from the final DEFs (layouts of release 1.0). Bus
+bits run in ascending order from west to east, or from south to north. The LEF
+is the reference for the pin shapes.
+
+.. list-table:: ``member_rx`` south edge, M5, 140 pins at about 0.68 um
+   :header-rows: 1
+   :widths: 25 75
+
+   * - x (um)
+     - pins, west to east
+   * - 2.844 to 25.980
+     - ``rx_lane_data_0[31:16]``, ``rx_lane_valid_0``, ``rx_lane_clk_0``, ``rx_lane_rst_n_0``,
+       ``rx_lane_data_0[15:0]``
+   * - 27.660 to 50.844
+     - lane 1 in the same order
+   * - 52.524 to 75.660
+     - lane 2 in the same order
+   * - 77.340 to 100.524
+     - lane 3 in the same order
+
+Each lane has a quarter of the edge, with its clock and reset in the middle of its data so that
+the lane's tree starts central.
+
+.. list-table:: ``member_rx`` north edge, M5, 254 pins at about 0.39 um
+   :header-rows: 1
+   :widths: 25 75
+
+   * - x (um)
+     - pins, west to east
+   * - 2.172 to 8.076
+     - ``scan_in[0:7]``, ``scan_out[0:7]``
+   * - 8.460 to 9.228
+     - ``test_clk``, ``scan_mode``, ``scan_en``
+   * - 9.612 to 10.812
+     - ``cfg_crc_check``, ``cfg_frame_loss[0:2]``
+   * - 11.196 to 17.436
+     - ``stat_crc_error``, ``stat_deskew_aligned``, ``stat_deskew_error``, ``stat_frame_locked``,
+       ``stat_lane_locked[0:3]``, ``stat_lane_map[0:7]``, ``stat_mf_locked``
+   * - 17.820 to 18.252
+     - ``core_rst_n``, ``core_clk``
+   * - 18.636 to 27.228
+     - ``beat_valid``, ``beat_locked``, ``beat_pos[0:20]``
+   * - 27.612 to 77.292
+     - ``beat_data[0:127]``
+   * - 77.676 to 101.148
+     - ``oh_avail[0:7]``, ``oh_gid[0:19]``, ``oh_iid[0:7]``, ``oh_map[0:7]``, ``oh_mfas[0:7]``,
+       ``oh_stat[0:7]``, ``oh_update``
+
+The partition has no pins on its east and west edges. ``VDD`` and ``VSS`` are 14 horizontal M6
+straps each, 0.288 um wide at a pitch of 4.32 um, across the whole width.
+
+.. list-table:: ``realigner`` south edge, M5, 560 pins at about 0.68 um
+   :header-rows: 1
+   :widths: 25 75
+
+   * - x (um)
+     - pins, west to east
+   * - 67.644 to 165.324
+     - lanes 0 to 3, under ``u_member_w0``
+   * - 177.372 to 275.052
+     - lanes 4 to 7, under ``u_member_w1``
+   * - 287.100 to 384.780
+     - lanes 8 to 11, under ``u_member_p0``
+   * - 396.828 to 494.508
+     - lanes 12 to 15, under ``u_member_p1``
+
+Every lane pin of the top sits at the x of the partition pin that it feeds, so each lane keeps the
+partition's order (``rx_lane_data_N[31:16]``, ``rx_lane_valid_N``, ``rx_lane_clk_N``,
+``rx_lane_rst_n_N``, ``rx_lane_data_N[15:0]``). Top lane N is lane N % 4 of member N / 4. The
+5.4 um of rows below the partitions hold the lane port buffers.
+
+.. list-table:: ``realigner`` north edge, M5 and M7, 258 pins at about 0.23 um
+   :header-rows: 1
+   :widths: 25 75
+
+   * - x (um)
+     - pins, west to east
+   * - 219.372 to 279.120
+     - ``odu_data[0:255]``, ``odu_valid``, ``odu_mf_start``
+
+The output pins span 60 um at the middle of the edge. Layers alternate pin by pin, M5 first, so
+even bits of ``odu_data`` and ``odu_valid`` are on M5 and odd bits and ``odu_mf_start`` on M7.
+
+.. list-table:: ``realigner`` west edge, M4, 172 pins at about 0.92 um
+   :header-rows: 1
+   :widths: 25 75
+
+   * - y (um)
+     - pins, south to north
+   * - 3.468 to 6.204
+     - ``signal_fail[0:3]``
+   * - 7.164 to 9.900
+     - ``core_rst_n``, ``core_clk``, ``apb_clk``, ``apb_presetn``
+   * - 10.812 to 84.540
+     - ``apb_paddr[0:11]``, ``apb_penable``, ``apb_prdata[0:31]``, ``apb_pready``, ``apb_psel``,
+       ``apb_pslverr``, ``apb_pwdata[0:31]``, ``apb_pwrite``
+   * - 85.452 to 87.276
+     - ``test_clk``, ``scan_mode``, ``scan_en``
+   * - 88.188 to 124.140
+     - ``scan_in[0:39]``
+   * - 125.052 to 160.956
+     - ``scan_out[0:39]``
+
+The top has no pins on its east edge. ``VDD`` and ``VSS`` are 46 vertical M9 straps each, 1.6 um
+wide at a pitch of 10.8 um, the two rails alternating, over the core height (y 1.071 to
+163.359 um).
+
+Clocks and port budgets
+-----------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - requirement
+   * - clock
+     - levels
+     - period
+     - setup / hold uncertainty
+     - mode
    * - ``core_clk``
-     - 1.0 GHz from the line-card PLL, its jitter inside 30 ps of setup uncertainty
-   * - ``rx_lane_clk_0`` to ``rx_lane_clk_15``
-     - 873.5 MHz +/-100 ppm from the PHY lane CDRs, forwarded with the lane's data, which arrives
-       0 to 400 ps after the clock edge at the port. The four lanes of a member must come from one
-       transmitter, and their skew at the ports must stay inside the Specification's deskew
-       tolerance.
+     - both
+     - 1.000 ns, from the line-card PLL
+     - 30 / 10 ps
+     - ``func``
+   * - ``rx_lane_clk_N``
+     - both, 0 to 3 in the partition, 0 to 15 at the top
+     - 1.144 ns, 873.5 MHz +100 ppm from the lane's CDR
+     - 35 / 10 ps
+     - ``func``
    * - ``apb_clk``
-     - 100 MHz, asynchronous to every other clock
+     - top
+     - 10 ns
+     - 300 / 10 ps
+     - ``func``
    * - ``test_clk``
-     - 100 MHz, used in shift only
+     - both
+     - 10 ns, from the chip's test controller
+     - 300 / 10 ps
+     - ``shift``
 
-Every reset is asynchronous and active low. It must be held for at least four cycles of its own
-clock with that clock running, and the resets can be released in any order. A lane whose CDR
-loses its clock should be held in reset until the clock runs again. Meanwhile its member drops
-``beat_locked`` after 32 core cycles without a beat, and the group switches or governs as the
-Interface page states. The resets are held inactive during shift.
+In ``func`` every clock is an asynchronous group of its own, each lane included. Setup is timed at
+SS and hold at SS and FF, with 5% OCV (0.95 early, 1.05 late) on cells and wires. Every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF. The four lanes of a member must come
+from one transmitter, and their skew at the pins must stay within the deskew tolerance, which is
+16 lane words (18.32 ns) at the built ``DESKEW_DEPTH`` of 16.
 
-Port placement
---------------
+.. list-table:: ``realigner`` port budgets
+   :header-rows: 1
+   :widths: 30 10 35 25
 
-The outline is 498.5 x 164.43 um, frozen with the RTL, and the LEF is the reference for pin
-positions.
+   * - ports
+     - mode
+     - budget
+     - counted from
+   * - ``rx_lane_data_N``, ``rx_lane_valid_N``
+     - ``func``
+     - input 0 to 400 ps on ``rx_lane_clk_N``
+     - the lane clock at its port
+   * - ``signal_fail``
+     - ``func``
+     - input 0 to 450 ps on ``core_clk``
+     - mean clock arrival
+   * - ``odu_data``, ``odu_valid``, ``odu_mf_start``
+     - ``func``
+     - output 0 to 500 ps on ``core_clk``
+     - mean clock arrival
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``func``
+     - input 0 to 4.0 ns on ``apb_clk``
+     - mean clock arrival
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``func``
+     - output 0 to 4.5 ns on ``apb_clk``
+     - mean clock arrival
+   * - ``scan_out``
+     - ``func``
+     - output 0 to 100 ps on ``core_clk``, since nothing outside samples it in this mode
+     - mean clock arrival
+   * - every port but the clocks and ``scan_mode``
+     - ``shift``
+     - input and output 0 to 4.0 ns on ``test_clk``
+     - mean clock arrival
+
+The partition's budgets are derived from the top's, so that the two levels add up to the top's
+figures and to one ``core_clk`` cycle between them. The top alone drives these pins.
+
+.. list-table:: ``member_rx`` port budgets, derived
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - ports
+     - mode
+     - budget
+     - counted from
+   * - ``rx_lane_data_N``, ``rx_lane_valid_N``
+     - ``func``
+     - input 0 to 450 ps on ``rx_lane_clk_N``, the top's 400 ps and 50 ps for its port buffer and
+       wire
+     - the lane clock at its pin
+   * - ``cfg_frame_loss``, ``cfg_crc_check``
+     - ``func``
+     - input 0 to 500 ps on ``core_clk``
+     - mean clock arrival
+   * - ``beat_``, ``stat_``, ``oh_`` outputs and ``scan_out``
+     - ``func``
+     - output 0 to 550 ps on ``core_clk``, which leaves the top 450 ps from the partition pin
+       to its register
+     - mean clock arrival
+   * - every port but the clocks and ``scan_mode``
+     - ``shift``
+     - input and output 0 to 4.0 ns on ``test_clk``
+     - mean clock arrival
+
+A budget against the mean clock arrival counts from the clock edge as the level's own registers
+see it on average (midway between early and late, SRAMs left out), not from the clock port. The
+chip must therefore time its side as if its far register took the clock at that arrival. For
+example, the chip has 500 ps from the ``odu_`` pins to its capturing register, counted from a
+``core_clk`` edge that reaches that register 378 ps after it reaches the block's ``core_clk``
+port.
+
+.. list-table:: Mean clock arrival behind the budgets, SS
+   :header-rows: 1
+
+   * - level
+     - clock, mode
+     - mean arrival after the port
+     - layout
+   * - ``realigner``
+     - ``core_clk``, ``func``
+     - 378 ps
+     - release 1.0
+   * - ``realigner``
+     - ``apb_clk``, ``func``
+     - 335 ps
+     - release 1.0
+   * - ``realigner``
+     - ``test_clk``, ``shift``
+     - 473 ps
+     - release 1.0
+   * - ``member_rx``
+     - ``core_clk``, ``func``
+     - 160 ps
+     - commit e79f91d
+   * - ``member_rx``
+     - ``test_clk``, ``shift``
+     - 161 ps
+     - commit e79f91d
+
+Resets and ``scan_mode`` carry no port budget. The resets are asynchronous at the port. Inside
+each level the path from a reset port to its synchronizers, and at the top to the partition pins,
+is bounded at 800 ps without clock latency.
+
+Clock insertion at the partition pins
+-------------------------------------
+
+The top's ``core_clk`` tree delays each partition's ``core_clk`` pin so that the partition's
+registers, about 175 ps inside at SS, arrive close to the mean of the top's own registers. The
+lane clocks pass through a port buffer alone.
+
+In ``shift`` every tree carries ``test_clk``, and its trees are placed against the top's
+``core_clk`` tree to spare hold cells on the paths that cross between them. The top's ``apb_clk``
+tree runs 60 ps ahead of it, so the status copy from ``core_clk`` into ``apb_clk`` registers needs
+no hold cell, and the partitions' registers run 20 ps behind it, so the beat, status and overhead
+outputs that the top copies need none either (Specification, ``test_clk`` in the ``shift`` mode).
+Delay cells ahead of the root muxes and the partitions' ``test_clk`` pins set these offsets. The
+partition's ``core_clk`` pin carries no clock in ``shift``.
+
+.. list-table:: Arrival at the partition pins, late / early with 5% OCV, ps (top layout of release 1.0)
+   :header-rows: 1
+
+   * - pin
+     - corner
+     - ``u_member_w0``
+     - ``u_member_w1``
+     - ``u_member_p0``
+     - ``u_member_p1``
+   * - ``core_clk``
+     - SS
+     - 220 / 194
+     - 213 / 188
+     - 203 / 178
+     - 225 / 197
+   * - ``core_clk``
+     - FF
+     - 138 / 122
+     - 138 / 122
+     - 137 / 121
+     - 158 / 139
+   * - ``rx_lane_clk_0`` to ``3``
+     - SS
+     - 37 to 38 / 32
+     - 37 to 38 / 32
+     - 37 to 38 / 32
+     - 37 to 38 / 32
+   * - ``rx_lane_clk_0`` to ``3``
+     - FF
+     - 23 to 24 / 20 to 21
+     - 23 to 24 / 20 to 21
+     - 23 to 24 / 20 to 21
+     - 23 to 24 / 20 to 21
+   * - ``test_clk`` (``shift``)
+     - SS
+     - 357 / 315
+     - 335 / 296
+     - 343 / 303
+     - 360 / 318
+   * - ``test_clk`` (``shift``)
+     - FF
+     - 220 / 195
+     - 212 / 188
+     - 216 / 191
+     - 223 / 198
+
+These were read from the top's final netlist and parasitics with the partition's SS and FF
+models, which carry the arcs of both modes, with an ideal edge at the top's clock port and its
+input driver. Inside the partition, ``core_clk`` reaches its registers 172 to 178 ps after the pin
+and each lane clock 99 to 145 ps after it, at SS (layout of commit e79f91d). The partition's
+Liberty carries these figures as the clock tree path of each clock pin. Over both levels
+``core_clk`` reaches every register 373 to 436 ps after the top port (62.6 ps skew), the
+partitions' registers 373 to 398 ps and the top's own 392 to 436 ps, and the lane
+clocks 127 to 173 ps after theirs (41.5 ps skew), at SS on the layouts of release 1.0. In
+``shift`` at SS, ``test_clk`` reaches the top's ``apb_clk`` registers 429 to 451 ps after the
+port, its ``core_clk`` registers 501 to 544 ps after it and the partitions' registers 458 to
+543 ps after it (latest arrival with OCV).
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a two-stage synchronizer
+in each domain that it acts in. A reset must be held for at least four cycles of its own clock
+with that clock running, and the resets can be released in any order. Each side of a lane FIFO
+waits for the other side's acknowledge, and the core reloads the settings from the APB registers
+when it leaves its own reset, so registers programmed before ``core_rst_n`` is released take
+effect. A lane whose CDR has lost its clock should be held in reset until the clock runs again.
+Until then its member drops ``beat_locked`` after 32 core cycles without a beat.
+
+No port takes a transfer while the logic behind it is in reset. Lane words that arrive while
+their lane or the core is in reset are dropped, ``odu_valid`` stays low while the core is in
+reset, and an APB write during ``apb_presetn`` completes without effect.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 42 42
 
-   * - edge
-     - ports
-   * - south
-     - the 16 lanes (clock, reset, 32 data bits and valid) in member order W0, W1, P0, P1 from
-       west to east, each member's 140 pins under its partition, on M5 and M7
-   * - north
-     - ``odu_data[255:0]``, ``odu_valid``, ``odu_mf_start``, on M5 and M7
-   * - west
-     - APB, ``signal_fail[3:0]``, ``core_clk``, ``core_rst_n``, ``test_clk``, ``scan_mode``,
-       ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``, on M4 and M6
+   * - reset
+     - what it does alone
+     - recovery after the release
+   * - ``rx_lane_rst_n_N``
+     - clears lane N's marker lock and aligner, both sides of its lane FIFO and its deskew lane,
+       and the member's deskew alignment, frame lock and multiframe lock. ``beat_locked`` falls
+       within three core cycles, and governance moves at once if the member's group governed.
+       The other lanes, the other members and the top go on.
+     - lane words are taken from about six lane cycles after the release. The lane relocks on
+       two markers, and deskew, frame and multiframe lock follow in about five frames (31 us).
+   * - ``core_rst_n``
+     - clears everything in ``core_clk`` at both levels: deskew, frame and multiframe lock, the
+       buffer pointers, the DPLL, the selector, counters and the settings in force. The write
+       side of every lane FIFO is held. The lane aligners stay locked, and the APB registers
+       keep their values.
+     - the settings are reloaded within 1 us. Deskew, frame and multiframe lock follow in about
+       three frames (19 us), ``p_r`` is loaded from the first group to lock, and the first
+       output word leaves T beats later (586 ns at the default T).
+   * - ``apb_presetn``
+     - returns the APB registers to their reset values and raises no settings transfer. The
+       settings in force in ``core_clk`` are kept.
+     - a transfer may start its setup phase at the first ``apb_clk`` edge that samples
+       ``apb_presetn`` high. Status registers read 0 until the first snapshot taken after the
+       release has arrived, about 100 ns later.
 
-The block is timed with every input driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
-5 fF. The lane data must be placed next to the PHY, since its budget leaves only 400 ps. The
-output bus is budgeted for the ODU switch across the die, with 500 ps of output delay. The APB
-has 4.0 ns of input delay and 4.5 ns of output delay.
+At the top, ``core_rst_n`` also resets the ``core_clk`` domain of all four partitions, and top
+lane reset N is lane reset N % 4 of member N / 4. In ``shift`` the synchronizers are bypassed, so
+each reset acts on the next ``test_clk`` edge and is timed like any other test input.
 
 Signal fail
 -----------
 
-``signal_fail[3:0]`` carries the line's defect state of W0, W1, P0 and P1, as levels synchronous to
-``core_clk`` with 0 to 450 ps of input delay. The block is planned to switch three cycles after it
-samples a bit high. For a hitless switch, the bit must rise before the first beat that the fault has
-reached is read. Counted from the first faulty word at the lane ports, this allows 586 ns at the
-default fill target, and 73 ns in every state, including a group being brought in and excess delay.
-The derivation is in the Specification (Sizes and margins). A monitor slower than 73 ns is hitless
-only in steady state, and a fill target set lower than the default shortens the first figure in
-proportion.
+``signal_fail[3:0]`` carries the line's defect state of W0, W1, P0 and P1 as levels synchronous to
+``core_clk``. A switch is hitless when the bit rises before the first beat that the fault has
+reached is read. Counted from the first faulty word at the lane pins, this allows 586 ns at the
+default fill target, and 73 ns in every state, including a group being brought in and excess
+delay (Specification, Sizes and margins). A monitor slower than 73 ns is hitless in steady state
+only, and a lower fill target shortens the 586 ns in proportion.
 
 Scan
 ----
 
-The chains are balanced by location and shift at up to 100 MHz with ``scan_mode`` and ``scan_en``
-high. Only shift is timed at this level, with every port at 0 to 4.0 ns on ``test_clk``.
-``scan_mode`` is a static input, held at 0 in functional operation.
+Each level has ``test_clk``, ``scan_mode``, ``scan_en``, and ``scan_in`` and ``scan_out`` of 8 bits
+in the partition and 40 at the top. ``scan_mode`` is a static strap, changed only while every
+clock is stopped. At 1 it makes the ``clock_mux`` at every clock root select ``test_clk`` (the
+partition's ``core_clk`` and four lane clocks, the top's ``core_clk`` and ``apb_clk``) and bypasses
+every reset synchronizer. ``scan_en`` selects the scan input of every flop and has a buffer tree
+at each level. Outside ``shift``, ``test_clk``, ``scan_en`` and ``scan_in`` must be held low, and
+during ``shift`` the functional clocks must be held low, since the constraints take them as
+constants.
 
-.. list-table::
+The scan flops take ``SI`` on the rising edge and drive ``QN``, so every flop inverts the bit that
+it passes on. A chain with an odd number of flops returns its pattern inverted. Where a chain
+passes from one clock tree to another, a lockup latch (``DLLx1_ASAP7_75t_R``) on the launching tree
+passes the bit on while that clock is low. No chain ends on a synchronizer's first stage, and
+every chain ends on a ``core_clk`` flop.
+
+.. list-table:: ``member_rx`` chains (layout of commit e79f91d)
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - order from ``scan_in[k]`` to ``scan_out[k]``
+   * - 0
+     - 715
+     - 265 flops of lane 0's tree, a lockup latch, 450 of ``core_clk``
+   * - 1
+     - 714
+     - 265 of lane 0's tree, a lockup latch, 449 of ``core_clk``
+   * - 2, 3
+     - 714 each
+     - 265 of lane 1's tree, a lockup latch, 449 of ``core_clk``
+   * - 4, 5
+     - 714 each
+     - 265 of lane 2's tree, a lockup latch, 449 of ``core_clk``
+   * - 6, 7
+     - 714 each
+     - 265 of lane 3's tree, a lockup latch, 449 of ``core_clk``
+
+.. list-table:: ``realigner`` chains (top layout of release 1.0)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
      - chains
+     - flops
    * - 0 to 7
-     - the top's own
+     - the top's own, each 113 flops of the ``apb_clk`` tree, a lockup latch and 729 of
+       ``core_clk``
+     - 842 each
    * - 8 to 15
-     - ``u_member_w0``
+     - chains 0 to 7 of ``u_member_w0``
+     - 715, then 714 each
    * - 16 to 23
-     - ``u_member_w1``
+     - chains 0 to 7 of ``u_member_w1``
+     - 715, then 714 each
    * - 24 to 31
-     - ``u_member_p0``
+     - chains 0 to 7 of ``u_member_p0``
+     - 715, then 714 each
    * - 32 to 39
-     - ``u_member_p1``
+     - chains 0 to 7 of ``u_member_p1``
+     - 715, then 714 each
 
-A chain is planned at about 540 to 625 flops, so one load takes about 6.3 us at 100 MHz. The
-netlist gives the exact lengths.
+Each chain stays inside its level. The top's own chains hold only the top's 6,736 flops, and bits
+8 to 39 pass from the top's ports to the partition pins through buffers and repeaters alone. The
+partitions hold 5,713 flops each. The longest chain has 842 flops, so one load takes 8.42 us at
+100 MHz. The scan shift simulation of each level shifts a pattern through every chain and checks
+it at ``scan_out``. The ``shift`` constraints time every register path on ``test_clk`` at 100 MHz
+with ``scan_en`` at either value, so a slow capture cycle is timed too. No at-speed capture mode
+is timed.
 
-Power
------
+Power and IR drop
+-----------------
 
-The block has one supply, VDD and VSS, reached at the M9 pads of the bump array. Each rail's bumps
-are 50 um apart in a staggered array, each a 16 um pad, which is about 30 per rail over the block.
-The static IR drop of 2% per rail is shared as 0.3% inside each partition and 1.7% at the top,
-measured from the bumps at the slow corner. The drop in the package and bumps is outside this
-share. The analysis counts 9 mW per SRAM macro, 72 mW for the eight.
+The block has one supply, ``VDD`` at 0.63 V at the slow corner, and ``VSS``. The chip feeds it at
+the top's M9 straps. The top's M7 straps land on each partition's M6 pins, and the SRAMs' M4
+pins are joined by M5 straps.
 
-SRAM model
-----------
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 12 38 50
 
-The macros are ``fakeram7_256x256`` from the ASAP7 platform, an abstract memory with a typical-only
-timing view (0.7 V, 25 C), used with a 10% derate. Every figure that rests on it is an estimate,
-among them the SRAM read path, the prefetch margin, the SRAM power and the top's IR drop. The
-chip's own memory must replace it, and timing, power and IR of the top must then be run again.
+   * - layer
+     - ``member_rx``
+     - ``realigner``
+   * - M1, M2
+     - rails on every row, 0.018 um wide
+     - rails on every row of the top's own, 0.018 um wide
+   * - M5
+     - 0.12 um at 2.88 um
+     - 0.12 um at 2.88 um over the top's own rows, and 0.12 um at 1.44 um over each SRAM
+   * - M6
+     - 0.288 um at 4.32 um, the supply pins
+     - 0.288 um at 4.32 um over the top's own rows, and 0.288 um at 2.16 um over each SRAM
+   * - M7
+     -
+     - 0.544 um at 8.64 um, over everything
+   * - M8
+     -
+     - 1.6 um at 10.8 um below the SRAM row and at 5.4 um over it
+   * - M9
+     -
+     - 1.6 um at 10.8 um, the supply pins
+
+Pitches are those of each rail. The M8 rows are twice as dense over the SRAM row, which draws
+about twice the current density of the partitions.
+
+The static IR drop limit is 2% per rail over both levels, because their drops add. It is shared as
+0.3% in each partition and 1.7% at the top. Sign-off analyses each level at SS with the activity of
+its workload run, fed at its own supply pins as ideal sources. The top's run counts each partition
+with the power of the partition's own run.
+
+.. list-table:: Static IR drop at 0.63 V
+   :header-rows: 1
+
+   * - level
+     - share
+     - ``VDD``
+     - ``VSS``
+     - layout
+   * - ``member_rx``
+     - 0.3% (1.89 mV)
+     - 0.21% (1.31 mV)
+     - 0.18% (1.14 mV)
+     - commit e79f91d
+   * - ``realigner``
+     - 1.7% (10.71 mV)
+     - 0.53% (3.35 mV)
+     - 0.50% (3.15 mV)
+     - release 1.0
+
+Together the two levels use at most 0.74% of the 2%. Note that the top is fed along the whole
+length of its M9 straps, so the drop in the chip's bumps, package and upper grid comes on top of
+these figures.
+
+The power is an estimate, because it rests on the SRAM's typical-only view. On the workload run at
+SS the partition draws 8.56 mW (layout of commit e79f91d). The top draws 135.7 mW (top layout of
+release 1.0): 6.4 mW in its own logic, 34.2 mW in the four partitions and 95.0 mW in the eight
+SRAMs.
+Each SRAM counts with about 2.9 mW from its view at the workload's activity, plus the 9 mW per
+macro that the Specification sets for the analysis. The activity comes from a run without cell
+delays, so glitch power is left out.
+
+What was not checked
+--------------------
+
+- DRC ran on the windows that sign-off samples only: 36 of the partition's 77 and 170 of the top's
+  850. Markers of the rules that stock ASAP7 blocks also break (11 rules in the partition, 13 at
+  the top) are not judged.
+- ASAP7 has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins and extracts
+  no device. At the top it traces the partitions to their pins, which the partition's own run
+  checks inside, and takes the SRAMs as their LEF pins.
+- The kit has no antenna rules, so antennas were not checked.
+- Every figure that rests on the SRAM is an estimate: the timing of paths through it, its power,
+  and so the top's power and IR drop. The chip's own memory must replace it, and timing, power and
+  IR of the top must then be run again.
+- The top's sign-off times the partitions through their Liberty models and leaves +33.2 ps of
+  setup and +10.1 ps of hold, and the partition's own leaves +230.3 ps and +12.6 ps. Our own flat
+  run of both levels leaves +23.3 ps of setup (``func``, SS) and +12.1 ps of hold (FF, both modes)
+  on the layouts of release 1.0.
+- Equivalence is proved with ``scan_en`` at 0 and without the scan outputs. The chains are covered
+  by the scan shift simulation.

@@ -604,6 +604,11 @@ Clock trees
         - the beat, status and overhead outputs (about 230 bits a partition), which the top copies
           into ``core_clk`` registers, then need no hold cell
 
+   The delay cells come in steps of about 25 ps and each place is aimed within 10 ps on estimated
+   wires, so the routed top lands near the plan rather than on it: at SS the ``apb_clk`` registers
+   lead the top's ``core_clk`` registers by about 78 ps, and the partitions' registers trail them
+   by about 5 ps. Hold repair covers what the plan leaves.
+
 Hold at the lane inputs
    The lane inputs are timed from 0 ps against the lane clock pin, so each input register needs
    data delay beyond its own clock insertion. With the registers at about 120 ps this is about two
