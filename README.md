@@ -10,52 +10,55 @@ is `realigner`.
 
 ![realigner, routed](doc/images/realigner_small.png)
 
-![member_rx, routed](doc/images/member_rx_small.png)
+The partition gives SIGNOFF PASS in a whole run of the sign-off command on its present layout.
+The top's whole run on its present layout passed every check but the record of its main figures,
+which the layout had outgrown, and those figures are recorded now (runs/signoff_closure.rst).
+`signoff/pending` is empty. The margins now meet what we aim for: +23.3 ps of setup and +12.1 ps of hold in the flat run of both
+levels, and the partition's views carry the shift-mode arcs, so the top's own runs time the paths
+between the levels in both modes. The open points are listed at the end.
 
-Both levels are signed off. The sign-off command gave SIGNOFF PASS on the partition, on the
-layout of commit 866b396, which every later build reproduces bit for bit, and on the top, on the
-layout of commit 301ca1a. All nine of our own checks pass on those layouts, and `signoff/pending`
-is empty. `make signoff` on a fresh clone of commit 5af747f rebuilt both GDS files bit for bit
-and passed every step. The margins are thin in places, and the open points are listed at the
-end.
-
-The RTL is frozen at commit a9c9a68, and the outline with it (top 498.5 x 164.43 um, partition
-103.356 x 61.56 um). A later RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+The RTL was frozen at commit a9c9a68 with the outline. One change has come since, with its reason
+in the commit: the settings transfer no longer deadlocks when a core reset meets the end of an APB
+reset (commit 2f581ef, after the bench run `reset_overlap` failed on it).
 
 ## Targets and results
 
-Figures come from the whole sign-off runs and our own checks on the layouts of commit 301ca1a,
-recorded in [runs/signoff_whole.rst](runs/signoff_whole.rst). Timing is at the SS corner (0.63 V,
-100 C) with 5% OCV, and hold also at FF. The SRAM view is typical only, so every figure that
-rests on it is an estimate. Every run of the flow is in [runs/README.rst](runs/README.rst).
+Figures come from the whole sign-off runs and our own checks on the present layouts, recorded in
+[runs/signoff_closure.rst](runs/signoff_closure.rst) and the records it names. Timing is at the
+SS corner (0.63 V, 100 C) with 5% OCV, and hold also at FF. The SRAM view is typical only, so
+every figure that rests on it is an estimate. Every run of the flow is in
+[runs/README.rst](runs/README.rst).
 
 | target | limit | measured | status |
 |---|---|---|---|
 | member throughput (partition workload run) | 111.7 Gb/s or more | 111.81 Gb/s | met |
 | output throughput (top workload run) | 223.4 Gb/s or more | 223.65 Gb/s | met |
-| partition bench, coverage | all runs pass, 90% of lines and branches | 12 of 12 runs, 99.0% lines, 98.7% branches | met |
-| top bench, coverage | all runs pass, 90% of lines and branches | 9 of 9 runs, 98.2% lines, 96.6% branches | met |
-| partition mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | met |
-| top mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 (at the bar) | met |
+| partition bench, coverage | all runs pass, 90% of lines and branches | 12 of 12 runs, 99.5% lines, 99.3% branches | met |
+| top bench, coverage | all runs pass, 90% of lines and branches | 10 of 10 runs, 98.2% lines, 96.6% branches | met |
+| partition mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | met |
+| top mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | met |
 | partition size (logic cells) | at most 1.5 x 52,000 | 20,279 at `DESKEW_DEPTH` 16 | met |
-| top size, own logic | at most 1.5 x 32,000 | 17,179 | met |
-| partition setup and hold, both modes, SS/TT/FF | no negative slack | setup +236 ps (func, SS), hold +13.0 ps (FF) | met |
-| top setup and hold | no negative slack | setup +27.6 ps (func, SS), hold +12.1 ps (shift, FF); shift setup +1.43 ns | met |
-| flat timing across both levels | no negative slack | setup +5.8 ps (func, SS), hold +3.9 ps (shift, FF) | met |
-| core_clk skew, insertion over both levels | 100 ps, 595 ps | 61.8 ps, 472.7 ps (SS) | met |
-| lane clocks skew, insertion | 80 ps, 350 ps | 41.5 ps, 171.5 ps | met |
-| Gray pointer buses, end to end and skew | 800 ps, 200 ps | 241.1 ps, 28.3 ps | met |
-| SLVT share | 25% at each level | 0.78% partition, 7.64% top | met |
-| partition utilization | 62% | 62.3% on the final layout (59.8% placed) | met |
+| top size, own logic | at most 1.5 x 32,000 | 16,946 | met |
+| partition setup and hold, both modes, SS/TT/FF | no negative slack | setup +230.3 ps (func, SS), hold +12.6 ps (shift, FF) | met |
+| top setup and hold | no negative slack | setup +33.2 ps (func, SS), hold +10.1 ps (FF); shift setup +1.49 ns | met |
+| flat timing across both levels | no negative slack | setup +23.3 ps (func, SS), hold +12.1 ps (FF, both modes) | met |
+| top timed with the partition's models against the flat run | within 10 ps, or explained | within 4.7 ps, one class explained | met |
+| core_clk skew, insertion over both levels | 100 ps, 595 ps | 62.6 ps, 435.5 ps (SS); 45.3 ps, 288.1 ps (FF) | met |
+| lane clocks skew, insertion | 80 ps, 350 ps | 41.5 ps, 173.2 ps (SS); 27.3 ps, 107.9 ps (FF) | met |
+| Gray pointer buses, end to end and skew, both modes | 800 ps, 200 ps | 240.6 ps, 23.4 ps (SS); 113.4 ps, 7.9 ps (FF) | met |
+| SLVT share | 25% at each level | 0.78% partition, 6.30% top | met |
+| partition utilization | 62% | 62.3% on the final layout | met |
+| outline (locked goal) | 6,363 um2 partition, 81,969 um2 top | 6,362.6 um2, 81,968 um2 | met |
 | top channels, outline aspect | 8 um or less, about 3:1 | 6.372 um, 3.03:1 | met |
-| static IR drop | 0.3% partition, 1.7% top | 0.21% partition, 0.49% top | met |
+| static IR drop | 0.3% partition, 1.7% top | 0.21% partition, 0.53% top | met |
 | DRC, LVS, routing | no marker | clean at both levels, on the deck's sampled windows | met |
-| sign-off verdict | SIGNOFF PASS at both levels | partition PASS, top PASS | met |
+| sign-off verdict | SIGNOFF PASS at both levels | partition PASS; top every check but the record, since recorded | open until the release run |
 
 DRC ran on the windows that sign-off draws (36 of 77 on the partition, 170 of 850 on the top),
 and markers of the rules that stock ASAP7 blocks break too are not judged. ASAP7 has no LVS deck:
-sign-off traces the GDS's metal and vias to the cells' pins and extracts no device.
+sign-off traces the GDS's metal and vias to the cells' pins and extracts no device. The specification
+gives no figure for `test_clk`; its trees are reported per domain in shift
+(runs/clock_tree_corners.rst).
 
 ## Using the repository
 
@@ -65,8 +68,11 @@ sign-off traces the GDS's metal and vias to the cells' pins and extracts no devi
 | `make synth` | synthesis of both levels, then `make equiv` proves each netlist equal to its RTL |
 | `make back-end-member_rx`, `make back-end-realigner` | each level from synthesis to GDS and hand-off views |
 | `make sim-member_rx`, `make sim-realigner` | every bench run in the simulator |
-| `make own-checks` | four-state run, scan shift, floorplan targets of the final layouts, Gray pointer buses, clock trees, flat timing, SLVT share |
-| `make signoff` | both levels to GDS, the sign-off command on each, and our own checks |
+| `make own-checks` | four-state run, scan shift, floorplan targets of the final layouts, Gray pointer buses and clock trees at both corners in both modes, flat timing, SLVT share |
+| `make handoff` | the hand-off folder `build/handoff`: GDS, LEF, netlists, Liberty per corner with both modes, SPEF, SDC per mode and corner, the clock-tree and Gray-bus reports, and a manifest |
+| `make check-views` | the top timed with the partition's models against the flat run of both levels |
+| `make report-worst-paths` | the ten worst setup paths of each clock, with their nets' lengths and layers |
+| `make signoff` | both levels to GDS, then the sign-off command on each beside our own checks, the hand-off and its check (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make routed-images small-images` | the layout pictures of both levels, drawn from the final layouts |
 
 Outputs go to `build/`, which can be a link to a cache folder. A stage is redone only when the
@@ -94,21 +100,29 @@ Python 3 with pytest and NumPy, and the ASAP7 platform of OpenROAD-flow-scripts 
 
 ## Open points
 
-- The margins are thin: the top's setup is +27.6 ps at SS in sign-off's run, and the flat run of
-  both levels leaves +5.8 ps of setup and +3.9 ps of hold. The top's ECO stage spends 35 ps of
-  setup on the nets that it buffers for slew.
-- The top's mutant bar is met with no spare. Four mutants survive: a constant in
-  `frame_sync`'s index clear, the reset of `read_sequencer`'s prime register, the saturation
-  compare of the switch counter (it needs 65,535 switches), and the APB reset guard of the
-  settings transfer, which no port shows (see the specification). The partition has one
-  survivor in 30 and two in 20, all in `lane_align`.
+- Setup at the top is limited by logic depth in the DPLL and the fill monitor, whose capturing
+  registers sit on a branch of the `core_clk` tree about 90 ps earlier than the registers that
+  launch into them (+23.3 ps flat, runs/realigner_worst_paths.rst). Hold keeps 10.1 ps in the
+  top's sign-off run, just over the 10 ps that we aim for.
+- The top still carries 3,204 hold cells (4,575 before this round), and the partition 1,459,
+  most of them the lane input delays. Estimated wires ahead of routing read hold 20 to 40 ps
+  worse than the extracted ones on copies between clock-gated branches, so some of those cells
+  are padding that the final layout does not need (runs/shift_timing_closure.rst).
+- Four mutants of the top and one of the partition survive, each argued in the specification.
+  One argument is a weakness of the design: the read sequencer's prime after a reload of `p_r`
+  shows at no port.
+- A core or lane reset released while a member's lanes are passing their markers can count one
+  deskew error in that member, since the lanes that saw their marker before the release wait a
+  whole frame. The specification's rules allow it, and the bench checks the count only for
+  releases away from the markers.
+- The lane resets into the partitions read 5 to 11 ps less hold with sign-off's own extraction
+  than with the flow's, which puts more capacitance on the `test_clk` net to the partition pins.
+  Every such path keeps 19 ps or more.
+- The flat run of both levels picks the shift inputs' reference register among the partitions'
+  registers too, where sign-off sees only the top's, so its port figures in shift differ from
+  sign-off's by up to about 85 ps. The view check uses sign-off's reference for that reason.
 - DRC runs on the windows that sign-off draws, 170 of the top's 850 and 36 of the partition's
   77, and ASAP7 has no LVS deck, so lvs traces metal and vias to the cells' pins and extracts no
   device.
-- The flow times both corners in one session, and there the inputs' reference register reads up
-  to 17 ps late at FF. The top's ECO stage pads the shift inputs for it, and the lane resets into
-  the partitions for the clock that they take about 90 ps late in shift, which only a flat run
-  shows.
-- Every figure that rests on the SRAM's typical-only view is an estimate, power among them.
-- `.ci/run`, which runs `make ci`, took 12 min 45 s on a clean clone of commit 4508b34 here, with
-  nothing else running, and passed all ten steps.
+- Every figure that rests on the SRAM's typical-only view is an estimate, power and the top's
+  timing models among them.
