@@ -393,5 +393,6 @@ Sign-off's own readings of those layouts are in :doc:`shift_timing_closure` and
    realigner_worst_paths
    realigner_west_region
    clock_tree_corners
+   view_check
    mutant_survivors
    signoff_closure
