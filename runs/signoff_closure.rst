@@ -51,3 +51,23 @@ and output 223.65 Gb/s. Its clock skew at port registers reads 107.0 ps against 
 DRC ran on the windows that sign-off samples (36 of the partition's 77, 170 of the top's 850), and
 markers of rules that stock ASAP7 blocks break too are not judged. ASAP7 has no LVS deck, so lvs
 traces the GDS's metal and vias to the cells' pins and extracts no device.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit ed83ef5 (tag ``v1.0``), with
+an empty build folder, took 67 min 12 s: both levels to GDS, then the sign-off command on each
+beside our own checks, the hand-off and the check of the views. Both GDS files came out bit for
+bit those of the runs above (md5 1ff47d6a... partition, 7e2f086a... top), and so did every figure
+of the record::
+
+    SIGNOFF PASS member_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS realigner: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own-checks: 9 passed, 0 failed
+    handoff: 42 files in build/handoff, listed in build/handoff/MANIFEST.tsv, from commit ed83ef52b5c9
+    signoff: 0 steps failed
+
+The lock check ran against the specification's locked limits and passed at both levels. The
+check of the views passed as in :doc:`view_check`, and the flat run gave +23.3 ps of setup and
++12.1 ps of hold. CI on a clean clone of the same commit, beside this run, passed its ten steps in
+11 min 24 s.

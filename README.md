@@ -10,10 +10,11 @@ is `realigner`.
 
 ![realigner, routed](doc/images/realigner_small.png)
 
-The partition gives SIGNOFF PASS in a whole run of the sign-off command on its present layout.
-The top's whole run on its present layout passed every check but the record of its main figures,
-which the layout had outgrown, and those figures are recorded now (runs/signoff_closure.rst).
-`signoff/pending` is empty. The margins now meet what we aim for: +23.3 ps of setup and +12.1 ps of hold in the flat run of both
+Both levels are signed off, in release 1.0. `make signoff SIGNOFF_FLAGS=--release` on a fresh
+clone of commit ed83ef5 (tag `v1.0`) rebuilt both levels, gave SIGNOFF PASS with the release bars
+at both levels, passed all nine of our own checks, built the hand-off folder and passed the check
+of the views, in 67 min 12 s (runs/signoff_closure.rst). `signoff/pending` is empty. The margins
+now meet what we aim for: +23.3 ps of setup and +12.1 ps of hold in the flat run of both
 levels, and the partition's views carry the shift-mode arcs, so the top's own runs time the paths
 between the levels in both modes. The open points are listed at the end.
 
@@ -23,8 +24,9 @@ reset (commit 2f581ef, after the bench run `reset_overlap` failed on it).
 
 ## Targets and results
 
-Figures come from the whole sign-off runs and our own checks on the present layouts, recorded in
-[runs/signoff_closure.rst](runs/signoff_closure.rst) and the records it names. Timing is at the
+Figures come from the release run on commit ed83ef5 (sign-off and our own checks), whose layouts
+equal those of the whole runs recorded in [runs/signoff_closure.rst](runs/signoff_closure.rst)
+bit for bit, and from the records that it names. Timing is at the
 SS corner (0.63 V, 100 C) with 5% OCV, and hold also at FF. The SRAM view is typical only, so
 every figure that rests on it is an estimate. Every run of the flow is in
 [runs/README.rst](runs/README.rst).
@@ -52,13 +54,23 @@ every figure that rests on it is an estimate. Every run of the flow is in
 | top channels, outline aspect | 8 um or less, about 3:1 | 6.372 um, 3.03:1 | met |
 | static IR drop | 0.3% partition, 1.7% top | 0.21% partition, 0.53% top | met |
 | DRC, LVS, routing | no marker | clean at both levels, on the deck's sampled windows | met |
-| sign-off verdict | SIGNOFF PASS at both levels | partition PASS; top every check but the record, since recorded | open until the release run |
+| sign-off verdict | SIGNOFF PASS at both levels | PASS at both levels, with the release bars | met |
 
 DRC ran on the windows that sign-off draws (36 of 77 on the partition, 170 of 850 on the top),
 and markers of the rules that stock ASAP7 blocks break too are not judged. ASAP7 has no LVS deck:
 sign-off traces the GDS's metal and vias to the cells' pins and extracts no device. The specification
 gives no figure for `test_clk`; its trees are reported per domain in shift
 (runs/clock_tree_corners.rst).
+
+## Release
+
+Version 1.0 is commit ed83ef5, tagged `v1.0`. Chip integration takes `build/handoff` from
+`make handoff` (after `make back-end-member_rx back-end-realigner own-checks`): GDS, LEF abstract,
+netlists, Liberty per corner with the arcs of both modes, SPEF per corner, SDC per mode and corner,
+the clock-tree and Gray-bus reports and a manifest, for both levels. The notes for chip integration
+are in [doc/integration.rst](doc/integration.rst). CI (`.ci/run`, which runs `make ci`) passed all
+ten steps on a clean clone of that commit with an empty HOME in 11 min 24 s, beside the release
+run.
 
 ## Using the repository
 
