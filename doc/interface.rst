@@ -154,7 +154,9 @@ Lane ports sit on the south edge and the rest on the north edge. Every ``beat_``
      - out
      - 1
      - ``core_clk``
-     - one-cycle pulse when the lane skew exceeds the deskew depth
+     - one-cycle pulse when the lane skew exceeds the deskew depth or two lanes carry the same
+       lane number; not raised for the first overflow after a reset or a regain of lock (see Lock
+       and loss)
    * - ``oh_mfas``, ``oh_stat``, ``oh_iid``, ``oh_map``, ``oh_avail``
      - out
      - 8 each
@@ -299,6 +301,24 @@ been taken together. Alignment takes the first complete set of markers, which ca
 completes the last lane's lock, and a lane that is still hunting never counts as skew. A lane whose words arrive more than the
 deskew tolerance after the earliest lane, or two lanes that carry the same logical lane number,
 raise ``stat_deskew_error``, and the member starts alignment again at the next markers.
+
+A reset can split a marker set, so the first overflow after it is not counted (release 1.1). The
+member is settling from the assertion of ``core_rst_n``, from the assertion of any of its
+``rx_lane_rst_n_N``, and in every cycle in which ``stat_lane_locked`` is not all ones. Settling ends
+in the first cycle in which all four lanes hold a marker at the head of their deskew FIFO (a
+complete set, aligned or with a duplicate lane number), or in the first cycle in which a lane
+overflows while all four lanes are locked. That overflow, and only that one, restarts alignment
+without ``stat_deskew_error`` and without a step of the deskew error count. The member aligns at
+the first complete set of markers after it, as it would have without the rule.
+
+So after each release of a reset, and after each regain of lock, at most one marker set is dropped
+without a count: the first one that overflows with all four lanes locked. A skew beyond the
+tolerance overflows again at the next marker set, one frame (6.23 us) later, and that set and
+every later one is counted. A duplicate lane number is counted at the first complete set also
+while settling. The rule has a limit: if a lane reset or a loss of lock comes again before the next
+marker set, every attempt is a first one and a skew beyond the tolerance is never counted. The
+member then shows as not deskew aligned in ``MEMBER_STATUS``, and ``beat_locked`` stays low.
+Release 1.0 has no settling rule and counts one deskew error for a split set.
 
 A frame whose marker beat lacks one lane's marker counts as a bad frame, but its header is still
 read at beat 1 and updates the ``oh_`` fields when it is good. Frame lock is gained after two
@@ -455,7 +475,8 @@ registers are ignored with ``apb_pslverr`` low. Unused bits read as zero.
    * - 0x08C + 0x20 * m
      - ``MEMBER_ERRORS``
      - [15:0] CRC errors, [31:16] deskew errors
-     - saturating counts of the member's error pulses
+     - saturating counts of the member's error pulses; a marker set split by a reset does not
+       step the deskew count (release 1.1)
    * - 0x090 + 0x20 * m
      - ``MEMBER_POSITION``
      - [20:0]

@@ -168,6 +168,15 @@ about 12 core cycles, plus the time that a lane waits in deskew for the latest l
    reach the heads together in every frame, or the member realigns in the same way. We accept only
    a lane map in which the four markers carry four different lane numbers.
 
+   From release 1.1 a ``settling`` register keeps a reset from counting as a skew error. A reset
+   released while the markers pass can split a marker set: some lanes lose their marker before the
+   lane words flow again, and the others catch theirs and wait a whole frame for the rest. The
+   register is set by the core reset, by any lane clear and while any lane is not marker locked.
+   It is cleared by the first take of a complete set, or by the first overflow with all four
+   lanes locked, and that overflow restarts alignment without ``stat_deskew_error``. The rule is
+   given exactly in the Interface page (Lock and loss). Release 1.0 counts one deskew error for
+   such a split set.
+
 ``lane_reorder``
    A 4 x 4 crossbar puts the physical lanes into logical order, by the lane number that each lane
    took from its marker at lock. The map is shown on ``stat_lane_map``.
@@ -386,14 +395,15 @@ until it has left reset.
    * - ``rx_lane_rst_n_N``
      - ``beat_locked`` of the member clears within three core cycles of the assertion. After the
        release the lane relocks on two markers, then deskew, frame and multiframe lock follow,
-       about five frames (31 us) in all. Governance moves at once if the member's group governed.
+       about five frames (31 us) in all, and at most six (37.4 us) when the relock splits a
+       marker set. Governance moves at once if the member's group governed.
      - the lane and core sides acknowledge each other, so lane words are taken from about six
        lane cycles after the release, and the lane finds its marker in them
    * - ``core_rst_n``
      - the lane aligners stay locked and the FIFO write sides are held. After the release the
        settings are reloaded, deskew, frame and multiframe lock follow in about three frames
-       (19 us), ``p_r`` is loaded from the first group to lock, and the first word leaves T beats
-       (586 ns) later
+       (19 us), at most four (24.9 us) when the release splits a marker set, ``p_r`` is loaded
+       from the first group to lock, and the first word leaves T beats (586 ns) later
      - the first lane word after the write side is released is taken, and the first output word
        must match the reference model
    * - ``apb_presetn``
