@@ -207,20 +207,26 @@ check-vt-share:
 
 # Sign-off
 #
-# Both levels from the current sources to GDS, then two branches side by side: the sign-off command
-# on each level (the partition first, since the top's levels check reads its report, and one run
-# at a time), and our own checks followed by the hand-off and its check of the views. Both levels
-# are built before either branch starts, so that the partition's run judges the GDS that the top
-# holds, and nothing in either branch writes a file that the other reads. Every step runs even
-# after an earlier one failed, and the target fails if any did. SIGNOFF_FLAGS = --release applies
-# the release bars, with nothing open.
+# Release 1.0 at both levels from the current sources to GDS, then release 1.1 by the ECO on those
+# layouts (tools/eco.mk), then two branches side by side: the sign-off command on each level of
+# both releases, and our own checks followed by the hand-off and its check of the views, for both
+# releases. Sign-off runs the partitions of both releases side by side and then the tops, since a
+# top's levels check reads its partition's report. Everything is built before either branch
+# starts, so that the partition's run judges the GDS that the top holds, and nothing in either
+# branch writes a file that the other reads. Every step runs even after an earlier one failed, and
+# the target fails if any did. SIGNOFF_FLAGS = --release applies the release bars, with nothing
+# open.
 
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS := $(LEVELS) $(addsuffix _eco,$(LEVELS))
+# The own checks and hand-off of release 1.1, pointed at its build folder
+ECO_CHECK_VARS = BUILD=$(BUILD)/eco CHECKS_BUILD=$(BUILD)/eco/checks CHECK_LAYOUT_BUILD=$(BUILD)/eco \
+	FOUR_STATE_PATCH=eco/release_1_1.patch HANDOFF_BUILD=$(BUILD)/eco
 
 .PHONY: signoff signoff-runs signoff-checks
 signoff:
 	@failed=0; \
-	for step in back-end-member_rx back-end-realigner; do \
+	for step in back-end-member_rx back-end-realigner eco-member_rx eco-realigner; do \
 	  echo "== $$step"; \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAIL"; fi; \
 	done; \
@@ -230,9 +236,10 @@ signoff:
 
 signoff-runs:
 	@failed=0; \
-	for step in signoff-run-member_rx signoff-run-realigner; do \
-	  echo "== $$step"; \
-	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAIL"; fi; \
+	for pair in "member_rx member_rx_eco" "realigner realigner_eco"; do \
+	  echo "== signoff-run of $$pair, side by side"; \
+	  $(MAKE) --no-print-directory -j 2 -k $$(for level in $$pair; do echo signoff-run-$$level; done) \
+	    || failed=$$((failed + 1)); \
 	done; \
 	[ $$failed -eq 0 ]
 
@@ -242,10 +249,14 @@ signoff-checks:
 	  echo "== $$step"; \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAIL"; fi; \
 	done; \
+	for step in own-checks handoff check-views; do \
+	  echo "== $$step of release 1.1"; \
+	  if ! $(MAKE) --no-print-directory $$step $(ECO_CHECK_VARS); then failed=$$((failed + 1)); echo "signoff: $$step of release 1.1 FAIL"; fi; \
+	done; \
 	[ $$failed -eq 0 ]
 
-.PHONY: $(addprefix signoff-run-,$(LEVELS))
-$(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+$(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 # Small pictures of the routed layouts, for the README
