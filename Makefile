@@ -27,7 +27,8 @@ include $(sort $(wildcard tools/*.mk))
 # failed is skipped. Sign-off runs one at a time, so its steps are chained.
 
 CI_STEPS := ci-model synth-member_rx synth-realigner place-member_rx equiv-place-member_rx ci-floorplan \
-	ci-function-member_rx ci-function-realigner ci-early-member_rx ci-early-realigner
+	ci-function-member_rx ci-function-realigner ci-early-member_rx ci-early-realigner \
+	eco-src ci-bench-member_rx_eco ci-bench-realigner_eco
 CI_JOBS ?= 3
 CI_SIGNOFF_CORES ?= $(shell nproc)
 CI_RESULTS := $(BUILD)/ci/results
@@ -43,6 +44,10 @@ CI_AFTER_synth-realigner := ci-model
 CI_AFTER_ci-function-realigner := ci-function-member_rx
 CI_AFTER_ci-early-member_rx := ci-function-realigner
 CI_AFTER_ci-early-realigner := ci-early-member_rx
+CI_NEEDS_ci-bench-member_rx_eco := eco-src
+CI_NEEDS_ci-bench-realigner_eco := eco-src
+CI_AFTER_ci-bench-member_rx_eco := ci-early-realigner
+CI_AFTER_ci-bench-realigner_eco := ci-bench-member_rx_eco
 
 EARLY_INPUT_member_rx := $(BUILD)/member_rx/place/member_rx.def
 EARLY_INPUT_realigner := $(BUILD)/realigner/synth/realigner.v
@@ -113,6 +118,19 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	  fi; \
 	done; \
 	if [ $$runs -eq 0 ]; then echo "FAIL trace: no bench run logs under $(BUILD)/signoff/ci_function_$*/bench"; status=1; fi; \
+	exit $$status
+
+# Bench of release 1.1: the patched RTL and benches (make eco-src) under their own configurations
+.PHONY: ci-bench-member_rx_eco ci-bench-realigner_eco
+ci-bench-member_rx_eco ci-bench-realigner_eco: ci-bench-%:
+	@echo "signoff run signoff/$*.toml --only lock,design,bench -j $(CI_SIGNOFF_CORES) --out $(BUILD)/signoff/ci_bench_$*"
+	@rm -rf $(BUILD)/signoff/ci_bench_$*
+	@signoff run signoff/$*.toml --only lock,design,bench -j $(CI_SIGNOFF_CORES) \
+	    --out $(BUILD)/signoff/ci_bench_$* < /dev/null; \
+	status=$$?; \
+	verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    $(BUILD)/signoff/ci_bench_$*/report.json 2>/dev/null || echo none); \
+	case $$status,$$verdict in 0,PARTIAL|0,OPEN) ;; *) echo "FAIL sign-off of $*: verdict $$verdict, exit $$status"; status=1 ;; esac; \
 	exit $$status
 
 # Flow through placement of the partition, and equivalence of its last netlist
@@ -226,7 +244,8 @@ ECO_CHECK_VARS = BUILD=$(BUILD)/eco CHECKS_BUILD=$(BUILD)/eco/checks CHECK_LAYOU
 .PHONY: signoff signoff-runs signoff-checks
 signoff:
 	@failed=0; \
-	for step in back-end-member_rx back-end-realigner eco-member_rx eco-realigner; do \
+	for step in back-end-member_rx back-end-realigner eco-member_rx eco-realigner \
+	    equiv-eco-synth-member_rx equiv-eco-member_rx; do \
 	  echo "== $$step"; \
 	  if ! $(MAKE) --no-print-directory $$step; then failed=$$((failed + 1)); echo "signoff: $$step FAIL"; fi; \
 	done; \
