@@ -722,6 +722,14 @@ constant), and one run keeps the defaults.
        cycle after the release
    * - ``core_rst_n`` alone in mid-traffic
      - relock, a lane word in the first cycle after the release
+   * - each lane reset alone, released two lane words before, on and two words after the lane's
+       marker, with the other lanes placed so that the release splits the marker set
+     - no ``stat_deskew_error``, the lane relocks on the expected marker, deskew alignment and
+       ``beat_locked`` return within six frames (37.4 us) of the release
+   * - ``core_rst_n`` alone, released at every lane word from two before to two after a lane's
+       marker, with the marker set split in the same way
+     - no ``stat_deskew_error``, deskew alignment and ``beat_locked`` return within four frames
+       (24.9 us) of the release
    * - one lane's valid held low, and one lane's clock stopped
      - ``beat_locked`` clears after 32 cycles without a beat
    * - sustained workload
@@ -731,7 +739,16 @@ The scenarios are grouped into twelve runs of ``member_rx_tb``: ``scan``, ``work
 ``tolerance``, ``core_reset``, ``crc_errors``, ``clock_stop``, ``duplicate_lane``,
 ``tolerance_reverse``, ``valid_stop``, ``skew_beyond``, ``lane_reset`` and ``lane_lock_loss``
 (``+test=NAME``). The ``scan`` run holds ``scan_mode`` at 1 with ``test_clk`` at every clock root
-and checks that each reset acts on the next ``test_clk`` edge.
+and checks that each reset acts on the next ``test_clk`` edge. The releases next to the markers
+close the ``lane_reset`` run (12 lane releases) and the ``core_reset`` run (5 releases). For them
+the lane that a release is timed on follows the earliest lane by 6 words, and the other two
+lanes follow it by 4 and 8 more. After ``core_rst_n`` each lane takes the words that it sends from
+about the second edge after the release, so the earliest lane's marker is lost and the last two
+lanes' markers are caught at every offset. A lane reset lets the deskew start again about eight
+core cycles after the release, and the lane takes its marker in hunt only on the third edge after
+the release, so one word before the marker acts as the marker word and one word after as two
+after. The lane releases therefore take the offsets -2, 0 and +2, and the top's bench takes the
+others.
 
 .. list-table:: ``realigner_tb``
    :header-rows: 1
@@ -764,6 +781,12 @@ and checks that each reset acts on the next ``test_clk`` edge.
    * - each lane reset, ``core_rst_n`` and ``apb_presetn`` alone in mid-traffic, including
        ``apb_presetn`` after an odd and an even number of writes and 10 ns after a write
      - settings in force, relock, the first transfer after each release
+   * - ``core_rst_n`` and each of the sixteen lane resets alone, released next to the markers
+       with each member's lanes 0, 6, 10 and 14 words behind its earliest lane, and an APB read
+       in the first ``apb_clk`` cycle after each release
+     - no step of ``MEMBER_ERRORS``, deskew alignment and ``beat_locked`` of the member back
+       within six frames (37.4 us) of a lane release and four frames (24.9 us) of ``core_rst_n``,
+       the first read taken without a wait state
    * - ``core_rst_n`` overlapping ``apb_presetn`` in ten timings, after an odd and an even number
        of writes
      - ``PENDING`` clears, the old settings never return to force, the first access and a later
@@ -771,17 +794,30 @@ and checks that each reset acts on the next ``test_clk`` edge.
    * - APB register map
      - reset values, ``apb_pslverr`` and ``PENDING``
 
-The top's scenarios are grouped into ten runs of ``realigner_tb``: ``scan``, ``outside_band``,
+The top's scenarios are grouped into eleven runs of ``realigner_tb``: ``scan``, ``outside_band``,
 ``member_faults``, ``workload``, ``resets``, ``switching``, ``later_working``, ``later_protect``,
-``reset_meets_write`` and ``reset_overlap``. ``member_faults`` injects CRC, MFAS and marker faults and lane resets
+``reset_meets_write``, ``reset_overlap`` and ``release_at_markers`` (release 1.1). ``member_faults`` injects CRC, MFAS and marker faults and lane resets
 on single members and checks them through the member registers, and ``reset_meets_write``
 releases ``core_rst_n`` just before the APB edge that raises a settings transfer.
+``release_at_markers`` releases ``core_rst_n`` twice, timed on the member lane six words behind
+the earliest, and the members follow W0 by 0 to 3 words, so every offset from -2 to +2 words
+meets some member. It then resets every lane once, with the four members side by side and only
+one member releasing at each marker, so the first APB read after a release has the bus to itself.
 
 Some behaviour is not covered by the benches yet. The consistency of the fields within one status
 snapshot and an APB transfer during ``apb_presetn`` are not tested. A switch at beat 0 of a frame
 cannot be told from one at beat 1 at the output, because both groups carry the same markers. At the
 top the lanes of each member are skewed by whole words only, and sub-word lane skew is covered
-by the partition's bench.
+by the partition's bench. The top releases each lane once, so each lane position meets four of
+the five offsets from its marker, and the release splits the marker set reliably only for the
+two middle lanes of a member's skew. Its recovery times are read from status snapshots, which can
+be 2 us old. The partition's bench times the recovery at the ports.
+
+On release 1.0 the releases of ``core_rst_n`` next to the markers count one deskew error at every
+offset, in both benches. The lane releases count none on release 1.0 either: the released lane
+reads as not locked until it relocks, and it delivers its confirming marker together with its
+lock, so no split set is seen with all four lanes locked. The settling rule covers that case all
+the same.
 
 Short scripts of our own cover what the sign-off command does not: a scan shift simulation through
 every chain of every level, a four-state simulation in which no control output is unknown after
