@@ -175,3 +175,95 @@ path (about 289 of 470 ps), the ``core_clk`` insertion (about 561 ps with OCV), 
        request, and ignores request edges from then until both toggles agree after the reset.
      - ``realigner_tb``: ``apb_presetn`` 10 ns after a settings write, with the settings in force
        unchanged.
+
+Release 1.1 change
+------------------
+
+The release 1.1 change (the settling rule of Lock and loss, so that a marker set split by a reset
+counts no deskew error) and its ECO plan were reviewed in the same way before any RTL was written,
+from the change and the plan alone. The review confirmed that the rule drops at most one marker set
+after each release or regain of lock, that a skew beyond the tolerance is counted from the next
+set, one frame later, that a duplicate lane number is counted at once, that a lane still hunting
+never counts, and that the recovery times of the Resets section hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A lane reset repeated every two to three frames hides a real skew error for good. Lane 0 is
+       20 words late and lane 2 is reset every 12.46 us. Lane 2 relocks at the next set, which
+       is the first with all four lanes locked and is dropped, and the next reset comes before
+       the set after it. Release 1.0 counts one error a period, release 1.1 none.
+     - medium
+     - Kept as a limit of the one-register rule, and stated in the Interface page (Lock and
+       loss). The member then shows as not deskew aligned and ``beat_locked`` stays low.
+     - No test. The limit is stated, not removed.
+   * - E2
+     - A sweep of the port release by two words either side of the markers does not land on the
+       split. The FIFO write side reopens 4 to 5 words after ``core_rst_n`` is released, and a
+       lane reset splits a set only at the lane's relock, one or two frames later.
+     - medium
+     - Each release is timed on a lane six words behind the earliest, with the two other lanes
+       four and eight words further back, so the earliest lane's marker is lost and the last two
+       are caught at every offset. Lane releases split no set on release 1.0 either, since the
+       lane delivers its confirming marker with its lock; the Specification says so.
+     - ``realigner_tb`` run ``release_at_markers``, which fails on release 1.0; ``member_rx_tb``
+       runs ``core_reset`` (fails on release 1.0) and ``lane_reset``.
+   * - E3
+     - The new logic is tested only at the top, so mutants of it survive in the partition's
+       mutant run, and a check that expects a skew error at the first set after a reset sees it
+       one frame later.
+     - medium
+     - The partition bench releases ``core_rst_n`` at every offset and each lane at two words
+       before, on and two words after its marker, with a split set, and checks that no error is
+       counted and that recovery stays within the bound. ``skew_beyond`` still expects the count
+       of a skew beyond the tolerance, and passes on the patched RTL.
+     - ``member_rx_tb`` runs ``core_reset``, ``lane_reset`` and ``skew_beyond``, and the
+       partition's mutants on the patched RTL.
+   * - E4
+     - Eighty-five releases of up to six frames each do not fit the 40 s that all runs of a
+       bench may take together.
+     - low
+     - The four members are released side by side at the top, and the sweeps of each lane stand
+       in the partition bench.
+     - The bench times in the ECO's run record.
+   * - E5
+     - The plan does not say how scan treats the changed and the new register. A replaced error
+       flop would cut its chain, and a new flop left off the chains leaves its logic untested.
+     - medium
+     - The error flop keeps its cell, place and scan wiring and takes only a new D net. The new
+       flop is a scan flop, stitched into the same chain just ahead of the error flop, on its
+       clock leaf, and the chain record grows by one. Integration regenerates the test patterns.
+     - Scan shift simulation through every chain of the mended layouts; equivalence in
+       functional mode.
+   * - E6
+     - The plan ties the new flop to no clock leaf, reset branch or cut points, so the number of
+       cells added has no basis, and a distant leaf could break hold on the short path into the
+       error flop.
+     - medium
+     - The new flop takes the error flop's clock net. The cones come from the patched synthesis,
+       cut at register outputs and ports, and their size (76 cells and one flop) sets the goals
+       before the ECO runs.
+     - Sign-off slack in both modes at every corner, and the clock tree check of the mended
+       layouts.
+   * - E7
+     - A goal of no more than 5 ps below release 1.0 could pass a path that goes from +3 ps to
+       -2 ps.
+     - low
+     - The ECO configurations include each level's locked limits unchanged, so no slack may be
+       negative; the 5 ps goals come on top.
+     - Sign-off of both levels of release 1.1.
+   * - E8
+     - The plan reruns only the top's timing. The top's GDS and the partition inside it change,
+       and CI would never run the patched RTL.
+     - low
+     - Both levels of release 1.1 get a whole sign-off run, with DRC, LVS, IR drop, equivalence
+       and the benches, and CI runs the benches of the patched RTL.
+     - ``make signoff``; ``make ci`` steps ``ci-bench-member_rx_eco`` and
+       ``ci-bench-realigner_eco``.
