@@ -13,6 +13,45 @@ power) are taken from the layouts of release 1.0, in which the partition's layou
 commit e79f91d, and each is marked with its layout. They will move a little with every new build
 of the views.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the partition: a marker set that a reset splits no longer counts
+a deskew error (the settling rule in the Interface page, Lock and loss). It was made as an ECO on
+release 1.0's routed partition, so the top's own layout did not change at all. The ECO added 77
+cells (one flop and 76 gates) in free sites, removed two gates that no longer drove anything,
+moved no other cell and rerouted 130 of the partition's nets. The new flop is a scan flop, stitched
+into chain 7 of each partition just ahead of the deskew error flop.
+
+What chip integration takes again for release 1.1, from ``build/eco/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.1 against release 1.0
+   * - ``member_rx`` GDS, netlists, SPEF
+     - new, for all four copies
+   * - ``member_rx`` Liberty (SS, TT, FF, both modes)
+     - new files; the arcs at the pins are those of release 1.0 within a few ps
+   * - ``member_rx`` LEF abstract
+     - unchanged, bit for bit
+   * - ``realigner`` GDS
+     - new, since it holds the mended partition
+   * - ``realigner`` DEF, netlists, LEF abstract
+     - unchanged, bit for bit (DEF and netlists compared by the build)
+   * - ``realigner`` Liberty, SPEF and SDC
+     - written again from the same layout with the mended partition's views
+   * - scan chains
+     - chain 7 of each partition (``scan_in[7]`` to ``scan_out[7]`` of ``member_rx``, so bits 15,
+       23, 31 and 39 at the top) has 715 flops in place of 714; test patterns must be made again
+   * - ``MEMBER_ERRORS`` [31:16]
+     - no step for a marker set split by a ``core_rst_n`` or lane reset release
+
+The chip's timing, DRC and LVS runs must be repeated with the new views. The rest of this page
+gives release 1.0's figures, which release 1.1 keeps within the ECO's goals (no slack more than
+5 ps lower in any mode at any corner) unless a figure says otherwise.
+
 Hand-off views
 --------------
 
@@ -581,8 +620,8 @@ every chain ends on a ``core_clk`` flop.
      - 714 each
      - 265 of lane 2's tree, a lockup latch, 449 of ``core_clk``
    * - 6, 7
-     - 714 each
-     - 265 of lane 3's tree, a lockup latch, 449 of ``core_clk``
+     - 714 each (chain 7: 715 in release 1.1)
+     - 265 of lane 3's tree, a lockup latch, 449 of ``core_clk`` (450 in chain 7 of release 1.1)
 
 .. list-table:: ``realigner`` chains (top layout of release 1.0)
    :header-rows: 1
@@ -609,7 +648,8 @@ every chain ends on a ``core_clk`` flop.
 
 Each chain stays inside its level. The top's own chains hold only the top's 6,736 flops, and bits
 8 to 39 pass from the top's ports to the partition pins through buffers and repeaters alone. The
-partitions hold 5,713 flops each. The longest chain has 842 flops, so one load takes 8.42 us at
+partitions hold 5,713 flops each in release 1.0, and 5,714 in release 1.1, whose chain 7 has
+715. The longest chain has 842 flops, so one load takes 8.42 us at
 100 MHz. The scan shift simulation of each level shifts a pattern through every chain and checks
 it at ``scan_out``. The ``shift`` constraints time every register path on ``test_clk`` at 100 MHz
 with ``scan_en`` at either value, so a slow capture cycle is timed too. No at-speed capture mode

@@ -357,6 +357,24 @@ counted as sign-off counts it: cells, taps and macros over the core. All runs us
      - 0
      - 0
      - 35,039 cells, util 66.0%
+   * - :doc:`eco_release_1_1` partition
+     - member_rx
+     - ECO, final views, GDS
+     - +223.5 / 0
+     - +371.5
+     - +13.3
+     - no global route
+     - 0
+     - 23,324 cells, util 62.4%; 77 cells added, 2 removed, 130 nets rerouted
+   * - :doc:`eco_release_1_1` top
+     - realigner
+     - final views, GDS
+     - +19.1 / 0
+     - +479.3
+     - +12.1
+     - not routed again
+     - 0
+     - run G's layout with the mended partition
 
 The placement pass rows were the layouts of the placement pass, from the netlists of that
 synthesis. The top's rows before them used earlier netlists of the same RTL, which was still
@@ -371,7 +389,8 @@ a71f07a). The ``routed 1`` rows had the partition's first outline, 64.5% used on
 back-end runs used eight threads. Runs A to G of the top (closure of the shift timing, hold cells
 and setup margin) sit on the partition's layout of commit e79f91d, and run G is the present top.
 Sign-off's own readings of those layouts are in :doc:`shift_timing_closure` and
-:doc:`signoff_closure`.
+:doc:`signoff_closure`. The two ``eco_release_1_1`` rows are release 1.1, the ECO on the
+partition of release 1.0 and the top's unchanged layout with it.
 
 .. toctree::
    :maxdepth: 1
@@ -396,3 +415,4 @@ Sign-off's own readings of those layouts are in :doc:`shift_timing_closure` and
    view_check
    mutant_survivors
    signoff_closure
+   eco_release_1_1

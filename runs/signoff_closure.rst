@@ -48,6 +48,12 @@ check on the partition's PASS among them. The top's goals hold: die area 81,968 
 and output 223.65 Gb/s. Its clock skew at port registers reads 107.0 ps against the partition's
 57.3 ps, both inside the command's own bars.
 
+The equivalence checks proved both final netlists equal to their synthesis. The partition's RTL
+check proved 229 of 229 outputs and 5,635 of 5,713 registers' next states equal to the RTL, all
+but 78 of its 17,368 compare points. Those 78 are the CRC partial sums of ``u_oh_extract``
+(``u_oh_extract.partial``), which rest on 64 random runs of 20,000 cycles with no difference, not
+on a proof. The top's RTL check proved every output and every register's next state (6,737).
+
 DRC ran on the windows that sign-off samples (36 of the partition's 77, 170 of the top's 850), and
 markers of rules that stock ASAP7 blocks break too are not judged. ASAP7 has no LVS deck, so lvs
 traces the GDS's metal and vias to the cells' pins and extracts no device.
