@@ -787,6 +787,14 @@ others.
      - no step of ``MEMBER_ERRORS``, deskew alignment and ``beat_locked`` of the member back
        within six frames (37.4 us) of a lane release and four frames (24.9 us) of ``core_rst_n``,
        the first read taken without a wait state
+   * - ``core_rst_n`` asserted 2.1 ns before P0's lane 3 sends its marker, with that lane held
+       back until it follows P0's earliest lane by 24 words, so the member loses the whole marker
+       set of that frame
+     - ``MEMBER_ERRORS`` of P0 read half a frame after each of the next three markers: no count
+       for the lost set, one for the first set after the release, two for the set after it, and
+       no count at the other members. Every set overflows twice at this skew (the earliest
+       lane's marker waits for lane 3's, and lane 3's marker then waits alone), and the first of
+       these after the release is the one that the settling rule drops
    * - ``core_rst_n`` overlapping ``apb_presetn`` in ten timings, after an odd and an even number
        of writes
      - ``PENDING`` clears, the old settings never return to force, the first access and a later
@@ -803,6 +811,9 @@ releases ``core_rst_n`` just before the APB edge that raises a settings transfer
 the earliest, and the members follow W0 by 0 to 3 words, so every offset from -2 to +2 words
 meets some member. It then resets every lane once, with the four members side by side and only
 one member releasing at each marker, so the first APB read after a release has the bus to itself.
+``release_at_markers`` ends with ``core_rst_n`` across a marker of P0 with its lanes skewed beyond
+the tolerance, which checks that the overflow dropped after the release is the first one of the
+next marker set and that every later overflow is counted.
 
 Some behaviour is not covered by the benches yet. The consistency of the fields within one status
 snapshot and an APB transfer during ``apb_presetn`` are not tested. A switch at beat 0 of a frame

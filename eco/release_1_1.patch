@@ -304,7 +304,7 @@
        lane_enable[n] = 1'b1;
      end
      wait_ns(20.0);
-@@ -2041,6 +2044,266 @@
+@@ -2041,6 +2044,350 @@
      end
    endtask
  
@@ -530,9 +530,92 @@
 +    end
 +  endtask
 +
++  // A skew beyond the tolerance across core_rst_n
++  //
++  // P0's lane 3 (lane 11) is held back until it follows the earliest lane of P0 (lane 10) by 24
++  // words, and core_rst_n is asserted 2.1 ns before lane 11 sends its marker, so P0 loses its whole
++  // marker set and is still settling at the next one. Each frame then overflows twice: lane 10's
++  // marker waits too long for lane 11's, and lane 11's marker, which arrives after that restart,
++  // waits alone. The first of these after the release is dropped and every later one is counted.
++  localparam int SKEW_LANE = 11;
++  localparam int SKEW_EARLIEST = 10;
++  localparam int SKEW_HOLD_WORDS = 18;
++  localparam int SKEW_WORDS = 24;
++  localparam int SKEW_OVERFLOWS = 2;
++
++  task automatic skew_across_core_reset();
++    logic [31:0] value;
++    int counts [3];
++    int marker;
++    int skew;
++    string what;
++
++    // lane 11 held back
++    stim($sformatf("kind=valid_stop lane=%0d words=%0d", SKEW_LANE, SKEW_HOLD_WORDS));
++    @(posedge lane_clk[SKEW_LANE]);
++    lane_valid_enable[SKEW_LANE] = 1'b0;
++    repeat (SKEW_HOLD_WORDS) @(posedge lane_clk[SKEW_LANE]);
++    lane_valid_enable[SKEW_LANE] = 1'b1;
++    wait_ns(100.0);
++    skew = distance(lane_position[SKEW_EARLIEST], lane_position[SKEW_LANE]);
++    if (skew < SKEW_WORDS - 1 || skew > SKEW_WORDS + 1) begin
++      fail($sformatf("lane %0d follows lane %0d by %0d words, not %0d", SKEW_LANE, SKEW_EARLIEST, skew, SKEW_WORDS));
++    end
++
++    // core_rst_n asserted 2.1 ns before lane 11's marker and released after it
++    marker = wrap(longint'((lane_position[SKEW_LANE] + 300) / FRAME_BEATS + 1) * FRAME_BEATS);
++    what = $sformatf("after core_rst_n across the marker at %0d with P0's lanes %0d words apart", marker,
++                     SKEW_WORDS);
++    wait_lane(SKEW_LANE, wrap(longint'(marker) - 40));
++    do begin
++      @(negedge lane_clk[SKEW_LANE]);
++    end while (lane_position[SKEW_LANE] != wrap(longint'(marker) - 3));
++    #0.75;
++    core_rst_n = 1'b0;
++    stim("kind=reset domain=core value=0");
++    cycles(4);
++    monitor_on = 1'b0;
++    cycles(12);
++    core_rst_n = 1'b1;
++    stim("kind=reset domain=core value=1");
++    have_last = 1'b0;
++    pending_marker = 1'b0;
++    output_group = 0;
++    monitor_on = 1'b1;
++
++    // P0's deskew error count half a frame after each of lane 11's markers, which is more than a
++    // snapshot age after the overflows and ahead of the next marker set
++    for (int frame = 0; frame < 3; frame++) begin
++      wait_lane(SKEW_LANE, wrap(longint'(marker) + frame * FRAME_BEATS + FRAME_BEATS / 2));
++      apb_read(12'(MEMBER_ERRORS_ADDRESS + 32 * (SKEW_LANE / 4)), value);
++      counts[frame] = int'(value[31:16]);
++      trace($sformatf("kind=status member=P0 deskew_errors=%0d frame=%0d", counts[frame], frame));
++    end
++    if (counts[0] != 0) begin
++      fail($sformatf("P0 counted %0d deskew errors for the marker set lost in core_rst_n, %s", counts[0], what));
++    end
++    if (counts[1] != SKEW_OVERFLOWS - 1) begin
++      fail($sformatf("P0 counted %0d deskew errors at its first marker set, not %0d, %s", counts[1],
++                     SKEW_OVERFLOWS - 1, what));
++    end
++    if (counts[2] - counts[1] != SKEW_OVERFLOWS) begin
++      fail($sformatf("P0 counted %0d deskew errors at its second marker set, not %0d, %s", counts[2] - counts[1],
++                     SKEW_OVERFLOWS, what));
++    end
++    for (int member = 0; member < 4; member++) begin
++      if (member != SKEW_LANE / 4) begin
++        apb_read(12'(MEMBER_ERRORS_ADDRESS + 32 * member), value);
++        if (value != 0) begin
++          fail($sformatf("MEMBER_ERRORS of %s is 0x%08h, %s", MEMBER_NAME[member], value, what));
++        end
++      end
++    end
++  endtask
++
 +  // core_rst_n at two markers, which puts it at every offset in some member, then the sixteen lane
-+  // resets with the members side by side. The first core_rst_n comes as soon as every lane is
-+  // locked and the members are aligned, ahead of frame lock.
++  // resets with the members side by side, and last a core_rst_n with P0 skewed beyond the
++  // tolerance. The first core_rst_n comes as soon as every lane is locked and the members are
++  // aligned, ahead of frame lock.
 +  task automatic run_release_at_markers();
 +    real delay [4];
 +    logic [31:0] value;
@@ -566,12 +649,13 @@
 +      member_lane_releases(3, first_marker);
 +    join
 +    check_member_status();
++    skew_across_core_reset();
 +  endtask
 +
    // Scan mode with scan_en low: test_clk drives both clock roots of the top and every root of the
    // partitions, and the reset synchronizers are bypassed, so a reset acts and lets go on the next
    // test_clk edge. The APB requester runs on test_clk, and no lane is driven.
-@@ -2118,7 +2381,7 @@
+@@ -2118,7 +2465,7 @@
    // Watchdog
    initial begin
      #1;
@@ -580,7 +664,7 @@
      fail("watchdog: the run did not finish");
      finish_run();
    end
-@@ -2162,6 +2425,8 @@
+@@ -2162,6 +2509,8 @@
        core_period_ns = 1.0;
      end
      seed_random(seed);
@@ -589,7 +673,7 @@
      scan_mode = test_name == "scan";
      functional_clocks_on = test_name != "scan";
      $display("SCENARIO run=%s seed=%0d", test_name, seed);
-@@ -2177,6 +2442,7 @@
+@@ -2177,6 +2526,7 @@
        "scan": run_scan();
        "reset_meets_write": run_reset_meets_write();
        "reset_overlap": run_reset_overlap();

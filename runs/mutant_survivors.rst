@@ -57,3 +57,36 @@ The top's sample of mutants changed with its RTL, so its counts are not of the s
 Coverage stays at 99.5% of lines and 99.3% of branches in the partition and 98.2% and 96.6% at
 the top. The ten bench runs of the top take 19.1 s of simulation and the partition's twelve
 15.9 s, inside the 40 s that the architecture allows.
+
+Release 1.1
+-----------
+
+The whole sign-off runs of release 1.1 (:doc:`eco_release_1_1`) drew their mutants from the
+patched RTL. The partition caught 30 of 30 and 19 of 20, with the ``found_valid`` reset of
+``lane_align`` as its survivor again (argued above). The top caught 27 of 30 and 18 of 20. Four
+survivors were those above, and one was new:
+
+``lane_fifo``: ``core_request`` stuck at 0 in P0's lane 3 (control, number 104)
+   The mutant is the one that ``resets`` caught in release 1.0. The lane FIFO's core side no
+   longer asks the lane side to hold its writes during ``core_rst_n``, so the FIFO keeps the
+   marker that P0's latest lane sends during the reset. In release 1.0 that stale marker split
+   the next set and counted a deskew error. In release 1.1 the settling rule drops that overflow,
+   so no port showed the fault. The mutant still moves which overflow the rule drops: with the
+   stale marker the dropped one is the split, and without it the first real overflow after the
+   release. ``release_at_markers`` now ends with ``core_rst_n`` across a marker of P0 with P0's
+   lanes 24 words apart, beyond the tolerance, and reads ``MEMBER_ERRORS`` after each of the next
+   three markers. The correct RTL reads 0, 1 and 3 (every set overflows twice at that skew, and
+   the first overflow after the release is dropped). A copy of the patched RTL with the mutant in
+   P0's lane 3 alone read 2 and 4 and failed::
+
+       TRACE t=208786.3 kind=status member=P0 deskew_errors=2 frame=1
+       TRACE t=215016.3 kind=status member=P0 deskew_errors=4 frame=2
+       BENCH FAIL t=215016.3 P0 counted 2 deskew errors at its first marker set, not 1, after
+         core_rst_n across the marker at 146880 with P0's lanes 24 words apart
+
+   The check is tied to that lane being the late one: the same fault in a lane that is not late
+   at that reset would still pass. The lane FIFO's own assertion ``a_no_overflow`` fires on the
+   mutant in plain simulation, but the mutant check runs without the RTL's assertions.
+
+This shows a cost of the settling rule: one fault that split a set after a reset used to count at
+once, and now shows only through which overflow is dropped.
