@@ -1,6 +1,7 @@
 # Release 1.1: functional ECO on release 1.0's routed layouts (gatesyn, laypnr, KLayout)
 #
-# make eco-src          patched copy of the RTL and benches in build/eco/src
+# make eco-src          patched copy of the RTL and benches in build/eco/src, and the patch's RTL
+#                       part alone in build/eco/rtl.patch, for checks that copy the RTL only
 # make eco-member_rx    patched synthesis, the cones, the ECO stage, final views, GDS
 # make eco-realigner    the top's unchanged layout timed again with the mended partition, and its GDS
 #
@@ -38,7 +39,13 @@ eco-src:
 	  cmp -s $$file ../src/$$file || cp $$file ../src/$$file; \
 	done
 	@rm -rf $(ECO_SRC).new
-	@echo "eco: $(ECO_PATCH) applied to a copy in $(ECO_SRC)"
+	@for file in rtl/*.sv; do \
+	  diff -u --label $$file --label $$file $$file $(ECO_SRC)/$$file; \
+	  [ $$? -le 1 ] || exit 1; \
+	done > $(ECO_BUILD)/rtl.patch.new
+	@cmp -s $(ECO_BUILD)/rtl.patch.new $(ECO_BUILD)/rtl.patch || mv $(ECO_BUILD)/rtl.patch.new $(ECO_BUILD)/rtl.patch
+	@rm -f $(ECO_BUILD)/rtl.patch.new
+	@echo "eco: $(ECO_PATCH) applied to a copy in $(ECO_SRC), its RTL part in $(ECO_BUILD)/rtl.patch"
 
 # Synthesis of the patched partition, with the script and constraints of release 1.0
 eco-synth-member_rx: $(ECO_BUILD)/member_rx/synth/member_rx.v
