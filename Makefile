@@ -239,7 +239,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := $(LEVELS) $(addsuffix _eco,$(LEVELS))
 # The own checks and hand-off of release 1.1, pointed at its build folder
 ECO_CHECK_VARS = BUILD=$(BUILD)/eco CHECKS_BUILD=$(BUILD)/eco/checks CHECK_LAYOUT_BUILD=$(BUILD)/eco \
-	FOUR_STATE_PATCH=eco/release_1_1.patch HANDOFF_BUILD=$(BUILD)/eco
+	FOUR_STATE_PATCH=$(BUILD)/eco/rtl.patch HANDOFF_BUILD=$(BUILD)/eco
 
 .PHONY: signoff signoff-runs signoff-checks
 signoff:
