@@ -188,3 +188,70 @@ more than 1.5 ps, and it sits on a path that the rerouted clock leaf feeds. The 
 of 30 and 19 of 20, as in release 1.0, and the survivor is in ``lane_align``, not in the new
 logic. Coverage is 99.5% of lines and 99.3% of branches, power 8.57 mW (8.56 mW in release 1.0)
 and IR drop 0.21%.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/realigner_eco.toml --record`` on release 1.0's top with the mended partition
+passed every check but two, in 20 min::
+
+    ERROR frozen       0 of 1 items passed, 71 s
+            error run: frozen.start is the final layout itself
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR goals        14 of 17 items passed, 0 s
+            error cells_added: this run measured no figure cells_added; ...
+    SIGNOFF FAIL realigner_eco (not signed off): 28 passed; failed: frozen, goals; ...
+
+The top's final DEF of release 1.1 is release 1.0's, byte for byte, as the ECO requires, and the
+command refuses a start that equals the final layout. A probe run of the frozen check alone, with
+a start that differed from release 1.0's DEF by one comment line, passed all 24 items with no
+change, so the refusal is a comparison of the files' bytes, not of the layouts. The goals on
+cells added, moved and rerouted take their figures from that check and had none. These four items
+stand in ``signoff/pending`` as ``tool:`` rows. What stands in for them is the build's own check:
+``make eco-realigner`` writes the top's DEF and both netlists again from release 1.0's database
+with the mended partition's views and stops unless all three equal release 1.0's.
+
+Every other figure of the top equals release 1.0's: setup +33.2 ps and hold +10.1 ps, shift setup
++1.49 ns, IR drop 0.53%, power 135.7 mW (an estimate, on the SRAM's typical view). The top's
+mutants caught 27 of 30 and 18 of 20. The new survivor, the lane FIFO's reset request in P0's
+lane 3, got a test (:doc:`mutant_survivors`). The levels check passed on the partition's PASS.
+
+Our own checks on release 1.1's layouts passed all nine: the four-state runs, the scan shift of
+every chain (chain 7 of the partition now 715 flops), the floorplan targets, the Gray buses, the
+clock trees, flat timing (+23.3 ps setup, +12.1 ps hold) and the SLVT share. The hand-off of
+release 1.1 built 42 files, and the check of the views passed within 4.7 ps with the one
+explained class, as for release 1.0.
+
+Release run
+-----------
+
+``make signoff`` on a fresh clone of commit 9d1b0b1, with an empty build folder, beside ../shared
+so that the lock check ran, took 125 min 42 s: release 1.0 at both levels to GDS, the ECO of release
+1.1 and its equivalence proofs, then the sign-off command on the partitions of both releases side
+by side and on the tops side by side, beside our own checks, the hand-off and the check of the
+views of both releases. Release 1.0's GDS files came out bit for bit those of its own release run
+(md5 1ff47d6a... partition, 7e2f086a... top), and release 1.1's those of the trial build
+(613e656e... partition, ca2ea467... top)::
+
+    eco: eco/release_1_1.patch applied to a copy in build/eco/src, its RTL part in build/eco/rtl.patch
+    eco: abstract LEF equal to release 1.0's
+    eco: the top's DEF and netlists equal release 1.0's
+    SIGNOFF PASS member_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS member_rx_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS realigner: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN realigner_eco (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
+    own-checks: 9 passed, 0 failed
+    handoff: 42 files in build/handoff, listed in build/handoff/MANIFEST.tsv, from commit 9d1b0b1dc016d46ba271d662dcd4314ae89201a3
+    own-checks: 9 passed, 0 failed
+    handoff: 42 files in build/eco/handoff, listed in build/eco/handoff/MANIFEST.tsv, from commit 9d1b0b1dc016d46ba271d662dcd4314ae89201a3
+    signoff: 0 steps failed
+
+The check of the views passed for both releases, within 4.7 ps and the one explained class. The
+ECO's own share was small (its stages and equivalence proofs about 5 min), but the run took longer
+than release 1.0's 67 min because the branch of our own checks ran both releases' checks one after
+the other, about 100 min beside the sign-off runs, and set the end.
+
+A first release run, on commit 15acd49, gave the same four verdicts and passed release 1.0's own
+checks and hand-off, but both four-state runs of release 1.1 failed: the check copies only the
+RTL, and the whole ECO patch, bench hunks included, found no bench file to patch. The check now
+takes the RTL part of the patch alone (commit cf273d1), and that run was stopped.

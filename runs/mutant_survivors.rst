@@ -88,5 +88,8 @@ survivors were those above, and one was new:
    at that reset would still pass. The lane FIFO's own assertion ``a_no_overflow`` fires on the
    mutant in plain simulation, but the mutant check runs without the RTL's assertions.
 
+In the release runs of :doc:`eco_release_1_1` the top caught 27 of 30 and 19 of 20 (one more
+proved equivalent), with this mutant caught by ``release_at_markers``.
+
 This shows a cost of the settling rule: one fault that split a set after a reset used to count at
 once, and now shows only through which overflow is dropped.

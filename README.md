@@ -15,7 +15,7 @@ is `realigner`.
 | release | commit | what it is | sign-off |
 |---|---|---|---|
 | 1.0 | ed83ef5 (tag `v1.0`) | both levels built from RTL to GDS | SIGNOFF PASS at both levels with the release bars, on a fresh clone (runs/signoff_closure.rst) |
-| 1.1 | see below (tag `v1.1`) | release 1.0 with a functional ECO of the partition: a marker set split by a reset counts no deskew error | SIGNOFF PASS at both levels in whole runs (runs/eco_release_1_1.rst) |
+| 1.1 | 9d1b0b1 (tag `v1.1`) | release 1.0 with a functional ECO of the partition: a marker set split by a reset counts no deskew error | partition SIGNOFF PASS; top SIGNOFF OPEN on one check that the command can't run on an unchanged layout, all other 29 checks passed (runs/eco_release_1_1.rst) |
 
 Release 1.1 adds the settling rule of the Interface page (Lock and loss). On release 1.0 a
 `core_rst_n` released while a member's lanes pass their markers counts one deskew error, which
@@ -34,8 +34,10 @@ the end of an APB reset (commit 2f581ef, after the bench run `reset_overlap` fai
 
 ## Targets and results of release 1.1
 
-Figures come from the whole sign-off runs of release 1.1 at both levels and from our own checks
-on its layouts (runs/eco_release_1_1.rst). Timing is at the SS corner (0.63 V, 100 C) with 5% OCV,
+Figures come from the release run, `make signoff` on a fresh clone of commit 9d1b0b1, which
+rebuilt release 1.0 (both GDS files bit for bit as at its release) and release 1.1, signed off all
+four levels and ran our own checks, the hand-off and the view check of both releases in 125 min 42 s
+(runs/eco_release_1_1.rst). Timing is at the SS corner (0.63 V, 100 C) with 5% OCV,
 and hold also at FF. The SRAM view is typical only, so every figure that rests on it is an
 estimate. Every run of the flow is in [runs/README.rst](runs/README.rst).
 
@@ -44,28 +46,28 @@ estimate. Every run of the flow is in [runs/README.rst](runs/README.rst).
 | member throughput (partition workload run) | 111.7 Gb/s or more | 111.81 Gb/s | met |
 | output throughput (top workload run) | 223.4 Gb/s or more | 223.65 Gb/s | met |
 | partition bench, coverage | all runs pass, 90% of lines and branches | 12 of 12 runs, 99.5% lines, 99.3% branches | met |
-| top bench, coverage | all runs pass, 90% of lines and branches | 11 of 11 runs, 98.2% lines, 96.6% branches | met |
+| top bench, coverage | all runs pass, 90% of lines and branches | 11 of 11 runs, 98.4% lines, 96.9% branches | met |
 | partition mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | met |
-| top mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | met |
+| top mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | met |
 | partition size (logic cells) | at most 1.5 x 52,000 | 20,288 synthesized at `DESKEW_DEPTH` 16 | met |
 | top size, own logic | at most 1.5 x 32,000 | 16,946 | met |
 | partition setup and hold, both modes, SS/TT/FF | no negative slack | setup +230.3 ps (func, SS), hold +13.0 ps (shift, FF) | met |
 | top setup and hold | no negative slack | setup +33.2 ps (func, SS), hold +10.1 ps (FF); shift setup +1.49 ns | met |
 | ECO against release 1.0, each mode and corner | no slack more than 5 ps lower | partition: worst loss 4.8 ps (setup, func, FF); top: no figure moved | met |
 | ECO, partition | at most 77 cells added, none moved, at most 134 nets rerouted | 77 added, 2 dead gates removed, 0 moved, 130 rerouted | met |
-| ECO, top | nothing added, moved or rerouted; netlist, placement, clock tree, pins, outline and wiring frozen | nothing changed | met |
+| ECO, top | nothing added, moved or rerouted; netlist, placement, clock tree, pins, outline and wiring frozen | DEF and netlists equal release 1.0's byte for byte (the build's own comparison); sign-off's frozen check refuses an unchanged layout | open (`tool:` row) |
 | flat timing across both levels | no negative slack | setup +23.3 ps (func, SS), hold +12.1 ps (FF, both modes) | met |
 | top timed with the partition's models against the flat run | within 10 ps, or explained | within 4.7 ps, one class explained | met |
 | core_clk skew, insertion over both levels | 100 ps, 595 ps | 61.1 ps, 435.5 ps (SS); 44.6 ps, 288.1 ps (FF) | met |
 | lane clocks skew, insertion | 80 ps, 350 ps | 41.5 ps, 173.2 ps (SS); 27.3 ps, 107.9 ps (FF) | met |
 | Gray pointer buses, end to end and skew, both modes | 800 ps, 200 ps | 240.6 ps, 23.4 ps (SS); 113.4 ps, 7.9 ps (FF) | met |
-| 0.80% partition, 6.30% top share | 25% at each level | 0.80% partition, 6.30% top | met |
+| SLVT share | 25% at each level | 0.80% partition, 6.30% top | met |
 | partition utilization | 62% | 62.4% on the final layout | met |
 | outline (locked goal) | 6,363 um2 partition, 81,969 um2 top | 6,362.6 um2, 81,968 um2 | met |
 | static IR drop | 0.3% partition, 1.7% top | 0.21% partition, 0.53% top | met |
 | power (estimate) | none | partition 8.57 mW (release 1.0: 8.56 mW); top 135.7 mW (release 1.0: 135.7 mW) | reported |
 | DRC, LVS, routing | no marker | clean at both levels, on the deck's sampled windows | met |
-| sign-off verdict | SIGNOFF PASS at both levels | PASS at both levels | met |
+| sign-off verdict | SIGNOFF PASS at both levels | partition PASS; top OPEN on the frozen check and the three goals that take its figures, all `tool:` rows in `signoff/pending` | open |
 
 Power is sign-off's figure on each level's workload run at SS, from activity without cell delays,
 so glitch power is left out. The top's figure counts each partition with its own run's power and
@@ -86,7 +88,8 @@ from `make handoff` and `make handoff BUILD=build/eco ...` (as `make signoff` ru
 abstract, netlists, Liberty per corner with the arcs of both modes, SPEF per corner, SDC per mode
 and corner, the clock-tree and Gray-bus reports and a manifest, for both levels. The notes for
 chip integration, with what release 1.1 changes, are in
-[doc/integration.rst](doc/integration.rst).
+[doc/integration.rst](doc/integration.rst). CI (`.ci/run`, which runs `make ci`) passed all 13
+steps on a clean clone of commit 9d1b0b1 with an empty HOME in 13 min 59 s, beside the release run.
 
 ## Using the repository
 
@@ -131,6 +134,17 @@ Python 3 with pytest and NumPy, and the ASAP7 platform of OpenROAD-flow-scripts 
 
 ## Open points
 
+- Release 1.1's top is not signed off: it is SIGNOFF OPEN on four `tool:` rows. Its layout is
+  release 1.0's byte for byte, as the ECO requires, and sign-off's frozen check refuses a start
+  equal to the final layout, so the check and the three ECO goals that take its figures (cells
+  added, moved, nets rerouted) have no result. A probe with a start that differed by one DEF
+  comment line passed all 24 frozen items. `make eco-realigner` compares the top's DEF and both
+  netlists with release 1.0's and stops on any difference, which stands in. Every other check of
+  the top passed.
+- The settling rule of release 1.1 also hides a fault that splits a marker set after a reset: the
+  lane FIFO reset request stuck at 0, which release 1.0's bench caught by its deskew count, now
+  shows only through which overflow the rule drops, and the bench catches it only in the lane
+  that is late at that reset (runs/mutant_survivors.rst).
 - Setup at the top is limited by logic depth in the DPLL and the fill monitor, whose capturing
   registers sit on a branch of the `core_clk` tree about 90 ps earlier than the registers that
   launch into them (+23.3 ps flat, runs/realigner_worst_paths.rst). Hold keeps 10.1 ps in the
