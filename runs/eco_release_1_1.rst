@@ -225,8 +225,8 @@ explained class, as for release 1.0.
 Release run
 -----------
 
-``make signoff`` on a fresh clone of commit 9d1b0b1, with an empty build folder, beside ../shared
-so that the lock check ran, took 125 min 42 s: release 1.0 at both levels to GDS, the ECO of release
+``make signoff`` on a fresh clone of commit 9d1b0b1, with an empty build folder and the locked
+limits in place for the lock check, took 125 min 42 s: release 1.0 at both levels to GDS, the ECO of release
 1.1 and its equivalence proofs, then the sign-off command on the partitions of both releases side
 by side and on the tops side by side, beside our own checks, the hand-off and the check of the
 views of both releases. Release 1.0's GDS files came out bit for bit those of its own release run
