@@ -897,6 +897,44 @@ one member releasing at each marker, so the first APB read after a release has t
 the tolerance, which checks that the overflow dropped after the release is the first one of the
 next marker set and that every later overflow is counted.
 
+A second bench of the top, ``realigner_corner_tb``, has three runs for cases that ``realigner_tb``
+does not reach, and was added with release 1.2, whose copy of ``realigner_tb`` is locked. The
+sign-off command counts it for coverage and mutants, but not at a release, where only
+``realigner_tb`` counts.
+
+.. list-table:: ``realigner_corner_tb``
+   :header-rows: 1
+
+   * - run
+     - scenario
+     - checks
+   * - ``deep_skew``
+     - every member with one lane leading by 18.32 ns, at another physical position in each
+       member (W0 lane 3, W1 lane 1, P0 lane 2, P1 lane 0), and the other lanes 2 to 14 words
+       behind it (W1 lane 3 at 13 words). P is read out, then W from the next frame start
+     - every output word against the expected word of its group, ``odu_mf_start``, a switch only
+       at a frame start and no gap, ``MEMBER_STATUS`` locked with the right lane map and
+       ``MEMBER_ERRORS`` at 0 before and after
+   * - ``protect_mfas``
+     - ``FRAME_LOSS`` = 2, unexpected MFAS values in two frames of P0 and then two frames of P1,
+       overlapping by one frame, with W selected
+     - ``MEMBER_STATUS`` of every member half a frame after each header: multiframe lock kept
+       after one unexpected MFAS and lost after two, frame lock kept, ``MEMBER_OH0`` showing the
+       MFAS sent, no error count and only W at the output
+   * - ``loop_accuracy``
+     - the fast loop settings at 100 ppm, then ``FILL_TARGET`` raised from 512 to 536 once output
+       runs
+     - ``SETPOINT`` at 536 and, from six time constants (12 us) after the setpoint reaches it, 40
+       samples of the governing fill within 536 +/- 1 (no steady error, one beat of dither)
+
+The raise in ``loop_accuracy`` is there because the fill then comes back to the setpoint from
+above, through errors of 4 to 7 beats. At rest the error is only ever 0 or +1.
+
+With every lane of a member on one period, as in both top benches, the leading lane holds at most
+17 words at the 18.32 ns tolerance, since the latest lane can cross a cycle late only when its
+next word crosses late as well. The last deskew entry of a lane is therefore written only by
+skews above about 16.13 words (18.46 ns), and no bench run of the top uses it.
+
 Some behaviour is not covered by the benches yet. The consistency of the fields within one status
 snapshot and an APB transfer during ``apb_presetn`` are not tested. A switch at beat 0 of a frame
 cannot be told from one at beat 1 at the output, because both groups carry the same markers. At the
@@ -931,6 +969,9 @@ Mutants that no bench run shows
 The mutant check of the sign-off command leaves a few changes alive that no test can catch. Most
 of them change a register that no port reads in any legal input sequence, and one shows only after
 far more traffic than a bench run may carry. We give the reason for each here instead of a test.
+Three survivors of release 1.2's draw at the top are gaps of the locked ``realigner_tb``, which
+``realigner_corner_tb`` now closes, and they are listed here because a release counts only
+``realigner_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -979,19 +1020,26 @@ far more traffic than a bench run may carry. We give the reason for each here in
        slot is empty, so the word it took is never read.
    * - a clock gate's test enable stuck at 1 (release 1.2)
      - The gate then passes every edge, so its registers are clocked in every cycle as in release
-       1.1. A deskew slot then takes words while it is empty, and an empty slot is never read.
+       1.1. For most gates the register then takes a value that nothing reads. A deskew slot near
+       the end of a lane (slot 16 of P1's lane 0 in the top's draw) also takes the incoming word
+       while it holds one and no take comes, which loses that word, but only when the lane holds
+       17 words or more. With every lane of a member on one period, that needs more than about
+       16.13 words of skew (18.46 ns), beyond the 18.32 ns tolerance, so no bench run shows it.
    * - ``dpll`` (release 1.2 draw): bit 2 of the loop error stuck at 0
-     - The loop still settles, with the governing fill up to four beats off its setpoint, well
-       inside the guard band. No bench run measures the fill to the beat, and the benches are
-       locked for this release. It stays a known gap of the top bench.
+     - At rest the error is 0 or +1, and the change then does nothing. It shows when the fill
+       comes back to the setpoint from above through errors of 4 to 7, where the loop stops up to
+       four beats high. ``realigner_tb`` measures the fill only to 3 beats, and
+       ``realigner_corner_tb`` (``loop_accuracy``) catches it, but that bench does not count at a
+       release.
    * - ``frame_sync`` (release 1.2 draw, at the top): the multiframe miss count adds 0
-     - Multiframe lock is then never lost on a wrong MFAS. The top bench sends wrong MFAS values
-       to W0 and W1 only, so the mutant in a protect member's copy survives, and it stays a known
-       gap of that bench.
+     - Multiframe lock is then never lost on a wrong MFAS. ``realigner_tb`` sends wrong MFAS values
+       to W0 and W1 only, so the mutant in a protect member's copy survives it.
+       ``realigner_corner_tb`` (``protect_mfas``) catches it, outside a release.
    * - ``lane_deskew`` (release 1.2 draw, at the top): ``accept`` stuck at 0 in the first-free
        write of slot 13
-     - The word is lost only when that lane holds 13 words before the take. No run of the top
-       bench sets up that much skew, and it stays a known gap of that bench.
+     - The word is lost only when that lane holds 13 words before the take. No run of
+       ``realigner_tb`` sets up that much skew on W1's lane 3, and ``realigner_corner_tb``
+       (``deep_skew``) catches it, outside a release.
    * - ``oh_extract`` (release 1.2): the captured fields' gate open in every cycle
      - The fields then follow every captured header, also one whose CRC fails, between two
        ``oh_update`` pulses. A port shows it, but ``member_rx_tb`` reads the ``oh_`` fields only
