@@ -138,3 +138,68 @@ survivors can get a run of its own, and the top's
 mutant check stays open (signoff/pending). The three that were not caught are weaknesses of the
 top bench: it measures no fill to the beat, sends no wrong MFAS to the protect members and no skew
 that fills a deskew lane to 13 words.
+
+Release 1.2, with a corner bench of the top
+-------------------------------------------
+
+Since the top bench is locked for release 1.2, the three gaps went into a bench of their own,
+``realigner_corner_tb``, which the top's sign-off configuration lists as an extra bench. The
+sign-off command counts an extra bench for coverage and mutants but not at a release. Its runs
+(Specification, Verification) each failed on a copy of the RTL with the mutant made by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mutant made by hand
+     - first failure
+   * - ``deep_skew``
+     - slot 13's first-free write lost in W1's lane 3
+     - ``output word at position 571200 of group P is 9a4fc103...00000000..., expected
+       9a4fc103...9a4fc100...``
+   * - ``protect_mfas``
+     - P0's multiframe miss count adds 0
+     - ``MEMBER_STATUS of P0 is 0x0000b4ff, expected 0x0000003f under 0x000000ff, after 2 faulty
+       headers of P0 and 1 of P1``
+   * - ``loop_accuracy``
+     - bit 2 of the loop error stuck at 0
+     - ``governing fill 541 (W0 543, W1 541), outside 536 +/- 1``
+
+The runs take about 10 s together in Verilator and pass on the RTL in the simulator
+(``make sim-extra-realigner``). A first version led P1's lane 0 by 16.25 words (18.6 ns), which
+also caught the clock gate survivor (slot 16 of that lane clocked in every cycle). That is beyond
+the 18.32 ns tolerance and aligns only in some phase orders, so the run now leads that lane by
+the tolerance, and the clock gate mutant survives it. At that skew the leading lane holds 17
+words at most, since with every lane on one period the latest lane crosses a cycle late only
+when its next word does too.
+
+The mutant check with both benches (``signoff run signoff/realigner.toml --only
+bench,coverage,gatesim,mutants``, commit 522dded) caught 26 of 30 and 19 of 20, on the bar of 26
+and over that of 14, and the pending row went. The command also reports the locked bench alone,
+which is what a release counts: 80.0% and 90.0%, so a release run still fails the top's mutant
+check. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - outcome
+   * - ``frame_sync``: the constant in the index clear (W1)
+     - argued, as for release 1.0
+   * - a clock gate's test enable stuck at 1 (P1's deskew slot 16 of lane 0)
+     - argued again: a held word in slot 16 is lost, but only beyond the skew tolerance. The
+       command's own analysis of test-pin mutants did not end in its time at the top's size
+       (27 s of CPU, also with ``patience`` = 4, which left that limit as it was)
+   * - ``read_sequencer``: the prime register's reset
+     - argued, as for release 1.0
+   * - ``protection_select``: the switch counter's saturation
+     - argued, as for release 1.0
+   * - ``lane_align``: a lane reset sets ``word_valid`` (P1, control)
+     - argued, as for release 1.0
+
+Three probes went with this work. Leads of 15.5 to 16.0 words on the leading lane of every
+member, and six member delays at 16.0 and 15.9 words, all aligned with every word in place, so
+the alignment phase's 17 entries (``DESKEW_DEPTH + 1``, one fewer than once aligned) were not
+seen to overflow inside the tolerance. The error of the loop at rest was 0 or +1, never -1. After
+the 24-beat raise the overshoot of about 3.4 beats took about 10 us to fall inside one beat, five
+of the fast loop's 2 us time constants.
