@@ -361,3 +361,23 @@ The difference is the partition's own ``core_clk`` insertion, about 30 ps deeper
 Commit a8423b7 moved the allowance to 180 ps with that reason, and ``make check-views`` in the
 same clone, at that commit and on the same layouts, passed in 5 min 8 s. Every other class is
 within 4.1 ps. The whole ``make signoff`` was not run again after that commit.
+
+Whole run with the corner bench
+-------------------------------
+
+Commit 1c379ff adds the top's corner bench (see "Surviving mutants") and changes no design or
+flow file. ``make signoff`` on a clean clone of it, beside the lock, with sign-off 1.6d, took
+81 min 51 s. The layouts came out bit for bit as those of the release run (partition GDS
+``c2cce495...``, top GDS ``2c70e94c...``), and every figure equalled the release run's::
+
+    SIGNOFF PASS member_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  mutants      2 of 2 items passed, 2069 s
+            note: all: 80.0% by the design's own bench alone, which is what binds at a release
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+    SIGNOFF PASS realigner: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own-checks: 9 passed, 0 failed
+    handoff: 42 files in build/handoff, listed in build/handoff/MANIFEST.tsv, from commit 1c379ff...
+    signoff: 0 steps failed
+
+The view check passed with the allowance of commit a8423b7, so this run also closes the rerun
+that the release run left out.
