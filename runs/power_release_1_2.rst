@@ -381,3 +381,13 @@ flow file. ``make signoff`` on a clean clone of it, beside the lock, with sign-o
 
 The view check passed with the allowance of commit a8423b7, so this run also closes the rerun
 that the release run left out.
+
+Then ``make signoff-runs SIGNOFF_FLAGS=--release`` in the same clone judged the same layouts with
+the release bars, in 48 min 38 s. The partition passed. The top passed every check but the
+mutant check, which at a release counts only the locked bench and its 24 of 30 (18 of 20 in
+control, over its bar)::
+
+    SIGNOFF PASS member_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    FAIL  mutants      1 of 2 items passed, 1862 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL realigner (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
