@@ -28,7 +28,8 @@ include tools/layout.mk $(filter-out tools/layout.mk,$(sort $(wildcard tools/*.m
 #
 # make ci runs every step in CI_STEPS as its own make call, CI_JOBS at a time, and ends with the
 # count of steps that passed. A failed step does not stop the others, but a step whose inputs
-# failed is skipped. Sign-off runs one at a time, so its steps are chained.
+# failed is skipped. The two function checks take every core, so they are chained, and the early
+# sign-off runs, which take two or three, go beside them.
 
 CI_STEPS := ci-model synth-member_rx synth-realigner place-member_rx equiv-place-member_rx ci-floorplan \
 	ci-function-member_rx ci-function-realigner ci-early-member_rx ci-early-realigner
@@ -45,8 +46,6 @@ CI_NEEDS_ci-early-member_rx := place-member_rx
 CI_NEEDS_ci-early-realigner := synth-realigner
 CI_AFTER_synth-realigner := ci-model
 CI_AFTER_ci-function-realigner := ci-function-member_rx
-CI_AFTER_ci-early-member_rx := ci-function-realigner
-CI_AFTER_ci-early-realigner := ci-early-member_rx
 
 EARLY_INPUT_member_rx := $(BUILD)/member_rx/place/member_rx.def
 EARLY_INPUT_realigner := $(BUILD)/realigner/synth/realigner.v
