@@ -104,9 +104,12 @@ Chip integration takes `build/handoff`, from `make handoff` (as `make signoff` r
 abstract, netlists, Liberty per corner with the arcs of both modes, SPEF per corner, SDC per mode
 and corner, the clock-tree and Gray-bus reports and a manifest, for both levels. The notes for
 chip integration, with what release 1.2 changes, are in [doc/integration.rst](doc/integration.rst).
-CI (`.ci/run`, which runs `make ci`) passed all 10 steps on a clean clone of commit 7aa7f70 with
-an empty HOME in 10 min 6 s, on an otherwise idle machine (32 min 31 s on a clone of c87eb99
-beside the release run).
+CI (`.ci/run`, which runs `make ci`) passed all 10 steps on a clean clone of the tree of commit
+ddb643f with an empty HOME in 19 min 48 s, on an otherwise idle machine, close to its aim of 20
+minutes. The function checks of both levels (bench, coverage and mutants) take 19.6 minutes of
+it, chained, since each uses every core, and the top's took 12.6 minutes with sign-off 1.6d and
+the corner bench. On a clone of commit 5efdc34, with the early runs after the function checks, CI
+took 22 min 15 s.
 
 ## Using the repository
 
