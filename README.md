@@ -169,6 +169,8 @@ Python 3 with pytest and NumPy, and the ASAP7 platform of OpenROAD-flow-scripts 
 - While aligning, a lane has 17 entries, one fewer than once aligned. Probes with the leading lane
   15.5 to 16.0 words ahead, at several member delays, always aligned, but a lane whose crossing
   loses a cycle at exactly 16 words has not been shown to align.
+- CI takes 19 min 48 s on this machine, close to its aim of 20 minutes, and most of it is the
+  mutant checks of both levels.
 - The flat timing of both levels passes with little to spare: +2.0 ps of setup at SS and +2.9 ps
   of hold at FF (release 1.1: +23.3 and +12.1 ps). The partition's registers now sit about 30 ps
   later behind their pins, since the tree also reaches the registers behind its gates, and the
