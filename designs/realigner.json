@@ -234,7 +234,8 @@
       "+test=later_protect +seed=4",
       "+test=reset_meets_write +seed=9",
       "+test=reset_overlap +seed=10",
-      "+test=release_at_markers +seed=11"
+      "+test=release_at_markers +seed=11",
+      "+test=corner_cases +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -526,6 +526,20 @@ Deskew tolerance
    Partition size), which tolerates 18.32 ns, and 18 words (20.6 ns) is the first skew that must
    fail.
 
+   The last entry of a lane is the margin for a crossing that loses a cycle, and in simulation it
+   is written only beyond the tolerance. Take the earliest lane A and the latest lane B, and let B
+   send its word k a time E after A sends its word 16 + k, so the skew is 16 words plus E. Each
+   lane's words reach the deskew a fixed number of cycles after the first ``core_clk`` edge that
+   follows their lane edge. A holds an 18th entry only when its word 17 + k crosses no later than
+   B's word k. These two words leave P_A - E apart (P_A is at least 1.1447 ns at +100 ppm), and
+   any interval of 1.0 ns or more holds a core edge, so the 18th entry needs E > P_A - 1.0, about
+   0.145 ns. The skew is then above 16 x 1.1447 + 0.145 = 18.46 ns. The lane periods enter only
+   through E, so an offset of up to 200 ppm between lanes moves nothing. Within 18.32 ns the
+   leading lane holds at most 17 entries: its marker and 16 words while aligning, and 17 words
+   once aligned, only in cycles with a take. In silicon a synchronizer that resolves a metastable
+   sample late adds the lost cycle at any skew, and that is the case the last entry covers. No
+   bench can bring it about, because the synchronizer's model always takes exactly two edges.
+
 Deskew buffer, fill target and guard band
    The buffer holds 1,024 beats, 1.17 us. A beat can be read from about five beats after its write
    (packing, holding register and prefetch) until it is overwritten 1,024 beats later, so fills
@@ -797,6 +811,9 @@ constant), and one run keeps the defaults.
      - ``stat_deskew_error`` and realignment once the skew is removed
    * - loss and regain of marker, frame and multiframe lock
      - ``cfg_frame_loss`` values, CRC errors with ``cfg_crc_check`` high and low
+   * - every cycle of every run, frames with a failing CRC among them
+     - the ``oh_`` fields change only with ``oh_update`` or the clear by ``core_rst_n``, and then
+       hold the fields of a header with a good CRC, at most 600 beats old
    * - traffic across the MFAS wrap
      - ``beat_pos`` steps from 1,392,639 to 0
    * - each lane reset alone in mid-traffic
@@ -884,9 +901,10 @@ others.
    * - APB register map
      - reset values, ``apb_pslverr`` and ``PENDING``
 
-The top's scenarios are grouped into eleven runs of ``realigner_tb``: ``scan``, ``outside_band``,
+The top's scenarios are grouped into twelve runs of ``realigner_tb``: ``scan``, ``outside_band``,
 ``member_faults``, ``workload``, ``resets``, ``switching``, ``later_working``, ``later_protect``,
-``reset_meets_write``, ``reset_overlap`` and ``release_at_markers`` (release 1.1). ``member_faults`` injects CRC, MFAS and marker faults and lane resets
+``reset_meets_write``, ``reset_overlap``, ``release_at_markers`` (release 1.1) and
+``corner_cases`` (release 1.2). ``member_faults`` injects CRC, MFAS and marker faults and lane resets
 on single members and checks them through the member registers, and ``reset_meets_write``
 releases ``core_rst_n`` just before the APB edge that raises a settings transfer.
 ``release_at_markers`` releases ``core_rst_n`` twice, timed on the member lane six words behind
@@ -897,43 +915,44 @@ one member releasing at each marker, so the first APB read after a release has t
 the tolerance, which checks that the overflow dropped after the release is the first one of the
 next marker set and that every later overflow is counted.
 
-A second bench of the top, ``realigner_corner_tb``, has three runs for cases that ``realigner_tb``
-does not reach, and was added with release 1.2, whose copy of ``realigner_tb`` is locked. The
-sign-off command counts it for coverage and mutants, but not at a release, where only
-``realigner_tb`` counts.
+``corner_cases`` holds three cases that the other runs do not reach, in two lines from power-up.
+The first line has the full lane skew. The second runs at 100 ppm with the fast loop settings, for
+the loop accuracy and then the MFAS faults.
 
-.. list-table:: ``realigner_corner_tb``
+.. list-table:: ``corner_cases``
    :header-rows: 1
 
-   * - run
+   * - case
      - scenario
      - checks
-   * - ``deep_skew``
+   * - full skew
      - every member with one lane leading by 18.32 ns, at another physical position in each
        member (W0 lane 3, W1 lane 1, P0 lane 2, P1 lane 0), and the other lanes 2 to 14 words
        behind it (W1 lane 3 at 13 words). P is read out, then W from the next frame start
      - every output word against the expected word of its group, ``odu_mf_start``, a switch only
        at a frame start and no gap, ``MEMBER_STATUS`` locked with the right lane map and
        ``MEMBER_ERRORS`` at 0 before and after
-   * - ``protect_mfas``
+   * - loop accuracy
+     - the fast loop settings at 100 ppm, then ``FILL_TARGET`` raised from 512 to 536 once output
+       runs
+     - ``SETPOINT`` at 536 and, from six time constants (12 us) after the setpoint reaches it, 40
+       samples of the governing fill within 536 +/- 1 (no steady error, one beat of dither)
+   * - MFAS faults
      - ``FRAME_LOSS`` = 2, unexpected MFAS values in two frames of P0 and then two frames of P1,
        overlapping by one frame, with W selected
      - ``MEMBER_STATUS`` of every member half a frame after each header: multiframe lock kept
        after one unexpected MFAS and lost after two, frame lock kept, ``MEMBER_OH0`` showing the
        MFAS sent, no error count and only W at the output
-   * - ``loop_accuracy``
-     - the fast loop settings at 100 ppm, then ``FILL_TARGET`` raised from 512 to 536 once output
-       runs
-     - ``SETPOINT`` at 536 and, from six time constants (12 us) after the setpoint reaches it, 40
-       samples of the governing fill within 536 +/- 1 (no steady error, one beat of dither)
 
-The raise in ``loop_accuracy`` is there because the fill then comes back to the setpoint from
+The raise in the loop accuracy case is there because the fill then comes back to the setpoint from
 above, through errors of 4 to 7 beats. At rest the error is only ever 0 or +1.
 
-With every lane of a member on one period, as in both top benches, the leading lane holds at most
-17 words at the 18.32 ns tolerance, since the latest lane can cross a cycle late only when its
-next word crosses late as well. The last deskew entry of a lane is therefore written only by
-skews above about 16.13 words (18.46 ns), and no bench run of the top uses it.
+The last deskew entry of a lane is written only by skews above about 16.13 words (18.46 ns), as
+Deskew tolerance derives, so no run within the tolerance writes it. The partition's
+``tolerance`` and ``tolerance_reverse`` runs write it in their last step, one word beyond the
+tolerance, but only in the lane that leads there (lane 2 and lane 1). A last-slot enable that never
+opens in one of the other lanes, or a test enable stuck at 1 on the clock gate of slot 16 in one of
+them, passes every run, and these stay gaps of the benches.
 
 Some behaviour is not covered by the benches yet. The consistency of the fields within one status
 snapshot and an APB transfer during ``apb_presetn`` are not tested. A switch at beat 0 of a frame
@@ -1020,11 +1039,12 @@ Three survivors of release 1.2's draw at the top are gaps of the locked ``realig
        slot is empty, so the word it took is never read.
    * - a clock gate's test enable stuck at 1 (release 1.2)
      - The gate then passes every edge, so its registers are clocked in every cycle as in release
-       1.1. For most gates the register then takes a value that nothing reads. A deskew slot near
-       the end of a lane (slot 16 of P1's lane 0 in the top's draw) also takes the incoming word
-       while it holds one and no take comes, which loses that word, but only when the lane holds
-       17 words or more. With every lane of a member on one period, that needs more than about
-       16.13 words of skew (18.46 ns), beyond the 18.32 ns tolerance, so no bench run shows it.
+       1.1. For most gates the register then takes a value that nothing reads. Slot 16 of a deskew
+       lane (P1's lane 0 in the top's draw) also takes the incoming word while it holds one and
+       no take comes, which loses that word, but only when an 18th word arrives. That needs more
+       than about 16.13 words of skew (18.46 ns, see Deskew tolerance), beyond the 18.32 ns
+       tolerance. The partition's tolerance runs go that far only in lanes 2 and 1, so the
+       mutant in lane 0 survives both benches.
    * - ``dpll`` (release 1.2 draw): bit 2 of the loop error stuck at 0
      - At rest the error is 0 or +1, and the change then does nothing. It shows when the fill
        comes back to the setpoint from above through errors of 4 to 7, where the loop stops up to

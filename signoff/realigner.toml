@@ -30,15 +30,6 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.100]
 
-# Runs for the gaps of the top testbench that release 1.2's mutants showed: lanes at the full
-# deskew tolerance, unexpected MFAS values on the protect members and the read-rate loop's fill to
-# the beat. The top testbench is locked for this release, so they stand in a bench of their own,
-# which the release bars do not count.
-[[extra_bench]]
-top = "realigner_corner_tb"
-files = ["tb/flexo_stream_pkg.sv", "tb/flexo_lane_source.sv", "tests/realigner_corner_tb.sv"]
-plusargs = ["+test=deep_skew +seed=1", "+test=protect_mfas +seed=2", "+test=loop_accuracy +seed=3"]
-
 # crossings
 [[crossing]]
 scheme = "synchroniser"

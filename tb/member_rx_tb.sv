@@ -444,24 +444,9 @@ module member_rx_tb;
         end
       end
 
-      // captured overhead
+      // captured overhead, whose fields the overhead check below compares
       if (oh_update) begin
-        int frame_mfas;
-        int age;
-        frame_mfas = frame_of_header(member, int'(oh_mfas), newest_position());
-        age = distance(newest_position(), frame_mfas * FRAME_BEATS + 1);
-        if (oh_stat != header_stat(member, frame_mfas) || oh_iid != header_iid(member) ||
-            oh_map != header_map(frame_mfas) || oh_gid != header_gid(member, frame_mfas) ||
-            oh_avail != header_avail(member, frame_mfas)) begin
-          fail($sformatf("overhead of MFAS %0d does not match its header", frame_mfas));
-        end
-        if (cfg_crc_check && header_crc_fails(member, frame_mfas * FRAME_BEATS + 1)) begin
-          fail($sformatf("overhead taken from frame %0d, whose CRC fails", frame_mfas));
-        end
-        if (age < 0 || age > 600) begin
-          fail($sformatf("overhead of MFAS %0d is %0d beats old", frame_mfas, age));
-        end
-        last_update_mfas = frame_mfas;
+        last_update_mfas = frame_of_header(member, int'(oh_mfas), newest_position());
         last_update_cycle = cycle;
       end
       if (pending_header_mfas >= 0) begin
@@ -473,6 +458,66 @@ module member_rx_tb;
         end
       end
     end
+  end
+
+  // Captured overhead in every cycle
+  // The oh_ fields and oh_update leave one register stage together, so the fields may change only
+  // in a sample that shows oh_update, and they must then hold a good header's fields. The one other
+  // change is the clear by core_rst_n, which acts up to three edges after the port and so is taken
+  // in the four samples after it was last seen low. The scan run clocks the member on test_clk.
+  localparam int RESET_SAMPLES = 4;
+
+  logic [59:0] overhead_fields;
+  logic [59:0] overhead_held;
+  bit          overhead_armed = 1'b0;
+  int          reset_low_samples = 0;
+  int          samples_since_reset = RESET_SAMPLES;
+
+  assign overhead_fields = {oh_mfas, oh_stat, oh_iid, oh_map, oh_avail, oh_gid};
+
+  function automatic void check_overhead();
+    int frame_mfas;
+    int age;
+    frame_mfas = frame_of_header(member, int'(oh_mfas), newest_position());
+    age = distance(newest_position(), frame_mfas * FRAME_BEATS + 1);
+    if (oh_stat != header_stat(member, frame_mfas) || oh_iid != header_iid(member) ||
+        oh_map != header_map(frame_mfas) || oh_gid != header_gid(member, frame_mfas) ||
+        oh_avail != header_avail(member, frame_mfas)) begin
+      fail($sformatf("overhead of MFAS %0d does not match its header", frame_mfas));
+    end
+    if (cfg_crc_check && header_crc_fails(member, frame_mfas * FRAME_BEATS + 1)) begin
+      fail($sformatf("overhead taken from frame %0d, whose CRC fails", frame_mfas));
+    end
+    if (age < 0 || age > 600) begin
+      fail($sformatf("overhead of MFAS %0d is %0d beats old", frame_mfas, age));
+    end
+  endfunction
+
+  always @(negedge core_clk or negedge test_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      reset_low_samples++;
+      samples_since_reset = 0;
+    end else begin
+      reset_low_samples = 0;
+      if (samples_since_reset < RESET_SAMPLES) begin
+        samples_since_reset++;
+      end
+    end
+    if (reset_low_samples >= RESET_SAMPLES) begin
+      overhead_armed = 1'b1;
+    end
+
+    if (overhead_armed) begin
+      if (oh_update === 1'b1) begin
+        check_overhead();
+      end else if (overhead_fields !== overhead_held &&
+                   !(samples_since_reset < RESET_SAMPLES && overhead_fields === '0)) begin
+        fail($sformatf("oh_ fields (MFAS STAT IID MAP AVAIL GID) went from %h %h %h %h %h %h to %h %h %h %h %h %h without oh_update",
+                       overhead_held[59:52], overhead_held[51:44], overhead_held[43:36], overhead_held[35:28],
+                       overhead_held[27:20], overhead_held[19:0], oh_mfas, oh_stat, oh_iid, oh_map, oh_avail, oh_gid));
+      end
+    end
+    overhead_held = overhead_fields;
   end
 
   // Stimulus helpers

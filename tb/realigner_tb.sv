@@ -440,6 +440,8 @@ module realigner_tb;
   localparam int LANE_LEAD [4][4] = '{'{15, 10, 5, 0}, '{0, 15, 10, 5}, '{4, 7, 9, 0}, '{5, 0, 15, 10}};
 
   int lane_lead [4][4];
+  real lane_lead_ns [4][4];
+  real line_start_ns = 0.0;
 
   real member_delay_ns [4];
   int  member_logical [4][4];
@@ -482,7 +484,8 @@ module realigner_tb;
       lane_logical[n] = member_logical[n / 4][n % 4];
       lane_rotation[n] = random_range(0, 31);
       lane_period[n] = lane_period_ns;
-      lane_origin[n] = 40.0 + member_delay_ns[n / 4] - real'(lane_lead[n / 4][n % 4]) * lane_period_ns;
+      lane_origin[n] = line_start_ns + 40.0 + member_delay_ns[n / 4] -
+                       real'(lane_lead[n / 4][n % 4]) * lane_period_ns - lane_lead_ns[n / 4][n % 4];
       lane_origin_position[n] = start_position;
       lane_valid_enable[n] = 1'b1;
       lane_clock_enable[n] = 1'b1;
@@ -512,6 +515,7 @@ module realigner_tb;
   bit     expect_advance;
   longint jump_cycles;
   int     jump_size;
+  longint group_words [3];
 
   initial begin
     monitor_on = 1'b0;
@@ -535,6 +539,7 @@ module realigner_tb;
     expect_advance = 1'b0;
     jump_cycles = 0;
     jump_size = 0;
+    group_words = '{default: 0};
     error_count = 0;
   end
 
@@ -610,10 +615,13 @@ module realigner_tb;
     // group of the word, trying the present group first
     if (output_group != 0 && odu_data == group_word(output_group, position)) begin
       group = output_group;
+      group_words[group]++;
     end else if (output_group != 1 && odu_data == group_word(1, position)) begin
       group = 1;
+      group_words[group]++;
     end else if (output_group != 2 && odu_data == group_word(2, position)) begin
       group = 2;
+      group_words[group]++;
     end else begin
       int decoded_member;
       int decoded_position;
@@ -2388,6 +2396,270 @@ module realigner_tb;
     skew_across_core_reset();
   endtask
 
+  // Corner cases
+  //
+  // Two lines, each from power-up: the first with every member's lanes at the full skew, the second
+  // at 100 ppm for the accuracy of the read-rate loop and then for MFAS faults on the protect
+  // members. Every lane source is restarted between them, and the new line starts on a multiple of
+  // 10 ns, so it meets core_clk and apb_clk in the phases of a run of its own.
+  task automatic line_restart();
+    monitor_on = 1'b0;
+    for (int n = 0; n < 16; n++) begin
+      lane_enable[n] = 1'b0;
+    end
+    wait_ns(20.0);
+    error_events.delete();
+    payload_events = 0;
+    have_last = 1'b0;
+    last_was_marker = 1'b0;
+    pending_marker = 1'b0;
+    invalid_run = 0;
+    output_group = 0;
+    group_words = '{default: 0};
+    line_start_ns = 10.0 * $ceil($realtime / 10.0);
+    #(line_start_ns - $realtime);
+  endtask
+
+  // Multiframe lock of every member, by a time after power-up
+  task automatic wait_members_locked(real power_up_ns, real limit_us, string what);
+    logic [31:0] value;
+    real deadline;
+    bit locked;
+    deadline = power_up_ns + limit_us * 1000.0;
+    do begin
+      locked = 1'b1;
+      for (int member = 0; member < 4; member++) begin
+        apb_read(12'(MEMBER_STATUS_ADDRESS + 32 * member), value);
+        locked &= value[7:0] == 8'hFF;
+      end
+      if (!locked) begin
+        wait_ns(500.0);
+      end
+    end while (!locked && $realtime < deadline);
+    if (!locked) begin
+      fail($sformatf("the members are not all multiframe locked %.1f us after power-up %s", limit_us, what));
+      finish_run();
+    end
+  endtask
+
+  // Full lane skew
+  //
+  // One lane of each member leads the latest lane by the stated tolerance of 18.32 ns at
+  // DESKEW_DEPTH = 16, at another physical position in each member, and the other lanes sit at
+  // depths in between (W1 lane 3 at 13 words). At this skew the leading lane holds 17 words at
+  // most, so the last deskew entry stays unused (Specification, Deskew tolerance). In the table 0.0
+  // marks the latest lane and -1.0 the leading one.
+  localparam real TOLERANCE_NS = 18.32;
+  localparam real DEEP_LEAD_WORDS [4][4] = '{
+    '{0.0, 11.0, 4.0, -1.0},
+    '{0.0, -1.0, 7.0, 13.0},
+    '{9.0, 2.0, -1.0, 0.0},
+    '{-1.0, 0.0, 14.0, 5.0}
+  };
+
+  task automatic deep_skew_case();
+    real delay [4];
+    real power_up_ns;
+    longint since;
+    int changes;
+    delay = '{1.0, 2.0, 0.0, 1.5};
+    for (int member = 0; member < 4; member++) begin
+      for (int n = 0; n < 4; n++) begin
+        lane_lead[member][n] = 0;
+        lane_lead_ns[member][n] = DEEP_LEAD_WORDS[member][n] < 0.0 ? TOLERANCE_NS :
+                                  DEEP_LEAD_WORDS[member][n] * LANE_PERIOD_NS;
+      end
+    end
+    group_words = '{default: 0};
+    configure(0.0, 100, 5380, delay);
+    power_up();
+    power_up_ns = $realtime;
+    changes = selection_changes;
+    write_setting(CONTROL, 32'h1);
+    wait_settings();
+    wait_members_locked(power_up_ns, 40.0, "with the lanes at full skew");
+    wait_output(2, 5.0, "once the members locked at full skew");
+    if (selection_changes != changes + 1) begin
+      fail("W reached the output ahead of P with P preferred at full skew");
+    end
+    check_member_status();
+
+    // P for a while, then W from the next frame start
+    wait_ns(3000.0);
+    since = cycle;
+    write_setting(CONTROL, 32'h0);
+    wait_settings();
+    expect_frame_switch(1, since, 8000, "after CONTROL.SELECT = 0 at full skew");
+    wait_ns(3000.0);
+    check_member_status();
+    if (selection_changes != changes + 2 || output_group != 1) begin
+      fail($sformatf("%0d changes of the output group at full skew, expected P and then W without a gap",
+                     selection_changes - changes));
+    end
+    if (group_words[1] < 2000 || group_words[2] < 2000) begin
+      fail($sformatf("only %0d words of W and %0d of P checked at full skew", group_words[1], group_words[2]));
+    end
+    trace($sformatf("kind=status words_w=%0d words_p=%0d", group_words[1], group_words[2]));
+  endtask
+
+  // Loop accuracy
+  //
+  // Fast loop settings at 100 ppm, with W governing. At rest the error is only ever 0 or +1, so T is
+  // raised by 24 beats once the output runs, and the fill comes back to the slewing setpoint from
+  // above through errors of 4 to 7 beats. The loop is critically damped with a 2 us time constant,
+  // so 12 us after the setpoint has reached T an overshoot of up to 12 beats has fallen to
+  // 12 * 7 * exp(-6) = 0.2 beats. With no steady error every sample of the governing fill must then
+  // lie within one beat of the setpoint.
+  localparam int RAISED_TARGET = 536;
+  localparam int LOOP_SAMPLES = 40;
+
+  task automatic loop_accuracy_case();
+    real delay [4];
+    real power_up_ns;
+    logic [31:0] value;
+    logic [31:0] status;
+    int changes;
+    int low_fill;
+    int high_fill;
+    delay = '{0.0, 2.0, 4.5, 6.5};
+    for (int n = 0; n < 16; n++) begin
+      lane_lead[n / 4][n % 4] = 0;
+      lane_lead_ns[n / 4][n % 4] = 0.0;
+    end
+    configure(100.0, 251, 5390, delay);
+    power_up();
+    power_up_ns = $realtime;
+    changes = selection_changes;
+    write_setting(DPLL_GAIN, {18'd0, 6'd26, 2'd0, 6'd38});
+    write_setting(DPLL_SLEW, 32'd64);
+    write_setting(GOVERN, {16'd64, 16'd16});
+    wait_settings();
+    wait_output(1, 40.0, "from power-up at 100 ppm");
+    if (selection_changes != changes + 1) begin
+      fail("P reached the output ahead of W with W preferred at 100 ppm");
+    end
+    changes = selection_changes;
+    wait_members_locked(power_up_ns, 40.0, "at 100 ppm");
+
+    // raise of the target, one beat every 64 cycles
+    write_setting(FILL_TARGET, RAISED_TARGET);
+    wait_settings();
+    expect_setpoint(RAISED_TARGET, 4000.0, "4 us after the raise of FILL_TARGET");
+    wait_ns(12000.0);
+
+    // governing fill over the window
+    low_fill = 1 << 20;
+    high_fill = -(1 << 20);
+    for (int sample = 0; sample < LOOP_SAMPLES; sample++) begin
+      int fill_w0;
+      int fill_w1;
+      int fill;
+      apb_read(FILL_ADDRESS, value);
+      fill_w0 = signed_register(value);
+      apb_read(FILL_ADDRESS + 12'h4, value);
+      fill_w1 = signed_register(value);
+      fill = fill_w0 < fill_w1 ? fill_w0 : fill_w1;
+      low_fill = fill < low_fill ? fill : low_fill;
+      high_fill = fill > high_fill ? fill : high_fill;
+      if (fill < RAISED_TARGET - 1 || fill > RAISED_TARGET + 1) begin
+        fail($sformatf("governing fill %0d (W0 %0d, W1 %0d), outside %0d +/- 1", fill, fill_w0, fill_w1,
+                       RAISED_TARGET));
+      end
+    end
+    apb_read(SETPOINT_ADDRESS, value);
+    apb_read(STATUS_ADDRESS, status);
+    if (signed_register(value) != RAISED_TARGET || status[3:0] != 4'b0001) begin
+      fail($sformatf("SETPOINT %0d and STATUS 0x%08h after the window, expected %0d with W selected and governing",
+                     signed_register(value), status, RAISED_TARGET));
+    end
+    if (selection_changes != changes || output_group != 1) begin
+      fail("output left W or stopped while the loop settled");
+    end
+    trace($sformatf("kind=status fill_low=%0d fill_high=%0d samples=%0d", low_fill, high_fill, LOOP_SAMPLES));
+  endtask
+
+  // MFAS faults on the protect members
+  //
+  // With FRAME_LOSS at 2 one unexpected MFAS keeps multiframe lock and two in a row lose it, while
+  // frame lock stays. P0 gets frames F0 and F1 wrong and P1 frames F1 and F2, and W stays selected.
+  localparam logic [31:0] MF_LOCKED = 32'h0000_00FF;
+  localparam logic [31:0] MF_LOST = 32'h0000_003F;
+
+  task automatic protect_mfas_case();
+    logic [31:0] value;
+    logic [31:0] expected [3][4];
+    int changes;
+    int first_frame;
+    int newest;
+    int header;
+    write_setting(MEMBER_CFG, 32'h0000_0012);
+    wait_settings();
+    check_member_status();
+    changes = selection_changes;
+    group_words = '{default: 0};
+
+    // the first faulty frame is one whose header no protect lane has sent yet
+    newest = member_newest(2);
+    if (distance(member_newest(3), newest) > 0) begin
+      newest = member_newest(3);
+    end
+    first_frame = mfas_of(wrap(longint'(newest) + 100)) + 1;
+    for (int frame = 0; frame < 3; frame++) begin
+      header = wrap(longint'(first_frame + frame) * FRAME_BEATS + 1);
+      if (frame <= 1) begin
+        add_error(2, header, 1, 4'hF, ERROR_MFAS);
+      end
+      if (frame >= 1) begin
+        add_error(3, header, 1, 4'hF, ERROR_MFAS);
+      end
+    end
+    trace($sformatf("kind=status injected=mfas_error member=P0 mfas=%0d frames=2", first_frame % 256));
+    trace($sformatf("kind=status injected=mfas_error member=P1 mfas=%0d frames=2", (first_frame + 1) % 256));
+    expected[0] = '{MF_LOCKED, MF_LOCKED, MF_LOCKED, MF_LOCKED};
+    expected[1] = '{MF_LOCKED, MF_LOCKED, MF_LOST, MF_LOCKED};
+    expected[2] = '{MF_LOCKED, MF_LOCKED, MF_LOST, MF_LOST};
+
+    // status half a frame after each header
+    for (int frame = 0; frame < 3; frame++) begin
+      int mfas;
+      mfas = (first_frame + frame) % 256;
+      header = wrap(longint'(first_frame + frame) * FRAME_BEATS + 1);
+      for (int n = 8; n < 16; n++) begin
+        wait_lane(n, wrap(longint'(header) + 2500));
+      end
+      for (int member = 0; member < 4; member++) begin
+        expect_member_status(member, 32'h0000_00FF, expected[frame][member],
+                             $sformatf("after %0d faulty headers of P0 and %0d of P1", frame < 2 ? frame + 1 : 2, frame));
+      end
+      for (int member = 2; member < 4; member++) begin
+        apb_read(12'(MEMBER_OH0_ADDRESS + 32 * member), value);
+        if (value[7:0] != 8'(sent_mfas(member, mfas))) begin
+          fail($sformatf("MEMBER_OH0 of %s holds MFAS %0d after the header of frame %0d, which carried %0d",
+                         MEMBER_NAME[member], value[7:0], mfas, sent_mfas(member, mfas)));
+        end
+        apb_read(12'(MEMBER_ERRORS_ADDRESS + 32 * member), value);
+        if (value != 0) begin
+          fail($sformatf("MEMBER_ERRORS of %s is 0x%08h after headers with a good CRC", MEMBER_NAME[member], value));
+        end
+      end
+    end
+    if (group_words[1] < 10000 || group_words[2] != 0) begin
+      fail($sformatf("%0d words of W and %0d of P left while W was preferred", group_words[1], group_words[2]));
+    end
+    if (selection_changes != changes || output_group != 1) begin
+      fail("output left W or stopped during the MFAS faults of P");
+    end
+  endtask
+
+  // Full lane skew with P and then W selected, then a line at 100 ppm for the loop accuracy and
+  // the MFAS faults
+  task automatic run_corner_cases();
+    deep_skew_case();
+    line_restart();
+    loop_accuracy_case();
+    protect_mfas_case();
+  endtask
+
   // Scan mode with scan_en low: test_clk drives both clock roots of the top and every root of the
   // partitions, and the reset synchronizers are bypassed, so a reset acts and lets go on the next
   // test_clk edge. The APB requester runs on test_clk, and no lane is driven.
@@ -2496,6 +2768,7 @@ module realigner_tb;
       lane_origin_position[n] = 0;
       lane_valid_enable[n] = 1'b1;
       lane_clock_enable[n] = 1'b1;
+      lane_lead_ns[n / 4][n % 4] = 0.0;
     end
     error_events.delete();
 
@@ -2510,7 +2783,7 @@ module realigner_tb;
     end
     seed_random(seed);
     lane_lead = LANE_LEAD;
-    run_limit_ns = test_name == "release_at_markers" ? 300000.0 : 120000.0;
+    run_limit_ns = test_name == "release_at_markers" ? 300000.0 : test_name == "corner_cases" ? 200000.0 : 120000.0;
     scan_mode = test_name == "scan";
     functional_clocks_on = test_name != "scan";
     $display("SCENARIO run=%s seed=%0d", test_name, seed);
@@ -2527,6 +2800,7 @@ module realigner_tb;
       "reset_meets_write": run_reset_meets_write();
       "reset_overlap": run_reset_overlap();
       "release_at_markers": run_release_at_markers();
+      "corner_cases": run_corner_cases();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
