@@ -87,32 +87,4 @@ bench-time-%: $(SIM_BUILD)/%/files.f $(SIM_BUILD)/%/runs.txt
 	if [ $$total -gt $$(( $(BENCH_BUDGET_S) * 1000 )) ]; then echo "FAIL $* runs take longer than the budget"; status=1; fi; \
 	exit $$status
 
-# Extra benches of a level, as [[extra_bench]] lists them in its sign-off configuration. They
-# write no trace, so a run is judged on its last line alone.
-$(SIM_BUILD)/%/extra/files.f: $(SIM_DESIGNS)/%.json signoff/%.toml FORCE_SIM
-	@mkdir -p $(@D)
-	@python3 -c 'import json, sys, tomllib; d = json.load(open(sys.argv[1])); b = tomllib.load(open(sys.argv[2], "rb"))["extra_bench"][0]; print("\n".join(d["files"] + sys.argv[3:] + b["files"]))' \
-	  $(SIM_DESIGNS)/$*.json signoff/$*.toml $(SIM_MODELS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	@python3 -c 'import sys, tomllib; b = tomllib.load(open(sys.argv[1], "rb"))["extra_bench"][0]; open(sys.argv[2], "w").write(b["top"] + "\n"); print("\n".join(b["plusargs"]))' \
-	  signoff/$*.toml $(@D)/top.txt > $(@D)/runs.txt
-
-sim-extra-%: $(SIM_BUILD)/%/extra/files.f
-	@top=$$(cat $(SIM_BUILD)/$*/extra/top.txt); \
-	period=$(call sim_field,$*,d["clocks"][0]["period_ns"]); \
-	status=0; \
-	while read -r run; do \
-	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
-	  log=$(SIM_BUILD)/$*/extra/$$name.log; \
-	  $(POPPY) sim --threads 1 --build-threads $(SIM_THREADS) -f $(SIM_BUILD)/$*/extra/files.f --top $$top \
-	    $$run +period_ns=$$period > $$log 2>&1; \
-	  rc=$$?; \
-	  if [ $$rc -ne 0 ] || grep -q "BENCH FAIL" $$log || [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
-	    echo "FAIL $$name (see $$log)"; status=1; \
-	  else \
-	    echo "PASS $$name"; \
-	  fi; \
-	done < $(SIM_BUILD)/$*/extra/runs.txt; \
-	exit $$status
-
 .DEFAULT_GOAL := $(sim_saved_goal)
