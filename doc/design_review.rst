@@ -322,11 +322,14 @@ libraries.
        which nothing in the tolerance runs arranges. A last-slot enable that never opens can then
        pass every run.
      - medium
-     - Not done. A proof of the top's gated netlist against release 1.1's RTL, with the clock
+     - Partly done. A proof of the top's gated netlist against release 1.1's RTL, with the clock
        gates read as enables, ended twice with no answer, since the equivalence checker paired
-       no register behind a gate. The testbench is locked for this release, so no coverage point
-       can be added either. A last-slot enable that never opens, and a counter gate off by one at
-       saturation, stay known gaps of the benches.
+       no register behind a gate. The Specification (Deskew tolerance) now derives that the
+       18th entry needs more than 18.46 ns of skew whatever the lane frequencies, so within the
+       tolerance only a synchronizer that resolves late can write the last slot, and no bench
+       can bring that about. The tolerance runs write it one word beyond the tolerance in one
+       lane each. A last-slot enable that never opens in the other lanes, and a counter gate off
+       by one at saturation, stay known gaps of the benches.
      - The benches and the mutant check of both levels; each level's own equivalence proofs
        hold the netlists to release 1.2's RTL.
    * - W4

@@ -791,8 +791,10 @@ Verification
 
 The reference model (Python) covers one member and the realigner, and every result of the
 testbenches is checked against it. Each level has its own self-checking testbench, written from
-this page and the Interface page, with at most 12 runs, all together under 40 s, at the real frame
-length. Runs that exercise the DPLL use settings that make the loop 16 times faster with the same
+this page and the Interface page, with at most 12 runs at the real frame length. The sign-off
+command asks for a level's runs to take under 40 s together, and ours take about 60 s in
+Verilator, most of it in the runs that release the lanes and the core next to the markers, so the
+mutant and netlist checks run slower than they could. Runs that exercise the DPLL use settings that make the loop 16 times faster with the same
 damping and the same lag in beats (KP = 38, KI = 26, DPLL_SLEW = 64, DWELL = 64, a 2.0 us time
 constant), and one run keeps the defaults.
 

@@ -203,3 +203,104 @@ the alignment phase's 17 entries (``DESKEW_DEPTH + 1``, one fewer than once alig
 seen to overflow inside the tolerance. The error of the loop at rest was 0 or +1, never -1. After
 the 24-beat raise the overshoot of about 3.4 beats took about 10 us to fall inside one beat, five
 of the fast loop's 2 us time constants.
+
+Release 1.2, with the release bars
+----------------------------------
+
+Once the power measurements of release 1.2 were recorded, the benches could change again, and a
+release counts only a level's own bench. The three cases of ``realigner_corner_tb`` became one
+run of ``realigner_tb``, ``corner_cases`` (Specification, Verification), and the corner bench
+went. The run holds the full skew on its first line, and the loop accuracy and then the MFAS
+faults on a second line at 100 ppm with the fast loop settings, which saves a third power-up. The
+MFAS case therefore no longer runs at 0 ppm with its own delays. Each case failed again on a copy
+of the RTL with its mutant made by hand, where a mutant in one member only sits in a renamed copy
+of that member:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - mutant made by hand
+     - first failure
+   * - full skew
+     - slot 13's first-free write lost in W1's lane 3
+     - ``output word at 571200 is 9a4fc103000000009a4fc101...``, 457 errors, once W is selected
+   * - loop accuracy
+     - bit 2 of the loop error stuck at 0
+     - ``governing fill 541 (W0 543, W1 541), outside 536 +/- 1``
+   * - MFAS faults
+     - P0's multiframe miss count adds 0
+     - ``MEMBER_STATUS of P0 is 0x00008dff, expected 0x0000003f under 0x000000ff, after 2 faulty
+       headers of P0 and 1 of P1``
+
+``member_rx_tb`` now checks the ``oh_`` fields in every cycle of every run, at the falling edge
+of the clock: they change only in a cycle with ``oh_update`` or in the clear by ``core_rst_n``,
+and every update shows a header with a good CRC. The captured fields' gate held open failed 11 of
+the 12 runs (all but ``scan``, which sees no header), first with ``oh_ fields changed without
+oh_update``. A narrower copy that opens the gate only on a header whose CRC fails passed the
+workload and failed ``crc_errors`` (``oh_ fields ... went from 02 91 84 82 b1 a3a05 to 03 92 84 83
+b0 a3a07 without oh_update``).
+
+The alignment case at the edge of the tolerance was probed in a copy of ``lane_deskew`` with a
+counter of the lanes' entries, the earliest lane at +100 ppm:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leading lane ahead by
+     - most entries while aligning / once aligned
+     - last slot written
+   * - exactly 16 words
+     - 17 / 17
+     - no
+   * - 16 words and 5 ps (the latest lane's crossing loses a cycle)
+     - 17 / 17, also in a cycle without a take
+     - no
+   * - 16.12 words (140 ps more)
+     - 17 / 17
+     - no
+   * - 16.13 words (150 ps more)
+     - 17 / 18
+     - yes
+   * - 16 words at the markers, the lanes drifting at -100 ppm in turn for 1,310 words
+     - 17 / 18, with words up to 16.26 words (18.6 ns) behind in mid-frame
+     - yes
+
+The last row keeps every clock inside its 100 ppm but puts words beyond the tolerance, so it was
+not made a run. The Specification (Deskew tolerance) derives the 18.46 ns bound, and the last
+slot's enable stays a gap of the benches within the tolerance. Two more copies of the partition's
+RTL showed what the benches do catch: the last slot's write never enabled in all lanes, and slot
+16's clock gate test enable at 1 in all lanes, each failed ``tolerance`` and ``tolerance_reverse``
+(``beat ... out of order``) in their last step, one word beyond the tolerance. The same mutants
+in lane 0 alone passed every run that was tried (workload, both tolerance runs, ``skew_beyond``
+and ``lane_reset``).
+
+Every other run of both benches gave the same log as before, apart from the simulator's closing
+lines of time and speed, the workload runs among them. The mutant and coverage checks of both
+levels (``signoff run --only lock,design,bench,coverage,mutants``, commit e02ebe7) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants, all / control
+     - coverage, lines / branches
+     - survivors
+   * - ``member_rx``
+     - 29 of 30 / 19 of 20
+     - 99.5% / 99.3%
+     - ``accept`` stuck at 1 in slot 13's next word (lane 1), ``found_valid`` reset (both argued)
+   * - ``realigner``
+     - 26 of 30 / 19 of 20
+     - 98.4% / 96.8%
+     - index clear (W1), slot 16's clock gate test enable (P1 lane 0), prime reset, switch counter
+       saturation, ``word_valid`` reset (P1, control), all argued
+
+The top's own bench now meets the release bar of 26 with no spare. The runs of both benches take
+longer than the 40 s that the sign-off command asks for: 59.8 s for the partition and 57 to 66 s
+for the top in Verilator on an idle machine, and 66 s and 89 s inside the sign-off runs. The
+clock gates are not the cause: the partition's bench on the RTL just before them (commit
+bca508f) took 55.0 s, measured beside a layout run. The release 1.1 record gave 26.5 s for those
+runs, and its later runs, which release the lanes and the core next to the markers, are now the
+longest (``lane_reset`` 24.6 s, ``core_reset`` 9.0 s, and ``release_at_markers`` 18.5 s at the
+top). No run was shortened in this work.
