@@ -990,9 +990,10 @@ Mutants that no bench run shows
 The mutant check of the sign-off command leaves a few changes alive that no test can catch. Most
 of them change a register that no port reads in any legal input sequence, and one shows only after
 far more traffic than a bench run may carry. We give the reason for each here instead of a test.
-Three survivors of release 1.2's draw at the top are gaps of the locked ``realigner_tb``, which
-``realigner_corner_tb`` now closes, and they are listed here because a release counts only
-``realigner_tb``.
+Four survivors of release 1.2's first draws now have their tests: the loop error's bit 2, the
+multiframe miss count of a protect member and slot 13's first-free write in W1's lane 3 are caught
+by ``corner_cases`` of ``realigner_tb``, and the captured ``oh_`` fields' gate held open by the
+check of those fields in every cycle of ``member_rx_tb``.
 
 .. list-table::
    :header-rows: 1
@@ -1047,26 +1048,6 @@ Three survivors of release 1.2's draw at the top are gaps of the locked ``realig
        than about 16.13 words of skew (18.46 ns, see Deskew tolerance), beyond the 18.32 ns
        tolerance. The partition's tolerance runs go that far only in lanes 2 and 1, so the
        mutant in lane 0 survives both benches.
-   * - ``dpll`` (release 1.2 draw): bit 2 of the loop error stuck at 0
-     - At rest the error is 0 or +1, and the change then does nothing. It shows when the fill
-       comes back to the setpoint from above through errors of 4 to 7, where the loop stops up to
-       four beats high. ``realigner_tb`` measures the fill only to 3 beats, and
-       ``realigner_corner_tb`` (``loop_accuracy``) catches it, but that bench does not count at a
-       release.
-   * - ``frame_sync`` (release 1.2 draw, at the top): the multiframe miss count adds 0
-     - Multiframe lock is then never lost on a wrong MFAS. ``realigner_tb`` sends wrong MFAS values
-       to W0 and W1 only, so the mutant in a protect member's copy survives it.
-       ``realigner_corner_tb`` (``protect_mfas``) catches it, outside a release.
-   * - ``lane_deskew`` (release 1.2 draw, at the top): ``accept`` stuck at 0 in the first-free
-       write of slot 13
-     - The word is lost only when that lane holds 13 words before the take. No run of
-       ``realigner_tb`` sets up that much skew on W1's lane 3, and ``realigner_corner_tb``
-       (``deep_skew``) catches it, outside a release.
-   * - ``oh_extract`` (release 1.2): the captured fields' gate open in every cycle
-     - The fields then follow every captured header, also one whose CRC fails, between two
-       ``oh_update`` pulses. A port shows it, but ``member_rx_tb`` reads the ``oh_`` fields only
-       with ``oh_update``, and the benches are locked for this release, so no run can be added. It
-       stays a known gap of the bench.
 
 RTL freeze
 ----------
