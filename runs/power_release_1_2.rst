@@ -391,3 +391,66 @@ control, over its bar)::
     FAIL  mutants      1 of 2 items passed, 1862 s
             fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
     SIGNOFF FAIL realigner (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Release run with the release bars
+---------------------------------
+
+Commit e02ebe7 moves the corner bench's three cases into ``realigner_tb`` as the run
+``corner_cases``, checks the partition's ``oh_`` fields in every cycle, and removes the corner
+bench (see "Surviving mutants"). It changes no design or flow file. ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of it, with sign-off 1.6d and six threads for synthesis
+and layout, took 69 min 48 s. The layouts came out bit for bit as release 1.2's (partition GDS
+``c2cce495...``, top GDS ``2c70e94c...``), and both levels passed with the release bars::
+
+    PASS  mutants      2 of 2 items passed, 1002 s
+    SIGNOFF PASS member_rx: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    own-checks: 9 passed, 0 failed
+    handoff: 42 files in build/handoff, listed in build/handoff/MANIFEST.tsv, from commit e02ebe7...
+    PASS  mutants      2 of 2 items passed, 1844 s
+    SIGNOFF PASS realigner: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: 0 steps failed
+
+That clone stood away from the lock, so the lock check had nothing to compare. ``make
+signoff-runs SIGNOFF_FLAGS=--release`` then judged the same build from a clone of the same commit
+beside the lock, in 41 min 26 s, with the same figures and both levels passed with the lock
+compared::
+
+    SIGNOFF PASS member_rx: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS realigner: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The workload runs kept their stimulus: every run that existed before gave the same log in
+Verilator, apart from the simulator's closing lines of time and speed. On the same layouts the
+sign-off power therefore equals that of the earlier release run, so the comparison with release
+1.1 stands on the same activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run on c87eb99
+     - release run on e02ebe7
+   * - partition power
+     - 4.814 mW
+     - 4.814 mW (4.8135)
+   * - top power
+     - 120.145 mW
+     - 120.145 mW (120.1454)
+   * - top's own logic power
+     - 5.873 mW
+     - 5.873 mW
+   * - partition mutants, all / control
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 19 of 20
+   * - top mutants by its own bench, all / control
+     - 24 of 30 / 18 of 20
+     - 26 of 30 / 19 of 20
+   * - top coverage, lines / branches
+     - 98.4% / 96.8%
+     - 98.4% / 96.8%
+   * - bench runs, partition / top
+     - 12 / 11
+     - 12 / 12
+
+The view check, our own checks and the hand-off passed as before. The bench notes that the runs
+took 78 s (partition) and 108 s (top) inside the sign-off run, over the 40 s that the command asks
+for, which makes its mutant and netlist checks slow but fails nothing.

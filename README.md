@@ -16,12 +16,13 @@ is `realigner`.
 |---|---|---|---|
 | 1.0 | ed83ef5 (tag `v1.0`) | both levels built from RTL to GDS | SIGNOFF PASS at both levels with the release bars, on a fresh clone (runs/signoff_closure.rst) |
 | 1.1 | 9d1b0b1 (tag `v1.1`) | release 1.0 with a functional ECO of the partition: a marker set split by a reset counts no deskew error | partition SIGNOFF PASS; top SIGNOFF OPEN on one check that the command can't run on an unchanged layout (runs/eco_release_1_1.rst) |
-| 1.2 | a8423b7 (tag `v1.2`); release run on c87eb99 | release 1.1's function with clock gates, rebuilt from RTL to GDS: 44% less power in the partition, 8.5% less in the top's own logic | SIGNOFF PASS at both levels on commit 1c379ff, which adds a corner bench of the top; with the release bars the top fails its mutant check, which counts only the locked bench (24 of 30, 26 needed) (runs/power_release_1_2.rst) |
+| 1.2 | a8423b7 (tag `v1.2`); signed off with the release bars on e02ebe7 | release 1.1's function with clock gates, rebuilt from RTL to GDS: 44% less power in the partition, 8.5% less in the top's own logic | SIGNOFF PASS at both levels with the release bars, on a clean clone of e02ebe7, whose benches hold the top's corner cases and check the `oh_` fields in every cycle (runs/power_release_1_2.rst) |
 
-Commit 1c379ff builds the same layouts as release 1.2, bit for bit, and adds a second bench of the
-top for three gaps of the locked one. With it both levels are SIGNOFF PASS. A release counts only
-the locked bench, and with it the top misses the mutant bar by two, so release 1.2 is not signed
-off with the release bars, and the latest signed-off release is still release 1.1.
+Commit e02ebe7 builds the same layouts as release 1.2, bit for bit, and changes only the benches
+and their records. The top's bench takes three cases that a corner bench had carried while the
+benches were locked for the power measurements, and the partition's bench checks the `oh_` fields
+in every cycle. With them the top's own bench meets the mutant bar, and release 1.2 is SIGNOFF
+PASS at both levels with the release bars.
 
 Release 1.2 is release 1.1's function built from its own RTL, with no ECO. Registers that hold
 their value in most cycles (the deskew slots, the lane FIFO entries, the header capture, the error
@@ -50,18 +51,16 @@ only when its inputs' content changes.
 ## Targets and results of release 1.2
 
 Figures come from the release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-commit c87eb99, which built both levels from RTL to GDS, signed off both and ran our own checks,
-the hand-off and the view check in 59 min 8 s (runs/power_release_1_2.rst). The partition passed
-with the release bars. The top passed 29 checks and failed only its mutant check, since the
-release bars take a pending row as a failure. Our own checks passed 9 of 9 and the hand-off has
-42 files. The view check failed there on one explained class whose allowance predated the
-partition's deeper clock tree, and passed in the same clone once commit a8423b7 had moved the
-allowance. Both levels' layouts are bit for bit those that the whole sign-off runs before it
-judged. `make signoff` on a clean clone of commit 1c379ff, with the corner bench of the top, built
-the same layouts bit for bit and gave SIGNOFF PASS at both levels with the same figures, our own
-checks 9 of 9, the hand-off and the view check, in 81 min 51 s. Timing is at the SS corner (0.63 V, 100 C) with 5% OCV, and hold also at FF. The SRAM
-view is typical only, so every figure that rests on it is an estimate. Every run of the flow is
-in [runs/README.rst](runs/README.rst).
+commit e02ebe7, which built both levels from RTL to GDS, signed off both with the release bars and
+ran our own checks, the hand-off and the view check in 69 min 48 s (runs/power_release_1_2.rst).
+Both levels gave SIGNOFF PASS, our own checks passed 9 of 9, the hand-off has 42 files and the
+view check passed. That clone stood away from the locked limits, so `make signoff-runs
+SIGNOFF_FLAGS=--release` judged the same build again from a clone beside them, and both levels
+passed with the lock compared, in 41 min 26 s. The layouts are bit for bit those of the first release run of release
+1.2 (commit c87eb99) and of every whole run since, and every figure below equals that run's but
+the mutant counts and the top's run count. Timing is at the SS corner (0.63 V, 100 C) with 5% OCV,
+and hold also at FF. The SRAM view is typical only, so every figure that rests on it is an
+estimate. Every run of the flow is in [runs/README.rst](runs/README.rst).
 
 | target | limit | release 1.1 | release 1.2 | status |
 |---|---|---|---|---|
@@ -71,9 +70,9 @@ in [runs/README.rst](runs/README.rst).
 | member throughput (partition workload run) | 111.7 Gb/s or more | 111.81 Gb/s | 111.81 Gb/s | met |
 | output throughput (top workload run) | 223.4 Gb/s or more | 223.65 Gb/s | 223.65 Gb/s | met |
 | partition bench, coverage | all runs pass, 90% of lines and branches | 12 of 12, 99.5%, 99.3% | 12 of 12, 99.5%, 99.3% | met |
-| top bench, coverage | all runs pass, 90% of lines and branches | 11 of 11, 98.4%, 96.9% | 11 of 11, 98.4%, 96.8%; corner bench 3 of 3 | met |
-| partition mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 18 of 20 | met |
-| top mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 with the corner bench; 24 of 30, 18 of 20 by the locked bench, which a release counts | met; open at a release |
+| top bench, coverage | all runs pass, 90% of lines and branches | 11 of 11, 98.4%, 96.9% | 12 of 12, 98.4%, 96.8% | met |
+| partition mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | met |
+| top mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | met |
 | partition size (logic cells) | at most 1.5 x 52,000 | 20,288 | 17,041 | met |
 | top size, own logic | at most 1.5 x 32,000 | 16,946 | 16,739 | met |
 | partition setup and hold, both modes, SS/TT/FF | no negative slack | +230.3 ps, +13.0 ps | +96.8 ps (func, SS), +9.4 ps (shift, FF) | met |
@@ -88,9 +87,9 @@ in [runs/README.rst](runs/README.rst).
 | outline (locked goal) | at most 6,363 um2 partition, 81,969 um2 top | 6,362.6 um2, 81,968 um2 | 5,848.3 um2, 81,968 um2 | met |
 | static IR drop | 0.3% partition, 1.7% top | 0.21%, 0.53% | 0.16%, 0.46% | met |
 | DRC, LVS, routing | no marker | clean | clean at both levels, on the deck's sampled windows | met |
-| sign-off verdict | SIGNOFF PASS at both levels | partition PASS, top OPEN (`tool:` rows) | PASS at both levels (commit 1c379ff); with the release bars the partition passes and the top fails its mutant check alone | met; open at a release |
+| sign-off verdict | SIGNOFF PASS at both levels | partition PASS, top OPEN (`tool:` rows) | PASS at both levels with the release bars | met |
 
-Power is sign-off's figure on each level's locked workload run at SS, from activity without cell
+Power is sign-off's figure on each level's workload run at SS, from activity without cell
 delays, so glitch power is left out. The top's figure counts each partition with its own run's
 power and the SRAMs by their typical view with 9 mW each, so it is an estimate. Release 1.1's
 figures come from its release run (commit 9d1b0b1). The partition's saving comes almost all from
@@ -119,7 +118,6 @@ took 22 min 15 s.
 | `make synth` | synthesis of both levels, then `make equiv` proves each netlist equal to its RTL |
 | `make back-end-member_rx`, `make back-end-realigner` | each level from synthesis to GDS and hand-off views |
 | `make sim-member_rx`, `make sim-realigner` | every bench run in the simulator |
-| `make sim-extra-realigner` | every run of the top's corner bench in the simulator |
 | `make own-checks` | four-state run, scan shift, floorplan targets of the final layouts, Gray pointer buses and clock trees at both corners in both modes, flat timing, SLVT share |
 | `make handoff` | the hand-off folder `build/handoff`: GDS, LEF, netlists, Liberty per corner with both modes, SPEF, SDC per mode and corner, the clock-tree and Gray-bus reports, and a manifest |
 | `make check-views` | the top timed with the partition's models against the flat run of both levels |
@@ -143,7 +141,7 @@ Python 3 with pytest and NumPy, and the ASAP7 platform of OpenROAD-flow-scripts 
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the testbenches `member_rx_tb` and `realigner_tb`, and simulation models for our own runs |
-| `tests/` | the top's corner bench `realigner_corner_tb`, and the tests of the model and scripts |
+| `tests/` | the tests of the model and scripts, and the inputs that they read |
 | `model/` | the Python reference model and the trace checker, tested by `tests/test_model.py` |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the layout stages (floorplan, pins, macros, power grid, scan, placement, clock trees, routing, ECO, views, GDS), and the functional ECO stage with its cone and chain scripts |
@@ -155,22 +153,19 @@ Python 3 with pytest and NumPy, and the ASAP7 platform of OpenROAD-flow-scripts 
 
 ## Open points
 
-- The top's mutant check counts only the locked testbench at a release, and that catches 24 of
-  the 30 mutants that release 1.2's RTL draws, two under the bar of 26 (18 of 20 in control
-  logic, over its bar). The clock gates moved the draw, and no run can be added to the locked
-  bench. The corner bench `realigner_corner_tb` adds runs for the three gaps that the survivors
-  showed (a fill measured to the beat, wrong MFAS on the protect members, a lane skewed to 13
-  words and more), and with it the check passes (26 of 30, 19 of 20). The other four survivors
-  are argued in the Specification (Verification). So release 1.2's top is SIGNOFF PASS without
-  the release bars and fails with them.
-- One survivor, a clock gate's test enable stuck at 1 on deskew slot 16, loses a held word only
-  when a lane holds 17 words, which needs more skew than the 18.32 ns tolerance. The sign-off
-  command's own analysis of such test-pin mutants did not end in its time at the top's size.
-- While aligning, a lane has 17 entries, one fewer than once aligned. Probes with the leading lane
-  15.5 to 16.0 words ahead, at several member delays, always aligned, but a lane whose crossing
-  loses a cycle at exactly 16 words has not been shown to align.
-- CI takes 19 min 48 s on this machine, close to its aim of 20 minutes, and most of it is the
-  mutant checks of both levels.
+- The top's own bench catches 26 of the 30 mutants that release 1.2's RTL draws, exactly the bar.
+  The survivors are argued in the Specification (Verification), among them a clock gate's test
+  enable stuck at 1 on deskew slot 16 of P1's lane 0. That one loses a held word only when a lane
+  holds 18 words, which needs more skew than the 18.32 ns tolerance. The sign-off command's own
+  analysis of such test-pin mutants did not end in its time at the top's size.
+- The last deskew entry of a lane is written only beyond the skew tolerance (above 18.46 ns,
+  whatever the lane frequencies), since in simulation a crossing loses a cycle only when the
+  skew puts it there. In silicon a synchronizer that resolves late can add that cycle at any skew.
+  The partition's tolerance runs write the last entry in one lane each, one word beyond the
+  tolerance, so a last-slot enable that never opens in another lane passes every run.
+- The runs of each bench take about 60 s together in Verilator, over the 40 s that the sign-off
+  command asks for, which slows its mutant and netlist checks. Most of it is in the runs that
+  release the lanes and the core next to the markers.
 - The flat timing of both levels passes with little to spare: +2.0 ps of setup at SS and +2.9 ps
   of hold at FF (release 1.1: +23.3 and +12.1 ps). The partition's registers now sit about 30 ps
   later behind their pins, since the tree also reaches the registers behind its gates, and the
@@ -180,8 +175,6 @@ Python 3 with pytest and NumPy, and the ASAP7 platform of OpenROAD-flow-scripts 
   other pins and their order are unchanged. The chip's lane routes must follow.
 - `beat_data` and `odu_data` are undefined while their valid is low. An empty deskew slot now
   keeps a stale word, so a lane of `beat_data` shows other words than release 1.1 there.
-- The captured `oh_` fields' gate open in every cycle survives the partition's mutants: a port
-  shows it, but the locked bench reads those fields only with `oh_update`.
 - The power recovery on the routed top changed no cell, since the kit's Liberty gives no cell
   footprints, and SLVT cells still give three quarters of the top's leakage (0.32 mW).
 - The functional ECO stage is kept for the next ECO but was not run in release 1.2, which has no
