@@ -103,12 +103,11 @@ Chip integration takes `build/handoff`, from `make handoff` (as `make signoff` r
 abstract, netlists, Liberty per corner with the arcs of both modes, SPEF per corner, SDC per mode
 and corner, the clock-tree and Gray-bus reports and a manifest, for both levels. The notes for
 chip integration, with what release 1.2 changes, are in [doc/integration.rst](doc/integration.rst).
-CI (`.ci/run`, which runs `make ci`) passed all 10 steps on a clean clone of the tree of commit
-ddb643f with an empty HOME in 19 min 48 s, on an otherwise idle machine, close to its aim of 20
-minutes. The function checks of both levels (bench, coverage and mutants) take 19.6 minutes of
-it, chained, since each uses every core, and the top's took 12.6 minutes with sign-off 1.6d and
-the corner bench. On a clone of commit 5efdc34, with the early runs after the function checks, CI
-took 22 min 15 s.
+CI (`.ci/run`, which runs `make ci`) passed all 10 steps on a clean clone of commit 3d7e772 with
+an empty HOME in 14 min 43 s, on an otherwise idle machine, inside its aim of 20 minutes. The
+function checks of both levels (bench, coverage and mutants) take 14.5 minutes of it, chained,
+since each uses every core: 295 s for the partition and 577 s for the top. With the top's corner
+bench beside its testbench, commit ddb643f had taken 19 min 48 s.
 
 ## Using the repository
 
@@ -158,10 +157,10 @@ Python 3 with pytest and NumPy, and the ASAP7 platform of OpenROAD-flow-scripts 
   enable stuck at 1 on deskew slot 16 of P1's lane 0. That one loses a held word only when a lane
   holds 18 words, which needs more skew than the 18.32 ns tolerance. The sign-off command's own
   analysis of such test-pin mutants did not end in its time at the top's size.
-- The last deskew entry of a lane is written only beyond the skew tolerance (above 18.46 ns,
-  whatever the lane frequencies), since in simulation a crossing loses a cycle only when the
-  skew puts it there. In silicon a synchronizer that resolves late can add that cycle at any skew.
-  The partition's tolerance runs write the last entry in one lane each, one word beyond the
+- The last deskew entry of a lane takes an 18th word, which in simulation arrives only at skews
+  above 18.46 ns, beyond the tolerance, whatever the lane frequencies (Specification, Deskew
+  tolerance). In silicon a synchronizer that resolves late can bring it at any skew. The
+  partition's tolerance runs write the last entry in one lane each, one word beyond the
   tolerance, so a last-slot enable that never opens in another lane passes every run.
 - The runs of each bench take about 60 s together in Verilator, over the 40 s that the sign-off
   command asks for, which slows its mutant and netlist checks. Most of it is in the runs that
