@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.py flow/macros.py flow/$(1)/sett
 	flow/pdn_$(1).tcl $(NETLIST_$(1)) $(SDC_$(1)) $(LAYOUT_COMMON)
 SCAN_INPUTS = flow/scan.tcl flow/scan.py flow/$(1)/settings.tcl $(SDC_$(1)) $(LAYOUT_COMMON) \
 	$(LAYOUT_BUILD)/$(1)/floorplan/$(1).odb
-PLACE_INPUTS = flow/place.tcl flow/report.tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) \
+PLACE_INPUTS = flow/place.tcl flow/spares.tcl flow/spares.py flow/report.tcl flow/$(1)/settings.tcl $(LAYOUT_COMMON) \
 	$(LAYOUT_BUILD)/$(1)/scan/$(1).odb
 PARTITION_VIEWS := $(LAYOUT_BUILD)/member_rx/views
 PLACED_ABSTRACT := $(LAYOUT_BUILD)/member_rx/abstract

@@ -12,9 +12,16 @@ proc hook_routed_repair {} {
     set design_args $::routed_design_args
   }
   set hold_margin [expr {[info exists ::eco_hold_margin] ? $::eco_hold_margin : 0}]
-  set hold_option [expr {[info exists ::routed_hold] && !$::routed_hold ? "-skip_hold" : ""}]
-  repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $hold_margin -design_args $design_args \
-    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] {*}$hold_option
+  set setup_margin [expr {[info exists ::eco_setup_margin] ? $::eco_setup_margin : 0}]
+  set options {}
+  if {[info exists ::routed_hold] && !$::routed_hold} {
+    lappend options -skip_hold
+  }
+  if {[info exists ::routed_skip_design] && $::routed_skip_design} {
+    lappend options -skip_design
+  }
+  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin -design_args $design_args \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] {*}$options
 }
 
 # Small edits on the routed database: the first call opens the session before the edits, the
@@ -32,4 +39,14 @@ proc hook_edits_end {} {
 # Setup repair on the global routes, on the cells of failing paths alone
 proc hook_route_setup_repair {} {
   repair_timing -setup -setup_margin $::setup_margin -few_cells
+}
+
+# Places, routes and times the edits made since the last call, within the session of edits_begin
+proc hook_edits_follow {} {
+  follow_edits
+}
+
+# Routing layers of the static nets, which the router and the repairs keep to
+proc hook_static_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
 }
