@@ -203,6 +203,18 @@ report-worst-paths:
 	    --out $(WORST_PATHS_OUT) --threads $(CHECK_THREADS) \
 	    $(if $(WORST_PATHS_TOP_SPEF),--top-spef $(WORST_PATHS_TOP_SPEF))
 
+# Repair buffers of the routed top by cause, with their power when REPAIR_BUFFERS_POWER names a
+# sign-off run's power/instances.tsv. A report, not a check: it fails only when it cannot run.
+REPAIR_BUFFERS_POWER ?=
+REPAIR_BUFFERS_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(BUILD)/member_rx/views/member_rx.lef
+
+.PHONY: report-repair-buffers
+report-repair-buffers:
+	python3 scripts/repair_buffers.py --netlist $(BUILD)/realigner/final/realigner.v \
+	    $(addprefix --lef ,$(REPAIR_BUFFERS_LEFS)) --def $(BUILD)/realigner/final/realigner.def \
+	    $(if $(REPAIR_BUFFERS_POWER),--power $(REPAIR_BUFFERS_POWER)) --label "$$(git rev-parse --short HEAD)"
+
 # SLVT share of each level's final netlist
 check-vt-share:
 	python3 scripts/check_vt_share.py --level member_rx=$(BUILD)/member_rx/final/member_rx.v \
@@ -266,6 +278,20 @@ $(foreach level,$(LEVELS),$(eval $(call small_image_rule,$(level))))
 
 small-images: doc/images/member_rx_small.png doc/images/realigner_small.png
 .PHONY: small-images
+
+# The spare cells alone, with the macros, on the final layout
+$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)/spares_image)))
+define spares_image_rule
+doc/images/$(1)_spares.png: $(call stamps,$(1)/spares_image,$(LAYOUT_BUILD)/$(1)/final/$(1).def flow/image.tcl)
+	@mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_BUILD)/$(1)/final/$(1).def IMAGE_PNG=$$@ IMAGE_ONLY='spare_*' \
+	IMAGE_LEFS="$(IMAGE_LEFS_$(1))" IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH_$(1)) \
+	$(OPENROAD) -no_init -no_splash -threads 1 -exit flow/image.tcl > $(LAYOUT_BUILD)/$(1)/final/spares_image.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call spares_image_rule,$(level))))
+
+spares-images: doc/images/member_rx_spares.png doc/images/realigner_spares.png
+.PHONY: spares-images
 
 # Hand-off
 #

@@ -12,9 +12,9 @@ proc has_hook {name} {
   expr {[llength [info procs ::hook_$name]] > 0}
 }
 
-proc run_hook {name} {
+proc run_hook {name args} {
   if {[has_hook $name]} {
-    ::hook_$name
+    ::hook_$name {*}$args
   }
 }
 
@@ -76,5 +76,22 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   if {[info exists hold_delay_cells]} {
     set_dont_use $hold_delay_cells
+  }
+}
+
+# Static nets on the upper layers
+# The upper levels of the scan_en tree span the level, and on the lower layers their wires broke
+# the slew limit every few tens of microns, which design repair then mended with chains of buffers.
+proc route_static_nets {} {
+  global static_net_layers static_net_patterns
+  if {![info exists static_net_layers]} {
+    return
+  }
+  set nets [get_nets -quiet $static_net_patterns]
+  if {[llength $nets] && [has_hook static_net_layers]} {
+    run_hook static_net_layers $nets $static_net_layers
+    puts "Static nets: [llength $nets] on $static_net_layers"
+  } else {
+    puts "Static nets: [llength $nets], no layers given"
   }
 }

@@ -5,6 +5,7 @@ source $flow_dir/checks.tcl
 source $flow_dir/scenes.tcl
 
 read_db $::env(LAYOUT_IN)
+route_static_nets
 define_scenes
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer

@@ -5,6 +5,7 @@ source $flow_dir/checks.tcl
 source $flow_dir/scenes.tcl
 
 read_db $::env(LAYOUT_IN)
+route_static_nets
 define_scenes
 source $platform/setRC.tcl
 reread_modes
@@ -54,6 +55,74 @@ proc limit_nets {} {
   return [dict values $nets]
 }
 
+# Input ports of the flat reading
+# An input's delay counts from the register nearest the mean clock arrival. Read flat, with the
+# partitions' registers among the candidates, that reference moves by the partitions' offset from
+# the top's own registers, and the flat reading of both levels took the hold of the listed ports
+# up to 17 ps worse than this level alone does (release 1.2). Each of them gets delay cells right
+# behind it until its worst hold at FF, in every mode where it is timed, reaches port_hold_margin.
+# Their paths have far more setup slack than the cells take.
+proc port_hold_slack {port} {
+  set worst ""
+  foreach scene {func_fast shift_fast} {
+    set_mode $scene
+    foreach path [find_timing_paths -scene $scene -from [get_ports $port] -path_delay min \
+        -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  set_mode func_slow
+  return $worst
+}
+if {[info exists port_hold_ports]} {
+  set block [ord::get_db_block]
+  set short_ports {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $port_hold_ports {
+      if {[string match $pattern $name]} {
+        set slack [port_hold_slack $name]
+        if {$slack ne "" && $slack < $port_hold_margin} {
+          lappend short_ports $name
+        }
+        break
+      }
+    }
+  }
+  puts "ECO: [llength $short_ports] input ports under $port_hold_margin ps of hold at FF"
+  if {[llength $short_ports]} {
+    run_hook edits_begin
+    set port_cells {}
+    foreach port $short_ports {
+      set added 0
+      set slack [port_hold_slack $port]
+      while {$slack < $port_hold_margin && $added < 6} {
+        set net [[[$block findBTerm $port] getNet] getName]
+        lappend port_cells [get_full_name [insert_buffer -buffer_cell $port_hold_cell -net $net \
+          -buffer_name port_hold]]
+        if {[has_hook edits_follow]} {
+          run_hook edits_follow
+        } else {
+          estimate_parasitics -placement
+        }
+        set slack [port_hold_slack $port]
+        incr added
+      }
+      puts [format "ECO: %d delay cells behind %s, worst hold at FF %.1f ps" $added $port $slack]
+    }
+    run_hook edits_end
+    set_dont_touch [get_cells $port_cells]
+    # The edits took fillers out where the cells went, and the rows need them to carry the n-well
+    # to the taps.
+    filler_placement $fill_cells
+    global_connect
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  }
+}
+
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 set limit_nets_before [limit_nets]
@@ -78,6 +147,7 @@ if {[llength $limit_nets_before]} {
   }
   set ::routed_design_args {-case_ports}
   set ::routed_hold 0
+  set ::routed_skip_design 0
   run_hook routed_repair
   foreach net $held {
     $net setDoNotTouch 0
@@ -85,9 +155,11 @@ if {[llength $limit_nets_before]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   set repaired 1
 }
-if {[worst_slack max] < 0 || [worst_slack min] < $hold_target} {
+set setup_target [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0}]
+if {[worst_slack max] < $setup_target || [worst_slack min] < $hold_target} {
   set ::routed_design_args {-case_ports}
   set ::routed_hold 1
+  set ::routed_skip_design 1
   run_hook routed_repair
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   set repaired 1

@@ -2,20 +2,27 @@
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/spares.tcl
 
 read_db $::env(LAYOUT_IN)
+route_static_nets
 source $flow_dir/constraints.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 check_macros
 check_supplies floorplan
+set netlist_cells [spare_logic_cells [ord::get_db_block]]
 
 # A level that sets place_routability also spreads cells where the estimated routes crowd.
 set place_options {}
 if {[info exists place_routability] && $place_routability} {
   lappend place_options -routability_driven
 }
-global_placement -timing_driven {*}$place_options -density $place_density
+# Timing weights the nets, but the netlist is left to design and setup repair below, which buffer
+# only where a limit or a path asks for it. The placer's own buffering added some 14,000 cells at
+# the top and cost the partition 70 ps of setup.
+global_placement -timing_driven {*}$place_options -density $place_density -keep_resize_below_overflow 0
 check_macros
+add_spare_cells $netlist_cells
 
 estimate_parasitics -placement
 repair_design

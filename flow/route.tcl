@@ -5,6 +5,7 @@ source $flow_dir/checks.tcl
 source $flow_dir/scenes.tcl
 
 read_db $::env(LAYOUT_IN)
+route_static_nets
 define_scenes
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -49,6 +50,13 @@ if {[has_hook route_setup_repair]} {
 } else {
   repair_timing -setup -setup_margin $setup_margin
 }
+file delete $out_dir/reports/hold_before_repair.rpt
+foreach scene $scene_names {
+  set_mode $scene
+  report_checks -scene $scene -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $hold_margin -format end >> $out_dir/reports/hold_before_repair.rpt
+}
+set_mode func_slow
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental

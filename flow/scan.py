@@ -11,8 +11,8 @@ from layout_settings import read_table
 # Flops per band of the serpentine, as a band height in um
 BAND_HEIGHT = 2.16
 # Loads of one scan_en buffer at each level of the tree, leaves first
-TREE_FANOUT = [32, 12]
-TREE_CELLS = ["BUFx4_ASAP7_75t_R", "BUFx8_ASAP7_75t_R"]
+TREE_FANOUT = [32, 8, 4]
+TREE_CELLS = ["BUFx4_ASAP7_75t_R", "BUFx8_ASAP7_75t_R", "BUFx12f_ASAP7_75t_R"]
 ROOT_CELL = "BUFx12f_ASAP7_75t_R"
 
 

@@ -160,7 +160,10 @@ if {[llength $scan_repeaters]} {
 }
 
 # First global placement, for the chain order
-global_placement -timing_driven -density $place_density
+# It leaves the netlist as it is. Its buffering for timing stayed in the netlist up to release 1.2,
+# 13,000 buffers at the top that the placement then kept, although design and setup repair after
+# the placement found no need for most of them.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # Clock tree of each flop
 # A flop's tree is the net that its clock reaches through clock gates, which the tree builder

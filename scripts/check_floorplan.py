@@ -2,10 +2,12 @@
 """Holds a placed layout (DEF) and the flow's settings to the floorplan targets."""
 
 import argparse
+import math
 import os
 import fnmatch
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -24,12 +26,17 @@ LIMITS = {
     "member_rx": {"aspect": 1.7, "routing_top": "M6", "power_pins": "M6"},
     "realigner": {"aspect": 3.0, "routing_top": "M7", "power_pins": "M9"},
 }
-# Partition utilization, 62% on the final layout. The clock trees and hold cells add 2 to 3
-# points after placement.
-UTILIZATION = {"placed": (58.5, 61.0), "final": (61.0, 63.0)}
+# Partition utilization, 62% on the final layout. The clock trees, repair and hold cells add 2 to 4
+# points after placement (58.4% placed and 61.6% final in release 1.3, whose placement leaves
+# buffering to the repairs after it).
+UTILIZATION = {"placed": (57.5, 61.0), "final": (61.0, 63.0)}
 ASPECT_TOLERANCE = 0.05
 CHANNEL_MAX_UM = 8.0
 PARTITION_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
+SPARE = re.compile(r"^spare_(\d+)_\d+$")
+SPARE_TIE = re.compile(r"^spare_tie_(\d+)$")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+PHYSICAL_CELL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
 class Layout:
@@ -83,7 +90,8 @@ class Layout:
 
     def read_component(self, words):
         place = self.point_after(words, ("PLACED", "FIXED"))
-        self.components[words[1].replace("\\", "")] = {"master": words[2], "place": place}
+        status = next((word for word in words if word in ("PLACED", "FIXED")), None)
+        self.components[words[1].replace("\\", "")] = {"master": words[2], "place": place, "status": status}
 
     def read_pin(self, words):
         name = words[1].replace("\\", "")
@@ -360,6 +368,68 @@ def check_top(report, layout, settings, macros):
                  + (f", outside {outside[:3]}" if outside else ""))
 
 
+def centre_of(component, macros):
+    x0, y0, x1, y1 = box_of(component, macros)
+    return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+def check_spares(report, layout, settings, macros):
+    """Spare clusters of one mix, fixed, in RVT, with every logic cell within the level's reach."""
+    reach = settings.get("spare_reach")
+    if reach is None:
+        report.check("spare cells", False, "the level's settings give no spare_reach")
+        return
+    clusters = {}
+    ties = {}
+    logic = []
+    for name, component in layout.components.items():
+        spare = SPARE.match(name)
+        tie = SPARE_TIE.match(name)
+        if spare:
+            clusters.setdefault(int(spare.group(1)), []).append(component)
+        elif tie:
+            ties[int(tie.group(1))] = component
+        elif STANDARD_CELL.search(component["master"]) and not PHYSICAL_CELL.match(component["master"]):
+            logic.append(component)
+    spares = [component for cells in clusters.values() for component in cells]
+    mixes = {tuple(sorted(Counter(c["master"] for c in cells).items())) for cells in clusters.values()}
+    loose = [c["master"] for c in spares + list(ties.values()) if c["status"] != "FIXED"]
+    other_vt = sorted({c["master"] for c in spares if not c["master"].endswith("_R")})
+    untied = sorted(set(clusters) - set(ties))
+    mix_text = ", ".join(f"{count} {master.split('_')[0]}" for master, count in next(iter(mixes))) if mixes else "none"
+    report.check("spare cells",
+                 spares and len(mixes) == 1 and not loose and not other_vt and not untied,
+                 f"{len(spares)} spare cells in {len(clusters)} clusters of one mix ({mix_text}), "
+                 f"{100.0 * len(spares) / max(1, len(logic)):.2f}% of {len(logic)} logic cells"
+                 + (f", {len(mixes)} different mixes" if len(mixes) > 1 else "")
+                 + (f", {len(loose)} not fixed" if loose else "")
+                 + (f", not RVT: {other_vt[:3]}" if other_vt else "")
+                 + (f", clusters without a tie cell: {untied[:3]}" if untied else ""))
+    if not spares:
+        report.check("spare reach", False, f"no spare cell, so no logic cell is within {reach} um of one")
+        return
+
+    # Nearest spare of every logic cell, by buckets one reach wide
+    buckets = {}
+    for component in spares:
+        x, y = centre_of(component, macros)
+        buckets.setdefault((int(x // reach), int(y // reach)), []).append((x, y))
+    farthest = 0.0
+    outside = []
+    for component in logic:
+        x, y = centre_of(component, macros)
+        column, row = int(x // reach), int(y // reach)
+        near = [point for dx in (-1, 0, 1) for dy in (-1, 0, 1) for point in buckets.get((column + dx, row + dy), [])]
+        distance = min((math.hypot(x - px, y - py) for px, py in near), default=None)
+        if distance is None or distance > reach:
+            distance = min(math.hypot(x - px, y - py) for points in buckets.values() for px, py in points)
+            outside.append(f"{component['master']} at ({x:.1f}, {y:.1f}) {distance:.1f} um")
+        farthest = max(farthest, distance)
+    report.check("spare reach", not outside,
+                 f"every logic cell within {farthest:.1f} um of a spare cell, target {reach} um" if not outside else
+                 f"{len(outside)} of {len(logic)} logic cells farther than {reach} um from a spare: {outside[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(LIMITS))
@@ -386,6 +456,7 @@ def main():
     print(f"check_floorplan {args.level}: {def_path}")
     report = Report()
     check_common(report, args.level, layout, settings, macros, args.stage)
+    check_spares(report, layout, settings, macros)
     if args.level == "member_rx":
         check_partition(report, layout, settings)
     else:

@@ -15,6 +15,7 @@ from pathlib import Path
 
 # Cell classes by instance name
 HOLD = re.compile(r"^hold\d+$")
+SPARE = re.compile(r"^spare_(tie_)?\d+(_\d+)?$")
 REPAIR = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|input|output|remap|split|wire)\d+$")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL|TAP_|PHY_EDGE)")
 SEQUENTIAL_CELL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
@@ -84,6 +85,8 @@ def unit_of(name, group, cell):
         return "physical cells"
     if HOLD.match(name):
         return "hold cells"
+    if SPARE.match(name):
+        return "spare cells"
     if REPAIR.match(name):
         return "repair buffers"
     parts = name.split(".")
@@ -138,6 +141,8 @@ def breakdown(run):
 
         if unit.startswith("clock tree"):
             classes = [("clock tree", internal, switching)]
+        elif unit == "spare cells":
+            classes = [("spare cells", internal, switching)]
         elif sequential:
             if name not in rates:
                 fail(f"no CLK pin activity for register {name}")
@@ -194,7 +199,7 @@ def main():
                 ["unit", "cells", "registers", "internal", "switching", "leakage", "total"], lines))
 
     order = ["clock tree", "registers, clock pins", "registers, data", "combinational logic",
-             "repair buffers", "hold cells", "leakage"]
+             "repair buffers", "hold cells", "spare cells", "leakage"]
     lines = []
     for label in order:
         cells, internal, switching, leakage = by_class.get(label, [0, 0.0, 0.0, 0.0])

@@ -67,3 +67,13 @@ def test_instances_that_miss_the_run_figure_fail(run):
     result = breakdown(run)
     assert result.returncode != 0
     assert "do not add up" in result.stderr
+
+
+def test_spare_flop_without_clock_activity_is_a_spare(run):
+    path = run / "power" / "instances.tsv"
+    path.write_text(path.read_text() + "spare_3_10\tSDFHx1_ASAP7_75t_R\t0.0\t0.0\t1e-09\t1e-09\n")
+    result = breakdown(run)
+    assert result.returncode == 0, result.stderr
+    breakdown_json = json.load(open(run / "breakdown.json"))
+    assert breakdown_json["classes"]["spare cells"][0] == 1
+    assert breakdown_json["units"]["spare cells"][4] == pytest.approx(0.001)

@@ -1,9 +1,10 @@
 # Outline
-# The core is sized so that cells, taps, clock trees and repair buffers fill 62% of it on the
-# final layout. The clock gates of release 1.2 took the registers' hold selects out, so the core
-# was derived again from the gated design's final layout, at the same aspect ratio.
+# The core is sized so that cells, taps, clock trees, repair buffers and spare cells fill 62% of
+# it on the final layout. With the spares of release 1.3 the final layout of the 210 rows of
+# release 1.2 stood at 63.1%, so the core was derived again at 62%: four rows more, with the same
+# width, so that every pin keeps its edge, its place along it and its order.
 set core_sites 1800
-set core_rows 210
+set core_rows 214
 set core_space 1.08
 
 # Layers
@@ -26,9 +27,17 @@ set macro_halo_y 0.0
 # Placement
 set place_density 0.68
 
+# Spare cells: every logic cell within 20 um of a cluster, whose cells lie
+# up to 3 um from its centre once legalized
+set spare_reach 20
+set spare_room 3
+
 # Scan
 set scan_chains 8
 set scan_repeater_distance 60
+# The upper levels of the scan_en tree, with the port's net, route on the upper layers.
+set static_net_layers M5-M6
+set static_net_patterns {scan_en scan_en_tree_root_out scan_en_tree_l1_*_out scan_en_tree_l2_*_out}
 set clock_ports {core_clk rx_lane_clk_* test_clk}
 set clock_port_cell BUFx12f_ASAP7_75t_SL
 

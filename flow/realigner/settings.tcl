@@ -53,16 +53,26 @@ set place_density 0.65
 # odu_data up to 258 ps.
 set place_routability 1
 
+# Spare cells: every logic cell within 40 um of a cluster, whose cells lie
+# up to 3 um from its centre once legalized
+set spare_reach 40
+set spare_room 3
+
 # Scan: the top's own chains on scan_in[7:0] and scan_out[7:0]
 set scan_chains 8
 set scan_repeater_distance 60
+# The upper levels of the scan_en tree, with the port's net, route on the upper layers.
+set static_net_layers M6-M7
+set static_net_patterns {scan_en scan_en_tree_root_out scan_en_tree_l1_*_out scan_en_tree_l2_*_out}
 set clock_ports {core_clk apb_clk rx_lane_clk_* test_clk}
 set clock_port_cell BUFx12f_ASAP7_75t_SL
 
 # Clock trees
 # The SRAMs' clock pins join the register tree after it is built, each through a buffer fed at
-# least 60 ps (slow corner) ahead of the nearest leaf, since the write registers sit behind a
-# clock gate on an early branch.
+# least 90 ps (slow corner) ahead of the nearest leaf, since the write registers sit behind a
+# clock gate on an early branch. At 60 ps the SRAMs of P0 and P1 still missed their write data's
+# hold by up to 14 ps at some 900 pins after the trees. The read data, which leave the SRAM about
+# 200 ps after its clock, keep their hold.
 set clock_root_cell BUFx12f_ASAP7_75t_SL
 set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
@@ -70,8 +80,8 @@ set clock_max_skew 40
 # the first top reached 61.4 ps.
 set clock_max_sink_slew 60
 set late_clock_pins {fakeram7_256x256 clk}
-set late_clock_advance 60
-set late_clock_reach 60
+set late_clock_advance 90
+set late_clock_reach 80
 set late_clock_cell BUFx12f_ASAP7_75t_SL
 # Each partition's core_clk pin is delayed until its registers, about 199 ps inside at SS (the
 # partition's own tree, with its clock gates), meet the mean of the top's registers.
@@ -102,11 +112,20 @@ set hold_delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_
 # (scan_mode at the partition pins, 1.76 against 1.39 ns), so the ECO holds every net to 80% of
 # the cells' 320 ps.
 set eco_slew_limit 256
-# Hold at FF is aimed 20 ps past zero on the routed wires. A flat reading of both levels reads a
-# block's inner hold 4 to 6 ps worse, and from release 1.2, whose partition registers sit about
-# 30 ps later, it reads the top's input hold up to 16 ps worse too (signal_fail and scan_in),
-# since its port references count the partitions' registers.
-set eco_hold_margin 20
+# Hold at FF is aimed 10 ps past zero on the routed wires. A flat reading of both levels reads the
+# paths between the levels up to 4.7 ps otherwise than the partition's timing views do, so 10 ps
+# keeps the flat goal of 5 ps. Release 1.2 aimed at 20 ps for the few input ports below, and paid
+# for it in hold cells on every endpoint.
+set eco_hold_margin 10
+# Setup on the routed wires is aimed 12 ps past zero, so that the flat reading of both levels, which
+# reads the same wires, keeps 10 ps.
+set eco_setup_margin 12
+# Inputs whose flat hold reads worse than this level's own (their reference moves with the
+# partitions' registers), and the hold that they keep at FF in every mode, through delay cells
+# right behind the port
+set port_hold_ports {signal_fail* scan_in* scan_en}
+set port_hold_margin 30
+set port_hold_cell BUFx2_ASAP7_75t_R
 
 # Routing
 # Each threshold needs fillers of its own implant.
