@@ -279,12 +279,16 @@ $(foreach level,$(LEVELS),$(eval $(call small_image_rule,$(level))))
 small-images: doc/images/member_rx_small.png doc/images/realigner_small.png
 .PHONY: small-images
 
-# The spare cells alone, with the macros, on the final layout
+# The spare cells alone, with the macros, on the final layout, each marked by a box of
+# SPARES_IMAGE_MARK um about it
+SPARES_IMAGE_MARK_member_rx ?= 0.5
+SPARES_IMAGE_MARK_realigner ?= 2
 $(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(level)/spares_image)))
 define spares_image_rule
 doc/images/$(1)_spares.png: $(call stamps,$(1)/spares_image,$(LAYOUT_BUILD)/$(1)/final/$(1).def flow/image.tcl)
 	@mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_BUILD)/$(1)/final/$(1).def IMAGE_PNG=$$@ IMAGE_ONLY='spare_*' \
+	IMAGE_MARK=$(SPARES_IMAGE_MARK_$(1)) \
 	IMAGE_LEFS="$(IMAGE_LEFS_$(1))" IMAGE_WIDTH=$(ROUTED_IMAGE_WIDTH_$(1)) \
 	$(OPENROAD) -no_init -no_splash -threads 1 -exit flow/image.tcl > $(LAYOUT_BUILD)/$(1)/final/spares_image.log 2>&1
 endef

@@ -90,11 +90,15 @@ def module_ports(path, module):
 
 
 def count_scan_flops(path, module):
+    """Scan flops of the module, and how many of them are spare cells, which stay out of the chains
+    (Specification, Spare cells)."""
     with open(path) as source:
         text = source.read()
     start = re.search(rf"^module\s+{re.escape(module)}\b", text, re.MULTILINE)
     end = text.find("endmodule", start.end())
-    return len(re.findall(r"^\s*SDF[HL]x\d_ASAP7_75t_(?:R|L|SL)\s", text[start.end():end], re.MULTILINE))
+    names = re.findall(r"^\s*SDF[HL]x\d_ASAP7_75t_(?:R|L|SL)\s+(\S+)", text[start.end():end], re.MULTILINE)
+    spares = sum(1 for name in names if re.fullmatch(r"spare_\d+_\d+", name))
+    return len(names), spares
 
 
 # Models
@@ -207,9 +211,10 @@ def prepare(args):
     with open(os.path.join(args.out, "files.f"), "w") as out:
         out.write("\n".join(files) + "\n")
 
-    flops = count_scan_flops(args.netlist, args.level)
+    flops, spare_flops = count_scan_flops(args.netlist, args.level)
     own = sum(chain["length"] for chain in chains if chain["source"].startswith("own"))
-    record = {"level": args.level, "cycles": cycles, "scan_flops": flops, "own_chain_flops": own,
+    record = {"level": args.level, "cycles": cycles, "scan_flops": flops, "spare_flops": spare_flops,
+              "own_chain_flops": own,
               "chains": [dict(chain, pattern=pattern(chain["index"], cycles)) for chain in chains]}
     with open(os.path.join(args.out, "expected.json"), "w") as out:
         json.dump(record, out, indent=1)
@@ -278,9 +283,10 @@ def judge(args):
             faults.append(f"line {number}: {line[:160]}")
     if not ended:
         faults.append("the run did not reach its end")
-    if expected["scan_flops"] != expected["own_chain_flops"]:
-        faults.append(f"the netlist holds {expected['scan_flops']} scan flops and the chains "
-                      f"{expected['own_chain_flops']}")
+    spare_flops = expected.get("spare_flops", 0)
+    if expected["scan_flops"] - spare_flops != expected["own_chain_flops"]:
+        faults.append(f"the netlist holds {expected['scan_flops']} scan flops, {spare_flops} of them spare, "
+                      f"and the chains {expected['own_chain_flops']}")
 
     rows = []
     for chain in expected["chains"]:
@@ -311,7 +317,8 @@ def judge(args):
                      verdict))
 
     print(f"Scan shift of {expected['level']}: {len(expected['chains'])} chains, "
-          f"{expected['cycles']} test_clk cycles, {expected['scan_flops']} scan flops in the netlist")
+          f"{expected['cycles']} test_clk cycles, {expected['scan_flops']} scan flops in the netlist, "
+          f"{expected.get('spare_flops', 0)} of them spare flops outside the chains")
     header = ("chain", "record", "flops", "lockups", "inverts", "measured", "bits right", "result")
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
     for row in [header] + rows:
