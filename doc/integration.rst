@@ -13,6 +13,51 @@ power) are taken from the layouts of release 1.2. A few have not been read again
 these give the layout they come from (release 1.0, in which the partition's layout is that of
 commit e79f91d). They will move a little with every new build of the views.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's RTL and function, and rebuilds the layouts of both levels with
+spare cells (Specification, Spare cells) and with fewer repair buffers and hold cells at the top.
+Nothing changes at the ports or registers. Release 1.3 is a candidate and not signed off: its top's own logic
+takes 6.662 mW, over the goal of 6.099 mW, and release 1.2 stays the release to integrate.
+
+The spare cells count in the partition's utilization, so its core was derived again at 62% with
+four rows more: the partition is 99.36 x 59.94 um in place of 99.36 x 58.86 um. Its width is
+unchanged, and so are the edges, layers, order and positions along the edge of every pin. The north
+edge and its pins are 1.08 um higher. The top keeps its outline, its pins and their positions, and
+its partitions and SRAMs stay where they were. The channel below the SRAMs is 1.08 um lower.
+
+What chip integration takes again for release 1.3, from ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.3 against release 1.2
+   * - ``member_rx`` GDS, netlists, SPEF
+     - new, for all four copies. The netlists hold the 352 spare cells and their 32 tie cells.
+   * - ``member_rx`` LEF abstract
+     - new. The outline is 1.08 um taller and the north pins are 1.08 um higher. The south pins
+       and the supply pins keep their positions along the edge.
+   * - ``member_rx`` Liberty (SS, TT, FF, both modes)
+     - new files from the new layout. The spare flops are not timed (their clocks are tied), so
+       the views have no arc from or to them.
+   * - ``realigner`` GDS, DEF, netlists
+     - new. The netlists hold the top's 363 spare cells and their 33 tie cells.
+   * - ``realigner`` LEF abstract
+     - new file with the same outline and the same pins at the same places.
+   * - ``realigner`` Liberty, SPEF and SDC
+     - new, written from the new layout with the new partition's views.
+   * - scan chains
+     - stitched again on the new placement, so test patterns must be made again. The spare flops
+       are in no chain, and the chains keep their lengths.
+
+A later fix in metal alone takes its cells from the nearest cluster (``spare_N_*``) and cuts their
+inputs off the cluster's tie cell (``spare_tie_N``). The chip's timing, DRC and LVS runs must be
+repeated with the new views. The rest of this page has not been read again on release 1.3's
+layouts. Its outlines, pin positions along the edges and block positions hold for release 1.3 but
+for the partition's height, and its clock, chain and IR figures are release 1.2's.
+
 Release 1.2
 -----------
 

@@ -605,6 +605,11 @@ Partition size
    1,800 sites by 210 rows (97.2 x 56.7 um, 5,511 um2), which is 62.2% once routed. The die is
    99.36 x 58.86 um (1.69:1).
 
+   The spare cells of release 1.3 took that core to 63.1% once routed, over the band of 61 to
+   63%. We derived it again at 62% with four rows more and the same width, so that every pin keeps
+   its edge, its place along the edge and its order: 1,800 sites by 214 rows (97.2 x 57.78 um,
+   5,616 um2), which is 61.6% once routed. The die is 99.36 x 59.94 um (1.66:1).
+
 Top size
    Four partitions and three 8 um channels are 452 um wide. A west strip of about 40 um for the
    APB registers, the DPLL and the clock and reset entry, and small edge margins, give about
@@ -619,7 +624,9 @@ Top size
    84 um macros. Release 1.2 keeps the top's outline, and its pins keep their edges, layers and
    order. Its partitions are 16 um narrower in all, which the west strip takes (79.4 um), and
    2.7 um lower, which the channel below the SRAMs takes. The top's lane pins follow the
-   partitions' lane pins and moved east by 1 to 16 um.
+   partitions' lane pins and moved east by 1 to 16 um. Release 1.3 keeps the top's outline and
+   pins too. Its partitions are 1.08 um taller, which the channel below the SRAMs takes, and their
+   pins keep their places along the edges.
 
 Partition port budgets
    The partition's budgets follow from the top's, so that the two levels add up to the top's
@@ -714,6 +721,17 @@ Clock trees
    lead the top's ``core_clk`` registers by about 78 ps, and the partitions' registers trail them
    by about 5 ps. Hold repair covers what the plan leaves.
 
+Hold margins at the top
+   Hold repair on the routed top aims every endpoint at 10 ps at FF. A flat reading of both levels
+   reads the paths between the levels up to 4.7 ps otherwise than the partition's views do, so
+   10 ps keeps 5 ps in the flat reading. The input ports ``signal_fail*``, ``scan_in*`` and
+   ``scan_en`` keep 30 ps in both modes instead, through delay cells right behind the port where
+   needed. Their delays count from the register nearest the mean clock arrival, and read flat,
+   with the partitions' registers among the candidates, that reference lay up to 17 ps ahead of
+   the top's own in release 1.2. The top's SRAMs are clocked at least 90 ps ahead of the nearest
+   leaf of the register tree, so that their write data, which the write registers launch from
+   an early gated branch, meet the SRAM's hold without hold cells.
+
 Hold at the lane inputs
    The lane inputs are timed from 0 ps against the lane clock pin, so each input register needs
    data delay beyond its own clock insertion. With the registers at about 120 ps this is about two
@@ -764,8 +782,8 @@ deskew buffers whose positions they read and whose read strobe they drive.
      - APB, ``signal_fail``, ``core_clk``, ``core_rst_n`` and test ports (172 pins), on M4
      - none
 
-The partition is a rectangle of 99.36 x 58.86 um (1.69:1) at 62% utilization (103.356 x 61.56 um
-up to release 1.1). Each lane's
+The partition is a rectangle of 99.36 x 59.94 um (1.66:1) at 62% utilization (99.36 x 58.86 um in
+release 1.2, 103.356 x 61.56 um up to release 1.1). Each lane's
 aligner and FIFO write side take a quarter of the south band, in lane order above their pins, and
 the core side fills the north, next to the ``beat_`` pins. The Gray buses thus cross a few tens of
 microns.
@@ -785,6 +803,76 @@ its own, of 842 flops each. The top's ``scan_in[39:0]`` and ``scan_out[39:0]`` c
 wherever a chain passes from one tree to another. No chain ends on a synchronizer's first stage,
 because the first shift cycle would take a possibly metastable value straight to ``scan_out``.
 ``scan_en`` gets a buffer tree at each level. At 100 MHz a chain of 842 flops shifts in 8.42 us.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later functional fix can be made in metal alone. They
+stand in clusters of one mix, each a tie cell and the eleven cells below, which cover an ordinary
+fix of a few gates and a register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - use in a fix
+   * - ``INVx2``
+     - 2
+     - inversion, a multiplexer's select
+   * - ``BUFx2``
+     - 1
+     - buffering, a small delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 1
+     - plain gating
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - gating with a set or clear term
+   * - ``XOR2x1``
+     - 1
+     - compare, parity, inversion by a control
+   * - ``AO22x1``
+     - 1
+     - two-input multiplexer, with one of the inverters (the kit has no ``MUX2``)
+   * - ``SDFHx1``
+     - 1
+     - register, the scan flop that the design's registers use
+
+Every spare cell is RVT, the threshold with the least leakage. The flow adds the clusters after
+the first global placement. It chooses their centres over the rows of the core, so that every
+point of every row lies within the reach less 3 um of a centre, and the cells of a cluster are
+legalized within about 3 um of it. Every logic cell, wherever a later step puts it, is thus within
+20 um of a spare cell in the partition and within 40 um at the top, in the channels between the
+SRAMs and in the strip north of the partitions too. The number of clusters is what 2% of the
+level's netlist ahead of placement asks for, unless the reach asks for more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - share of synthesis's logic cells
+     - reach
+   * - ``member_rx``
+     - 32
+     - 352
+     - 2.1% of 17,041
+     - 20 um
+   * - ``realigner``
+     - 33
+     - 363
+     - 2.2% of 16,739
+     - 40 um
+
+A spare's inputs are tied low through its cluster's tie cell and its outputs are left open. The
+spare flops have D, SI, SE and their clock tied low. They stay out of the scan chains, which are
+stitched before the spares exist, because a metal fix wires a spare flop into the logic and its
+clock onto a leaf of its tree, and a chain through it would then change length with the fix.
+Spares are placed fixed and are dont_touch, so no later repair moves, resizes or removes them.
+They count in the utilization, which is why the partition's core was derived again for release
+1.3 (see Sizes and margins).
 
 Verification
 ------------
@@ -1079,6 +1167,11 @@ specification's limits:
      - 5,848 um2
      - 1.69:1
      - 97.2 x 56.7 um, 62% on the final layout of the gated design
+   * - ``member_rx``, from release 1.3
+     - 99.36 x 59.94 um
+     - 5,956 um2
+     - 1.66:1
+     - 97.2 x 57.78 um, 62% on the final layout with the spare cells
 
 Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~

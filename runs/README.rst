@@ -465,6 +465,96 @@ counted as sign-off counts it: cells, taps and macros over the core. All runs us
      - 0
      - 0
      - SRAM channels 23.76 um, density 0.60
+   * - :doc:`release_1_3` partition
+     - member_rx
+     - final views, GDS
+     - +85.7 / 0
+     - +315.3
+     - +6.5
+     - 0
+     - 0
+     - 19,740 cells, 3,440 um2, util 61.6%, 352 spare cells, 214 rows
+   * - :doc:`release_1_3` top 1
+     - realigner
+     - stopped at global route
+     -
+     -
+     -
+     - 6
+     - not routed
+     - no buffering in either global placement, spare cells, hold aimed at 10 ps
+   * - :doc:`release_1_3` top 2
+     - realigner
+     - final views
+     - +14.1 / 0
+     - not kept
+     - +9.2
+     - 0
+     - 0
+     - SRAMs 90 ps ahead, three-level scan_en tree on M6 and M7, 3,499 hold cells
+   * - :doc:`release_1_3` top 2b
+     - realigner
+     - final views, GDS
+     - +13.9 / 0
+     - +447.8
+     - +10.1
+     - 0
+     - 0
+     - 32,676 cells, 5,129 um2, util 64.0%, 363 spare cells, 3,497 hold cells, the release 1.3 layout
+   * - :doc:`release_1_3` top 3
+     - realigner
+     - final views
+     - +15.1 / 0
+     - not kept
+     - +3.3
+     - 0
+     - 0 after 57 passes
+     - tree branches evened out, 1,402 hold cells
+   * - :doc:`release_1_3` top 4
+     - realigner
+     - stopped at detailed route
+     -
+     -
+     -
+     - 0
+     - 66
+     - SRAMs fed from the latest tree net that gives 90 ps
+   * - :doc:`release_1_3` top 5
+     - realigner
+     - stopped at global route
+     -
+     -
+     -
+     - 4,752
+     - not routed
+     - global route keeps 30% of M6 free
+   * - :doc:`release_1_3` top 6
+     - realigner
+     - final views, GDS
+     - +14.9 / 0
+     - not kept
+     - +3.0
+     - 0
+     - 0 after 45 passes
+     - 3 and 4 together, 1,200 hold cells, 71 pins over their slew limit
+   * - :doc:`release_1_3` top 7
+     - realigner
+     - final views, GDS
+     - +25.4 / 0
+     - not kept
+     - +10.2
+     - 0
+     - 0
+     - scan_en tree held in the trees' design repair, 4,776 hold cells
+   * - :doc:`release_1_3` top 8
+     - realigner
+     - final views, GDS
+     - +19.0 / 0
+     - not kept
+     - +10.3
+     - 0
+     - 0
+     - placer's buffering kept at the top, 37,531 cells, 2,566 hold cells, own logic 6.13 mW
 
 The placement pass rows were the layouts of the placement pass, from the netlists of that
 synthesis. The top's rows before them used earlier netlists of the same RTL, which was still
@@ -482,7 +572,8 @@ Sign-off's own readings of those layouts are in :doc:`shift_timing_closure` and
 :doc:`signoff_closure`. The two ``eco_release_1_1`` rows are release 1.1, the ECO on the
 partition of release 1.0 and the top's unchanged layout with it. The ``power_release_1_2`` rows
 are release 1.2: WNS is the flow's own figure on the final layout, and for the top that of the
-routed ECO.
+routed ECO. The ``release_1_3`` rows are release 1.3 and its attempts, built on four or six
+threads, which gave the same layouts; the top's row 2b is the release layout.
 
 .. toctree::
    :maxdepth: 1
@@ -510,3 +601,4 @@ routed ECO.
    eco_release_1_1
    power_breakdown
    power_release_1_2
+   release_1_3
