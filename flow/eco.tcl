@@ -176,6 +176,111 @@ if {$repaired} {
   puts "ECO: nothing misses, the routed database goes on as it is"
 }
 
+# Threshold recovery
+# Cells off the clock trees with setup to spare in both modes at SS take the RVT twin of their
+# LVT or SLVT cell, which has the same outline and pins, so the wires stay. A batch that takes
+# either mode under the ECO's aim (or under its worst setup, where that is lower already) or adds a
+# net over a limit is taken back and tried again in halves, down to 25 cells.
+proc output_setup_slack {inst} {
+  set worst ""
+  foreach scene {func_slow shift_slow} {
+    set_mode $scene
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getIoType] ne "OUTPUT" || [$mterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set slack [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/[$mterm getName]] slack_max]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  set_mode func_slow
+  return $worst
+}
+
+proc setup_kept {floors} {
+  set kept 1
+  foreach {scene floor} $floors {
+    set_mode $scene
+    if {[worst_slack max] < $floor} {
+      set kept 0
+    }
+  }
+  set_mode func_slow
+  return $kept
+}
+
+proc swap_cells {batch column} {
+  foreach item $batch {
+    replace_cell [get_cells [get_full_name [get_cells [[lindex $item 0] getName]]]] [lindex $item $column]
+  }
+}
+
+if {[info exists threshold_recovery_guard]} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$inst getMaster] getName] - stem]
+        || [$inst isDoNotTouch] || [$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    set twin [[ord::get_db] findMaster ${stem}R]
+    if {$on_clock || $twin eq "NULL"} {
+      continue
+    }
+    set slack [output_setup_slack $inst]
+    if {$slack ne "" && $slack >= $setup_target + $threshold_recovery_guard} {
+      lappend candidates [list $slack $inst [$twin getName] [[$inst getMaster] getName]]
+    }
+  }
+  set queue [list [lmap item [lsort -real -decreasing -index 0 $candidates] {lrange $item 1 end}]]
+  puts "ECO: [llength $candidates] LVT and SLVT cells with setup to spare"
+
+  set floors {}
+  foreach scene {func_slow shift_slow} {
+    set_mode $scene
+    lappend floors $scene [expr {min($setup_target, [worst_slack max])}]
+  }
+  set_mode func_slow
+  set limit_count [llength [limit_nets]]
+  set swapped 0
+  while {[llength $queue]} {
+    set batch [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[llength $batch] > 400} {
+      lappend queue [lrange $batch 400 end]
+      set batch [lrange $batch 0 399]
+    }
+    swap_cells $batch 1
+    if {[setup_kept $floors] && [llength [limit_nets]] <= $limit_count} {
+      incr swapped [llength $batch]
+      continue
+    }
+    swap_cells $batch 2
+    if {[llength $batch] > 25} {
+      set half [expr {[llength $batch] / 2}]
+      set queue [linsert $queue 0 [lrange $batch 0 [expr {$half - 1}]] [lrange $batch $half end]]
+    }
+  }
+
+  # Fillers follow their neighbours' implant
+  if {$swapped} {
+    remove_fillers
+    filler_placement $fill_cells
+    global_connect
+  }
+  puts [format "ECO: %d cells to RVT, then worst setup %.1f ps, worst hold %.1f ps, %d nets over a slew or load limit" \
+    $swapped [worst_slack max] [worst_slack min] [llength [limit_nets]]]
+}
+
 set_mode func_slow
 check_supplies place
 

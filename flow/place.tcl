@@ -22,6 +22,50 @@ if {[info exists place_routability] && $place_routability} {
 # the top and cost the partition 70 ps of setup.
 global_placement -timing_driven {*}$place_options -density $place_density -keep_resize_below_overflow 0
 check_macros
+
+# Prefetch registers
+# The read data toggle with every read, the prefetch registers' outputs only when a word is taken,
+# so registers that global placement left far from their SRAM's read pins are drawn back to them.
+if {[info exists prefetch_register_name]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set reach [expr {round($prefetch_register_reach * $dbu)}]
+  # 3 um from the pin edge, clear of the halo
+  set offset [expr {round(3.0 * $dbu)}]
+  set moved 0
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set flipped [expr {[$inst getOrient] in {MY R180}}]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - pin_x pin_y
+      foreach sink [$net getITerms] {
+        set register [$sink getInst]
+        if {$register eq $inst || ![[$register getMaster] isSequential]
+            || [string first $prefetch_register_name [$register getName]] < 0} {
+          continue
+        }
+        incr registers
+        lassign [$register getLocation] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+          set width [[$register getMaster] getWidth]
+          $register setLocation [expr {$flipped ? $pin_x + $offset : $pin_x - $offset - $width}] $pin_y
+          incr moved
+        }
+      }
+    }
+  }
+  if {!$registers} {
+    stop_flow "no register named *$prefetch_register_name* takes an SRAM's read data"
+  }
+  puts [format "Prefetch registers: %d of %d drawn back within %.1f um of their read data pins" \
+    $moved $registers $prefetch_register_reach]
+}
 add_spare_cells $netlist_cells
 
 estimate_parasitics -placement

@@ -331,6 +331,33 @@ def check_top(report, layout, settings, macros):
                  f"{sum(len(p) for p in srams.values())} SRAMs, pins facing their member's channel"
                  + (f": {faults}" if faults else ""))
 
+    # Prefetch registers, those that take an SRAM's read data, near their SRAM's pin edge
+    name_part = settings.get("prefetch_register_name")
+    if name_part is not None:
+        reach = settings["prefetch_register_reach"]
+        far = []
+        count = 0
+        worst = 0.0
+        for name, component in layout.components.items():
+            if component["master"] != settings["sram_master"]:
+                continue
+            prefix = name.split(".u_sram")[0]
+            x0, y0, x1, y1 = box_of(component, macros)
+            edge_x = x1 if EDGE_AFTER[component["place"][2]][drawn_edge] == "east" else x0
+            for register, part in layout.components.items():
+                if not register.startswith(prefix + name_part) or not part["master"].startswith(("SDF", "DFF")):
+                    continue
+                count += 1
+                rx0, ry0, rx1, ry1 = box_of(part, macros)
+                cx, cy = (rx0 + rx1) / 2, (ry0 + ry1) / 2
+                distance = abs(cx - edge_x) + max(0.0, y0 - cy, cy - y1)
+                worst = max(worst, distance)
+                if distance > reach:
+                    far.append(f"{register} {distance:.1f} um")
+        report.check("prefetch registers", count > 0 and not far,
+                     f"{count - len(far)} of {count} within {reach} um of their SRAM's pin edge, "
+                     f"farthest {worst:.1f} um" + (f"; farther: {far[:3]}" if far else ""))
+
     # No cell inside a macro's halo
     halo_x, halo_y = settings["macro_halo_x"], settings["macro_halo_y"]
     keepouts = []

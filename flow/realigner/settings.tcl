@@ -23,6 +23,11 @@ set sram_channel 19.44
 set output_register_pattern {*odu_*}
 set output_register_span 200.0
 
+# Prefetch registers: those that take an SRAM's read data are drawn back after global placement to
+# within 20 um of their read data pins.
+set prefetch_register_name .word_q
+set prefetch_register_reach 20.0
+
 # Layers
 set min_routing_layer M2
 set max_routing_layer M7
@@ -69,10 +74,11 @@ set clock_port_cell BUFx12f_ASAP7_75t_SL
 
 # Clock trees
 # The SRAMs' clock pins join the register tree after it is built, each through a buffer fed at
-# least 90 ps (slow corner) ahead of the nearest leaf, since the write registers sit behind a
-# clock gate on an early branch. At 60 ps the SRAMs of P0 and P1 still missed their write data's
-# hold by up to 14 ps at some 900 pins after the trees. The read data, which leave the SRAM about
-# 200 ps after its clock, keep their hold.
+# least 60 ps (slow corner) ahead of the nearest leaf, since the write registers sit behind a
+# clock gate on an early branch. The prefetch registers now stand within 20 um of the read data
+# pins, so the read data reach them about as soon as they leave the SRAM: with the SRAMs 90 ps
+# ahead, as in the first layouts of release 1.3, they missed hold by up to 30 ps on the global
+# routes and took some 1,700 more hold cells, more than the write data take at 60 ps.
 set clock_root_cell BUFx12f_ASAP7_75t_SL
 set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 40
@@ -80,7 +86,7 @@ set clock_max_skew 40
 # the first top reached 61.4 ps.
 set clock_max_sink_slew 60
 set late_clock_pins {fakeram7_256x256 clk}
-set late_clock_advance 90
+set late_clock_advance 60
 set late_clock_reach 80
 set late_clock_cell BUFx12f_ASAP7_75t_SL
 # Each partition's core_clk pin is delayed until its registers, about 199 ps inside at SS (the
@@ -108,6 +114,8 @@ set hold_margin 5
 set hold_delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ECO on the routed wires
+# Cells with at least 10 ps of setup beyond the ECO's aim take RVT where the paths allow it.
+set threshold_recovery_guard 10
 # Sign-off read the slew of some of the top's long nets up to 70% above the flow's extraction
 # (scan_mode at the partition pins, 1.76 against 1.39 ns), so the ECO holds every net to 80% of
 # the cells' 320 ps.
