@@ -219,6 +219,12 @@ proc swap_cells {batch column} {
 
 if {[info exists threshold_recovery_guard]} {
   set block [ord::get_db_block]
+  set held_cells {}
+  if {[info exists threshold_recovery_held_to]} {
+    foreach cell [get_fanin -to [get_pins $threshold_recovery_held_to] -flat -only_cells] {
+      dict set held_cells [get_full_name $cell] 1
+    }
+  }
   set candidates {}
   foreach inst [$block getInsts] {
     if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$inst getMaster] getName] - stem]
@@ -233,7 +239,8 @@ if {[info exists threshold_recovery_guard]} {
       }
     }
     set twin [[ord::get_db] findMaster ${stem}R]
-    if {$on_clock || $twin eq "NULL"} {
+    if {$on_clock || $twin eq "NULL"
+        || [dict exists $held_cells [get_full_name [get_cells [$inst getName]]]]} {
       continue
     }
     set slack [output_setup_slack $inst]
@@ -242,7 +249,7 @@ if {[info exists threshold_recovery_guard]} {
     }
   }
   set queue [list [lmap item [lsort -real -decreasing -index 0 $candidates] {lrange $item 1 end}]]
-  puts "ECO: [llength $candidates] LVT and SLVT cells with setup to spare"
+  puts "ECO: [llength $candidates] LVT and SLVT cells with setup to spare, [dict size $held_cells] cells held"
 
   set floors {}
   foreach scene {func_slow shift_slow} {

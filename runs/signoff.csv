@@ -14,17 +14,17 @@ member_rx,synth_cells,17041
 member_rx,timed_endpoints,29371
 member_rx,wire_length_um,73494.2
 realigner,bench_output_gbps,223.645
-realigner,cell_area_um2,5129.27
+realigner,cell_area_um2,5185.8
 realigner,core_area_um2,80536.9
 realigner,die_area_um2,81968.4
 realigner,excepted_endpoints,15846
 realigner,exceptions,19
-realigner,hold_slack_ns,0.003703
+realigner,hold_slack_ns,0.007419
 realigner,max_delays_ns,0.8
-realigner,own_logic_power_mw,6.66227
+realigner,own_logic_power_mw,6.03033
 realigner,period_ns,1
-realigner,power_mw,120.989
-realigner,setup_slack_ns,0.036344
+realigner,power_mw,100.944
+realigner,setup_slack_ns,0.022225
 realigner,synth_cells,16739
 realigner,timed_endpoints,39873
-realigner,wire_length_um,750947
+realigner,wire_length_um,742193

@@ -116,6 +116,10 @@ set hold_delay_cells {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_
 # ECO on the routed wires
 # Cells with at least 10 ps of setup beyond the ECO's aim take RVT where the paths allow it.
 set threshold_recovery_guard 10
+# The cells towards the partitions' reset pins keep their threshold. Their bound ends at the pin
+# here, but the partition's input buffer and hold cells follow it, about 130 ps at SS, so the flat
+# reading has far less slack than this level sees. With RVT on them it missed by 133 ps.
+set threshold_recovery_held_to {u_member_*/core_rst_n u_member_*/rx_lane_rst_n_*}
 # Sign-off read the slew of some of the top's long nets up to 70% above the flow's extraction
 # (scan_mode at the partition pins, 1.76 against 1.39 ns), so the ECO holds every net to 80% of
 # the cells' 320 ps.
