@@ -23,7 +23,7 @@ realigner,hold_slack_ns,0.007419
 realigner,max_delays_ns,0.8
 realigner,own_logic_power_mw,6.03033
 realigner,period_ns,1
-realigner,power_mw,100.944
+realigner,power_mw,119.684
 realigner,setup_slack_ns,0.022225
 realigner,synth_cells,16739
 realigner,timed_endpoints,39873
