@@ -18,8 +18,8 @@ Release 1.3
 
 Release 1.3 keeps release 1.2's RTL and function, and rebuilds the layouts of both levels with
 spare cells (Specification, Spare cells) and with fewer repair buffers and hold cells at the top.
-Nothing changes at the ports or registers. Release 1.3 is a candidate and not signed off: its top's own logic
-takes 6.662 mW, over the goal of 6.099 mW, and release 1.2 stays the release to integrate.
+Nothing changes at the ports or registers. Release 1.3 is signed off (README, Releases), and its top's own logic
+takes 6.024 mW.
 
 The spare cells count in the partition's utilization, so its core was derived again at 62% with
 four rows more: the partition is 99.36 x 59.94 um in place of 99.36 x 58.86 um. Its width is
@@ -43,7 +43,8 @@ What chip integration takes again for release 1.3, from ``build/handoff``:
      - new files from the new layout. The spare flops are not timed (their clocks are tied), so
        the views have no arc from or to them.
    * - ``realigner`` GDS, DEF, netlists
-     - new. The netlists hold the top's 363 spare cells and their 33 tie cells.
+     - new. The netlists hold the top's 363 spare cells and their 33 tie cells. The prefetch
+       registers stand beside their SRAMs, and 2,244 cells have RVT in place of LVT or SLVT.
    * - ``realigner`` LEF abstract
      - new file with the same outline and the same pins at the same places.
    * - ``realigner`` Liberty, SPEF and SDC

@@ -728,9 +728,21 @@ Hold margins at the top
    ``scan_en`` keep 30 ps in both modes instead, through delay cells right behind the port where
    needed. Their delays count from the register nearest the mean clock arrival, and read flat,
    with the partitions' registers among the candidates, that reference lay up to 17 ps ahead of
-   the top's own in release 1.2. The top's SRAMs are clocked at least 90 ps ahead of the nearest
-   leaf of the register tree, so that their write data, which the write registers launch from
-   an early gated branch, meet the SRAM's hold without hold cells.
+   the top's own in release 1.2. The top's SRAMs are clocked at least 60 ps ahead of the nearest
+   leaf of the register tree. Their write data, which the write registers launch from an early
+   gated branch, want more, and their read data, which reach the prefetch registers right beside
+   the SRAM, want less. At 90 ps the read data missed hold by up to 30 ps at 2,048 registers, so
+   the write data take the hold cells.
+
+Prefetch registers
+   The prefetch registers (``word_q`` of each deskew buffer) stand within 20 um of their SRAM's
+   read data pins. The read data toggle with every read, while the registers' outputs change only
+   when a captured word differs, so the long wire to the selector belongs on the output side.
+
+Thresholds at the top
+   After the top's ECO, every LVT or SLVT cell off the clock trees that keeps at least 10 ps of
+   setup beyond the ECO's aim, in both modes at SS, takes its RVT twin where the paths allow it.
+   The twins share outline and pins, so no wire moves.
 
 Hold at the lane inputs
    The lane inputs are timed from 0 ps against the lane clock pin, so each input register needs

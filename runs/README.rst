@@ -500,7 +500,7 @@ counted as sign-off counts it: cells, taps and macros over the core. All runs us
      - +10.1
      - 0
      - 0
-     - 32,676 cells, 5,129 um2, util 64.0%, 363 spare cells, 3,497 hold cells, the release 1.3 layout
+     - 32,676 cells, 5,129 um2, util 64.0%, 363 spare cells, 3,497 hold cells, the first release 1.3 build (e8a23f3)
    * - :doc:`release_1_3` top 3
      - realigner
      - final views
@@ -555,6 +555,78 @@ counted as sign-off counts it: cells, taps and macros over the core. All runs us
      - 0
      - 0
      - placer's buffering kept at the top, 37,531 cells, 2,566 hold cells, own logic 6.13 mW
+   * - :doc:`release_1_3` top 9
+     - realigner
+     - stopped at detailed route
+     -
+     -
+     -
+     - 0
+     - 1,453
+     - prefetch registers in regions between the SRAMs; -177 ps on the global routes
+   * - :doc:`release_1_3` top 10
+     - realigner
+     - stopped at detailed route
+     -
+     -
+     -
+     - 0
+     - 704 after 9 passes
+     - 9 with spare clusters in the regions and power recovery after the trees
+   * - :doc:`release_1_3` top 11
+     - realigner
+     - stopped after the trees
+     - -213.0 after the trees
+     -
+     -
+     -
+     - not routed
+     - 10 with the placer's buffering kept
+   * - :doc:`release_1_3` top 12
+     - realigner
+     - stopped at global route
+     -
+     -
+     -
+     - 1
+     - not routed
+     - placer's buffering kept in the main placement, power recovery after the trees
+   * - :doc:`release_1_3` top 13
+     - realigner
+     - final views, GDS
+     - +17.8 / 0
+     - not kept
+     - +10.1
+     - 0
+     - 0
+     - placer's buffering kept in the main placement, 17,906 repair buffers, own logic 6.900 mW
+   * - :doc:`release_1_3` top 14
+     - realigner
+     - stopped in the ECO
+     - 0.0 / 0 at the ECO
+     - not kept
+     - +5.3
+     - 0
+     - 0
+     - prefetch registers drawn back, SRAMs 90 ps ahead, 5,170 hold cells before the ECO
+   * - :doc:`release_1_3` top 15
+     - realigner
+     - final views, GDS
+     - +13.2 / 0
+     - +447.8
+     - +10.2
+     - 0
+     - 0
+     - 31,943 cells, util 64.0%, 3,257 hold cells, 10,638 repair buffers, own logic 6.024 mW; flat setup -133.5 ps on the resets into the partitions
+   * - :doc:`release_1_3` top 15b
+     - realigner
+     - final views, GDS
+     - +15.5 / 0
+     - +447.8
+     - +10.2
+     - 0
+     - 0
+     - 31,943 cells, util 64.0%, 363 spare cells, 3,257 hold cells, 10,638 repair buffers, own logic 6.030 mW, the release 1.3 layout
 
 The placement pass rows were the layouts of the placement pass, from the netlists of that
 synthesis. The top's rows before them used earlier netlists of the same RTL, which was still

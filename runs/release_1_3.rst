@@ -9,6 +9,12 @@ flat reading of both levels passed, which put 5,322 hold cells into the top and 
 below was built from RTL on four or six threads, which give the same layout here: the top of
 attempt 2b, built again on four threads from the release commit, came out the same, cell for cell.
 
+The first release run of release 1.3 (commit e8a23f3, attempt 2b below) met the hold and margin
+work but took 6.662 mW in the top's own logic, over the goal of 6.099 mW. The release layout is
+attempt 15b. It draws the prefetch registers back to their SRAMs, clocks the SRAMs 60 ps ahead
+again and gives RVT to cells with setup to spare after the ECO, and its own logic takes 6.030 mW
+(Power of the top's own logic).
+
 Where the hold cells came from
 ------------------------------
 
@@ -77,10 +83,11 @@ The causes that set the count, and what we did about each:
   top's placement went from 34,343 to 25,014 cells.
 - The SRAMs were clocked 60 ps ahead of the nearest leaf. Their write registers sit behind a clock
   gate on an early branch, and P0's and P1's SRAMs missed their write data's hold by up to 14 ps at
-  some 900 pins after the trees. They are now clocked at least 90 ps ahead, and the SRAM inputs
+  some 900 pins after the trees. Clocked at least 90 ps ahead (attempts 2 to 13), the SRAM inputs
   took 109 hold cells in place of 909. W1's SRAMs came out 118 and 126 ps ahead, since no later
   tree net within reach gave 90 ps, and their read data then took more hold cells (241 in place
-  of 135).
+  of 135). Once the prefetch registers stood beside their SRAMs (attempt 14), the read data missed
+  their hold by up to 30 ps at 90 ps, so the release layout is back at 60 ps.
 - The tree builder balances the branches behind clock gates against the free ones only coarsely.
   In the release layout the status snapshot's gated counters come out 68 ps ahead of the snapshot
   registers that take them at FF, and that class grew to 1,442 cells. Evening the branches out after
@@ -128,8 +135,8 @@ buffers are counted in the final netlist.
      - 3,499
      - 11,400
      - not read
-   * - 2b (release)
-     - 2 with the ECO's setup and hold repair without design repair
+   * - 2b
+     - 2 with the ECO's setup and hold repair without design repair (first release run, e8a23f3)
      - routed, ECO at +13.9 ps setup and +10.1 ps hold
      - 3,497
      - 11,336
@@ -175,21 +182,176 @@ buffers are counted in the final netlist.
      - 2,566
      - 17,077
      - not read
+   * - 9
+     - 2b with the prefetch registers in a region between each buffer's two SRAMs, 40 um tall
+     - after the trees +3.7 ps; on the global routes ``odu_data`` missed by 177 ps, and repair
+       added 3,754 buffers and 4,264 hold cells; detailed routing stopped at 1,453 violations at
+       the foot of the channel between W1's and P0's SRAMs
+     -
+     -
+     -
+   * - 10
+     - 9 with the spare clusters in the regions' groups (one had been pushed 43 um out) and power
+       recovery after the trees above 60 ps
+     - +38.8 ps after the trees, -158 ps on the global routes, 3,977 hold cells there; detailed
+       routing at 704 violations after nine passes, stopped
+     -
+     -
+     -
+   * - 11
+     - 10 with the placer's buffering kept
+     - -213 ps after the trees: the selector's select lines ran to all four channels; stopped
+     -
+     -
+     -
+   * - 12
+     - 2b with the placer's buffering kept in the main placement and power recovery after the trees
+     - global route overflowed by 1 at the west edge of W1's first SRAM
+     -
+     -
+     -
+   * - 13
+     - 2b with the placer's buffering kept in the main placement
+     - routed, ECO at +17.8 ps setup and +10.1 ps hold; own logic 6.900 mW (power check alone),
+       since the placer's buffers leak 542 uW and 80 prefetch registers of P0's second SRAM still
+       stood 170 to 230 um away
+     - 3,401
+     - 17,906
+     - not read
+   * - 14
+     - 2b with every prefetch register drawn back within 20 um of its read pin after global
+       placement (991 of 2,048 moved), and threshold recovery after the ECO
+     - the read data missed hold at the prefetch registers by up to 30 ps on the global routes;
+       5,170 hold cells after routing, and the ECO ended at 0.0 ps setup and +5.3 ps hold, under
+       its aims
+     - 5,170 before the ECO
+     -
+     - not read
+   * - 15
+     - 14 with the SRAMs clocked 60 ps ahead again (release run of c1de1a0)
+     - routed in 23 passes, ECO at +15.4 ps setup and +10.2 ps hold, then 2,244 cells to RVT at
+       +13.2 ps and +10.2 ps; own logic 6.024 mW; flat check failed on the resets into the
+       partitions
+     - 3,257
+     - 10,638
+     - -133.5, +13.7, +9.5 ps
+   * - 15b (release)
+     - 15 with the cells that feed the partitions' reset pins kept at their threshold
+     - ECO as in 15, then 2,150 cells to RVT at +15.5 ps and +10.2 ps; own logic 6.030 mW
+     - 3,257
+     - 10,638
+     - +16.1, +13.7, +9.5 ps
 
 Attempts 3 and 6 meet the goal of 3,204 hold cells but leave a layout that the ECO could not
-close. Attempt 8, made after the release run, meets it with a layout that closed in the flow, but
-brings the placer's 17,077 repair buffers back and still takes 6.13 mW in the top's own logic, over
-its goal, and it was not signed off. The goal stays listed as missed: the release layout
-(attempt 2b) has 3,497 hold cells, 9% over it, and the cause left is the skew between gated and
-free branches of the top's ``core_clk`` tree (status snapshot, 1,442 cells). The next step is to
-even the branches out in the tree builder's own plan, with room kept for the routes at the foot of
-the selector's channel, where M6 also carries the SRAMs' power straps.
+close. Attempt 8 meets it with a layout that closed in the flow, but brings the placer's 17,077
+repair buffers back and still takes 6.13 mW in the top's own logic, over its goal. The release
+layout (attempt 15b) has 3,257 hold cells, 1.7% over the goal, which stays listed as missed. The
+cause left is the skew between gated and free branches of the top's ``core_clk`` tree, which set
+1,442 cells in attempt 2b (status snapshot). The next step is to even the branches out in the tree
+builder's own plan, with room kept for the routes at the foot of the selector's channel, where M6
+also carries the SRAMs' power straps. Attempts 9 to 15 are on the power and are read in the next
+section.
+
+Power of the top's own logic
+----------------------------
+
+The first release run gave the top's own logic 6.662 mW, 0.79 mW over release 1.2. Two causes
+stood out in its breakdown. The SRAM read data carried 784 repair buffers that took 0.51 mW, and
+SLVT cells off the clock trees leaked 0.33 mW (1,441 repair buffers alone 237 uW).
+
+The read data toggle with every read, while the prefetch registers that take them change their
+outputs almost never in the workload (one register of P0's first SRAM: 293 million toggles a second
+at its data pin, 0.1 million at its output). A long wire therefore belongs on the output. Timed on
+unbuffered wires, global placement had drawn the registers of some SRAMs far towards the selector
+(mean distance from the pin edge in the placement of e8a23f3, P0's second SRAM 97 um, P1's two
+40 and 73 um, the others 6 to 22 um). Holding all of them in regions between each buffer's two
+SRAMs (attempts 9 to 11) stretched the selector over the four channels and did not route. Keeping
+the placer's buffering (attempt 13) left them near their SRAMs but for 80 registers of P0's second
+SRAM, since the selector takes W0's and P0's words into the same multiplexers, and its 17,906
+buffers leaked 542 uW. The flow now moves every prefetch register that global placement leaves
+more than 20 um from its read pin back beside it, before the spare cells and design repair, and
+the floorplan check holds them within 20 um of the pin edge. On the layouts of e8a23f3 that check
+fails, as it must::
+
+   FAIL prefetch registers: 1335 of 2048 within 20.0 um of their SRAM's pin edge, farthest 255.0 um
+
+With the registers beside their SRAMs the read data reach them about as soon as they leave the
+SRAM, and at 90 ps of clock advance they missed hold by up to 30 ps (attempt 14, 5,170 hold
+cells). At 60 ps, as in release 1.2, the write data take the hold cells instead, and the top ended
+with 3,257.
+
+The ECO stage then gives the RVT twin to every LVT or SLVT cell off the clock trees whose paths keep
+at least 10 ps beyond the ECO's setup aim in both modes at SS. The twins share outline and pins, so
+no wire moves. Cells go over in batches of up to 400, from the most slack down, and a batch that
+takes either mode under the aim is taken back and split, down to 25 cells. The repair's own power
+recovery had changed no cell here: it takes back any change that saves no area. Tried first on the
+routed top of e8a23f3, the step moved 3,261 cells and took the own logic from 6.662 to 6.366 mW
+(sign-off's activity and parasitics of that run, read in a session of our own). In the release
+run of commit c1de1a0 it moved 2,244 of 3,899 candidates. There the partition gave SIGNOFF PASS,
+the top passed every check but the record (its figures were not yet recorded) with its own logic
+at 6.024 mW, but our flat timing check failed::
+
+   func   SS      core_clk        -133.47       -133.72       2            13.17        0.00         0           FAIL
+
+The failing paths run from ``core_rst_n`` to the first stage of the partitions' reset
+synchronizers. The top bounds them at the partition pin, where it read +29.5 ps, but the
+partition's input buffer and hold cells follow (about 130 ps at SS), and the step had given RVT to
+the reset buffers in front of the pin. The cells that feed the partitions' reset pins (92 of them)
+now keep their threshold. The step then moved 2,150 cells, setup went from +15.4 to +15.5 ps, and
+the flat check reads +16.1 ps of setup at SS (+29.3 ps on the reset paths).
+
+The top's own logic by class, in mW, from the release runs (clock gates count with the clock
+tree, leakage with each class):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.2
+     - first release run (e8a23f3)
+     - release 1.3
+   * - clock tree
+     - 1.93
+     - 2.02
+     - 2.06
+   * - registers
+     - 2.24
+     - 2.50
+     - 2.53
+   * - logic
+     - 0.39
+     - 0.47
+     - 0.46
+   * - repair buffers
+     - 1.24
+     - 1.59
+     - 0.92
+   * - hold cells
+     - 0.08
+     - 0.08
+     - 0.06
+   * - own logic
+     - 5.873
+     - 6.662
+     - 6.030
+   * - of it leakage
+     - not kept
+     - 0.546
+     - 0.328
+
+The own logic meets the sign-off goal of 6.099 mW but stays 0.157 mW over release 1.2's 5.873 mW,
+so that goal is listed as missed. The prefetch registers alone take 0.94 mW, most of it at their
+data pins, which the read data toggle with every read whether a word is taken or not. Release
+1.2's per-cell power was not kept, so the registers' 0.29 mW over release 1.2 is not traced
+further. The clock tree (2.06 mW, 116 uW of it leakage, nearly all in SLVT buffers) is left as it
+is, since its cells set the insertion that the partitions' clock pins are matched to.
 
 Repair buffers by cause
 -----------------------
 
 ``make report-repair-buffers`` traces every repair buffer to the root of its net and to its
-sinks. The classes of release 1.2 and of release 1.3, with power from each release run at SS:
+sinks. The classes of release 1.2, of the first release run of release 1.3 and of the release
+layout, with power from each release run at SS:
 
 ::
 
@@ -225,7 +387,7 @@ sinks. The classes of release 1.2 and of release 1.3, with power from each relea
    total                      15,291   6,687          775   1,496.0        322.0         678.5       238.1   1,238.6
    =========================  ======  ======  ===========  ========  ===========  ============  ==========  ========
 
-   release 1.3 (release run of e8a23f3)
+   first release run of release 1.3 (e8a23f3)
 
    =========================  ======  ======  ===========  ========  ===========  ============  ==========  ========
    class                      cells   chains  long chains  area um2  internal uW  switching uW  leakage uW  total uW
@@ -257,9 +419,41 @@ sinks. The classes of release 1.2 and of release 1.3, with power from each relea
    total                      11,336   4,833          404   1,163.8        379.4         937.7       274.8   1,591.9
    =========================  ======  ======  ===========  ========  ===========  ============  ==========  ========
 
+   release 1.3 (sign-off run of the release layout, attempt 15b)
+
+   =========================  ======  ======  ===========  ========  ===========  ============  ==========  ========
+   class                      cells   chains  long chains  area um2  internal uW  switching uW  leakage uW  total uW
+   =========================  ======  ======  ===========  ========  ===========  ============  ==========  ========
+   u_buffer_p1 logic           1,460     642           48     152.3          5.2          12.3        12.9      30.5
+   partition beats             1,295     601           45     145.3         83.6         174.0         3.5     261.1
+   u_buffer_p0 logic           1,128     324          146     139.3          4.4          12.2        13.1      29.7
+   u_status_snapshot logic       781     316           17      94.5          0.3           0.8         6.2       7.2
+   partition overhead            757     235          101      91.7          0.0           0.1         2.9       3.0
+   scan chains                   674     242           71      74.6          2.5           6.2         3.7      12.4
+   odu outputs                   643     258            1      63.3         13.0          32.1         6.2      51.3
+   u_buffer_w0 logic             587     370            5      63.7          8.7          20.8         5.1      34.6
+   into partitions               559     532            4      42.8         16.5           8.2         0.8      25.5
+   static nets                   471       2            2      60.2          0.0           0.0         3.6       3.6
+   u_fill_monitor logic          429     268            2      40.9         13.2          40.7         3.8      57.8
+   u_buffer_w1 logic             413     312            1      39.1          2.3           7.5         0.8      10.6
+   u_dpll logic                  394     186            1      37.7         15.2          34.0         8.3      57.5
+   selector control              239      28            2      30.2         62.3         121.1        14.4     197.8
+   u_read_sequencer logic        161      25            3      17.4         34.2          85.0         0.5     119.8
+   u_settings_transfer logic     137      76            1      14.4          0.1           0.1         4.4       4.7
+   partition status              129      49           24      15.4          0.0           0.0         0.4       0.4
+   APB inputs                    110      47            0      11.5          0.1           0.1         0.4       0.6
+   top logic into SRAMs           75      64            1       6.4          3.4           8.8         0.1      12.3
+   u_apb_regs logic               74      46            1       9.5          0.2           0.3         0.3       0.8
+   APB outputs                    71      34            0       6.1          0.1           0.1         0.2       0.3
+   resets                         33      19            1       3.3          0.0           0.0         1.2       1.2
+   signal_fail inputs             18       4            2       2.0          0.0           0.0         1.3       1.3
+   total                      10,638   4,575          468   1,161.7        265.3         564.1        94.4     923.8
+   =========================  ======  ======  ===========  ========  ===========  ============  ==========  ========
+
 By repair step, release 1.2 had 11,423 ``rebuffer``, 2,092 ``load_slew``, 574 ``input``, 558
-``max_length``, 536 ``remap``, 91 ``output`` and 17 ``wire`` cells; release 1.3 has 4,456, 3,790,
-595, 1,904, 275, 307 and 4, and 5 ``max_cap``. A chain is the buffer tree behind one root driver,
+``max_length``, 536 ``remap``, 91 ``output`` and 17 ``wire`` cells; the first release run has 4,456, 3,790,
+595, 1,904, 275, 307 and 4, and 5 ``max_cap``; the release layout has 2,967, 5,173, 597, 1,567,
+0, 320 and 8, and 6 ``max_cap``. A chain is the buffer tree behind one root driver,
 counted in every class that it feeds, and it is long when a path from the root through its buffers
 to a sink runs over 200 um (Manhattan hops between cell centres). The classes named after a unit
 are the nets whose root is a cell of that unit: most of ``u_buffer_*`` logic is the prefetch
@@ -276,6 +470,12 @@ lower layers' resistance, and 1,078 buffers hang below it, against 746 in releas
 tree during the trees' design repair (attempt 7) left 1,047, since most come from the placement.
 This stays an open point: a planned tree for the static nets must be held from the placement on,
 and only the ECO stage may repair a net of it that breaks a limit on the routed wires.
+
+In the release layout the prefetch registers stand beside their SRAMs, so no repair buffer drives
+the read data, and the repair buffers take 0.92 mW with 94.4 uW of leakage. There are 10,638 of
+them, 4,653 fewer than in release 1.2 and 698 fewer than in the first release run. 459 of them hang
+below ``scan_en``, which reaches the deskew buffers' registers through 9 to 22 buffers (39 to 44 in
+release 1.2). We did not trace why the tree needs fewer here than in the first release run.
 
 Spare cells
 -----------
@@ -333,69 +533,82 @@ spare flops apart from the flops that the chains must hold. Judged with the spar
 Against release 1.2
 -------------------
 
-Both columns are the release runs (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
-e02ebe7 and of e8a23f3), power on the locked workload at SS.
+The columns are the release runs of e02ebe7 and e8a23f3 and the sign-off run of the release
+layout (attempt 15b), power on the locked workload at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.2
+     - first release run (e8a23f3)
      - release 1.3
    * - top's hold cells
      - 5,322 (84.1 uW)
      - 3,497 (77.6 uW)
+     - 3,257 (59.6 uW)
    * - top's repair buffers
      - 15,291 (1.24 mW)
      - 11,336 (1.59 mW)
+     - 10,638 (0.92 mW)
    * - flat setup at SS (``func``), worst path
      - +2.0 ps, ``u_core_reset_sync`` into ``u_settings_transfer.settings_q[76]``
      - +24.0 ps, ``u_dpll.position_q[0]`` into ``u_fill_monitor.stale_q[2]``
+     - +16.1 ps, ``u_dpll.position_q[2]`` into ``u_fill_monitor.stale_q[1]``
    * - flat hold at FF (``func``), worst path
      - +2.9 ps, ``signal_fail[3]`` into ``u_fill_monitor.signal_fail_q[3]``
      - +14.1 ps, ``u_buffer_p1.even_beat_q[8]`` into ``write_word_q[8]``
+     - +13.7 ps, ``u_buffer_w0.even_beat_q[70]`` into ``write_word_q[70]``
    * - flat hold at FF (``shift``), worst path
      - +7.6 ps, ``scan_in[6]`` into the status snapshot's chain
      - +9.5 ps, a deskew slot into the next in ``u_member_p0``
+     - +9.5 ps, the same path
    * - top's own sign-off setup (SS), hold (FF)
      - +18.3 ps, +13.3 ps
      - +36.3 ps, +3.7 ps
+     - +22.2 ps, +7.4 ps
    * - partition's sign-off setup (SS), hold (FF)
      - +96.8 ps, +9.4 ps
      - +91.7 ps, +9.2 ps
+     - +91.7 ps, +9.2 ps (same layout)
    * - partition power
      - 4.814 mW
      - 4.685 mW, of it 0.5 uW in the spares
+     - 4.685 mW
    * - top's own logic power
      - 5.873 mW
      - 6.662 mW, of it 0.5 uW in the spares
+     - 6.030 mW, of it 0.5 uW in the spares
    * - top's own logic by class: clock tree, registers, logic, repair buffers, hold cells
      - 1.93, 2.24, 0.39, 1.24, 0.08 mW
      - 2.02, 2.50, 0.47, 1.59, 0.08 mW
+     - 2.06, 2.53, 0.46, 0.92, 0.06 mW
+   * - top's power, with partitions and SRAMs
+     - 120.145 mW
+     - 120.989 mW
+     - 119.684 mW
    * - top's leakage, SLVT share
      - 1.47 mW, 5.4%
      - 1.58 mW, 8.7%
+     - 1.36 mW, 4.3%
    * - cell area, partition and top
      - 3,416.8 um2, 5,375.2 um2
      - 3,439.8 um2, 5,129.3 um2
+     - 3,439.8 um2, 5,185.8 um2
    * - partition utilization, die
      - 62.4%, 99.36 x 58.86 um
      - 61.6%, 99.36 x 59.94 um
+     - the same
    * - spare cells, largest distance to one
      - none
      - 352 (11.9 um) and 363 (36.5 um)
+     - 352 (11.9 um) and 363 (36.5 um)
 
-Release 1.3 is therefore not signed off. The top's own logic takes 6.662 mW, over its goal of
-6.099 mW, and the sign-off command's goals check fails on it. The release run of e8a23f3 (65 min
-55 s) also failed its record check,
-since the figures were not yet recorded (commit dfa5ebe records them), and both levels' scan shift
-checks, which counted the spare flops among the chains' flops (mended in the same commit). The
-``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of dfa5ebe beside the locked limits, with
-the layouts of e8a23f3 in its build, then judged them again in 49 min 34 s: the partition gave
-SIGNOFF PASS (28 checks passed), the top failed only its goals check on the own logic's power (29
-passed), our own checks passed 9 of 9, the hand-off has 42 files and the view check passed. The
-next step for the power is to hold the prefetch registers next to their SRAMs. Keeping the
-placer's buffering at the top alone (attempt 8) took the own logic to 6.13 mW, still over the goal,
-so the SRAM clocks 90 ps ahead and the lower hold aim must be weighed too. For the hold cells it is
-to even out the gated branches of the tree in its own plan, with room for the routes at the foot
-of the selector's channel.
+The release run of commit 9aa6d28 (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+beside the locked limits, 38 min 47 s) gave the partition SIGNOFF PASS and failed the top only on
+its record: power_mw read 119.68 mW against 100.94 mW recorded from a run of the top alone, in
+which the partitions had no run of their own to take their power from. Commit 8737e1d records it.
+The release run on a clean clone of 8737e1d (34 min 0 s) built both levels from RTL to GDS and gave
+SIGNOFF PASS at both levels with the release bars (28 and 30 checks passed); our own checks passed
+9 of 9, the hand-off has 42 files and the view check passed. The goals of 3,204 hold cells and of
+an own logic below release 1.2's 5.873 mW stay listed as missed (3,257 and 6.030 mW).

@@ -17,21 +17,22 @@ is `realigner`.
 | 1.0 | ed83ef5 (tag `v1.0`) | both levels built from RTL to GDS | SIGNOFF PASS at both levels with the release bars, on a fresh clone (runs/signoff_closure.rst) |
 | 1.1 | 9d1b0b1 (tag `v1.1`) | release 1.0 with a functional ECO of the partition: a marker set split by a reset counts no deskew error | partition SIGNOFF PASS; top SIGNOFF OPEN on one check that the command can't run on an unchanged layout (runs/eco_release_1_1.rst) |
 | 1.2 | e02ebe7 (tag `v1.2`); its candidate a8423b7 is tag `v1.2-rc1` | release 1.1's function with clock gates, rebuilt from RTL to GDS: 44% less power in the partition, 8.5% less in the top's own logic | SIGNOFF PASS at both levels with the release bars, on a clean clone of e02ebe7 (runs/power_release_1_2.rst) |
-| 1.3, candidate | e8a23f3, with its sign-off record dfa5ebe (tag `v1.3-rc1`) | release 1.2's RTL on new base layers: spare cells in both levels, the partition's core derived again at 62%, a third fewer hold cells and a quarter fewer repair buffers at the top | not signed off: the top's own logic takes 6.662 mW, over its goal of 6.099 mW; the partition gave SIGNOFF PASS with the release bars on a clean clone of dfa5ebe (runs/release_1_3.rst) |
+| 1.3 | 8737e1d (tag `v1.3`); its first candidate e8a23f3 with its record dfa5ebe is tag `v1.3-rc1` | release 1.2's RTL on new base layers: spare cells in both levels, the partition's core derived again at 62%, the prefetch registers beside their SRAMs, 39% fewer hold cells and 30% fewer repair buffers at the top | SIGNOFF PASS at both levels with the release bars, on a clean clone of 8737e1d (runs/release_1_3.rst) |
 
-Release 1.2 stays the latest signed-off release. Release 1.3 keeps its RTL, benches and mutant draw
+Release 1.3 is the latest signed-off release. It keeps release 1.2's RTL, benches and mutant draw
 and builds both layouts again. Each level carries clusters of spare cells for fixes in metal alone
 (Specification, Spare cells): 352 in the partition, every logic cell within 11.9 um of one, and
 363 at the top, every logic cell within 36.5 um of one. They took the partition's core to four
 rows more (99.36 x 59.94 um, the same width, every pin in its place along the edge). The top keeps
-its outline and pins. Neither global placement buffers for timing any more, which took 3,955
-repair buffers off the top, the top's SRAMs are clocked 90 ps ahead of their registers, and the
-top's routed hold is aimed at 10 ps with 30 ps kept at the input ports that the flat reading needs,
-in place of 20 ps everywhere. The flat timing of both levels now keeps +24.0 ps of setup and
-+9.5 ps of hold. The top has 3,497 hold cells in place of 5,322, over the goal of 3,204, and its own
-logic takes 0.79 mW more than in release 1.2, over its goal, so release 1.3 is not signed off (Open
-points). The run record "Release 1.3: base layers with spare cells" gives the causes, every attempt
-and the tables against release 1.2, and the integration notes list the views that changed.
+its outline and pins. Neither global placement buffers for timing any more, the prefetch registers
+are drawn back beside their SRAMs' read pins, and the top's ECO gives RVT to the cells with setup
+to spare. The top's routed hold is aimed at 10 ps with 30 ps kept at the input ports that the flat
+reading needs, in place of 20 ps everywhere. The flat timing of both levels keeps +16.1 ps of
+setup and +9.5 ps of hold. The top has 3,257 hold cells in place of 5,322, 53 over the goal of
+3,204, and its own logic takes 6.030 mW, inside the sign-off goal of 6.099 mW but 0.157 mW over
+release 1.2 (Open points). The run record "Release 1.3: base layers with spare cells" gives the
+causes, every attempt and the tables against release 1.2, and the integration notes list the views
+that changed.
 
 Release 1.2 is release 1.1's function built from its own RTL, with no ECO. Registers that hold
 their value in most cycles (the deskew slots, the lane FIFO entries, the header capture, the error
@@ -58,29 +59,20 @@ only when its inputs' content changes.
 
 ## Targets and results
 
-Release 1.2 (commit e02ebe7) is the latest signed-off release. Its figures come from its release
-run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of e02ebe7 (69 min 48 s), in which
-both levels gave SIGNOFF PASS, and from `make signoff-runs SIGNOFF_FLAGS=--release` on a clone
-beside the locked limits, in which both passed with the lock compared (runs/power_release_1_2.rst).
-
-Release 1.3 is not signed off. Its figures come from `make signoff SIGNOFF_FLAGS=--release` on a
-clean clone of commit e8a23f3 beside the locked limits (65 min 55 s), which built both levels from
-RTL to GDS. That run failed where it had to, on the record of the figures, which were then
-recorded, and on the scan shift check, which counted the spare flops among the chains' flops; and
-the top failed its goal on its own logic's power. `make signoff SIGNOFF_FLAGS=--release` on a clean
-clone of commit dfa5ebe, which records the figures and mends the scan shift check, then judged the
-same layouts again, with the layouts of e8a23f3 in its build, in 49 min 34 s. There the partition
-gave SIGNOFF PASS with the release bars and the lock compared, the top failed only its goal on its
-own logic's power (29 checks passed), our own checks passed 9 of 9, the hand-off has 42 files and
-the view check passed. Timing is at the SS corner (0.63 V, 100 C) with 5% OCV, and hold
-also at FF. The SRAM view is typical only, so every figure that rests on it is an estimate. Every
-run of the flow is in [runs/README.rst](runs/README.rst).
+Release 1.3 (commit 8737e1d) is the latest signed-off release. Its figures come from its release
+run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of 8737e1d beside the locked limits
+(34 min 0 s), which built both levels from RTL to GDS and in which both levels gave SIGNOFF PASS, our
+own checks passed 9 of 9, the hand-off has 42 files and the view check passed. Release 1.2's
+figures come from its own release run on a clean clone of e02ebe7 (runs/power_release_1_2.rst).
+Timing is at the SS corner (0.63 V, 100 C) with 5% OCV, and hold also at FF. The SRAM view is
+typical only, so every figure that rests on it is an estimate. Every run of the flow is in
+[runs/README.rst](runs/README.rst).
 
 | target | limit | release 1.2 | release 1.3 | status in 1.3 |
 |---|---|---|---|---|
 | partition power (estimate) | at most 7.71 mW, and within 2% of release 1.2 | 4.814 mW | 4.685 mW, 0.5 uW of it in the spares | at most 7.71 mW met; 2.7% lower, outside a 2% band on the low side |
-| top's own logic power (estimate) | at most 6.099 mW, and below release 1.2's 5.873 mW | 5.873 mW | 6.662 mW, 0.5 uW of it in the spares | missed |
-| top power (estimate) | at most 132.29 mW | 120.145 mW | 120.989 mW | met |
+| top's own logic power (estimate) | at most 6.099 mW, and below release 1.2's 5.873 mW | 5.873 mW | 6.030 mW, 0.5 uW of it in the spares | 6.099 mW met; 0.157 mW over release 1.2, missed |
+| top power (estimate) | at most 132.29 mW | 120.145 mW | 119.684 mW | met |
 | member throughput (partition workload run) | 111.7 Gb/s or more | 111.81 Gb/s | 111.81 Gb/s | met |
 | output throughput (top workload run) | 223.4 Gb/s or more | 223.65 Gb/s | 223.65 Gb/s | met |
 | partition bench, coverage | all runs pass, 90% of lines and branches | 12 of 12, 99.5%, 99.3% | 12 of 12, 99.5%, 99.3% | met |
@@ -90,36 +82,36 @@ run of the flow is in [runs/README.rst](runs/README.rst).
 | partition size (logic cells) | at most 1.5 x 52,000 | 17,041 | 17,041 | met |
 | top size, own logic | at most 1.5 x 32,000 | 16,739 | 16,739 | met |
 | partition setup and hold, both modes, SS/TT/FF | no negative slack | +96.8 ps (func, SS), +9.4 ps (shift, FF) | +91.7 ps (func, SS), +9.2 ps (shift, FF) | met |
-| top setup and hold | no negative slack | +18.3 ps (func, SS), +13.3 ps (shift, FF) | +36.3 ps (func, SS), +3.7 ps (shift, FF) | met |
-| flat timing across both levels | +10 ps setup at SS, +5 ps hold at FF in both modes | +2.0 ps, +2.9 ps (func), +7.6 ps (shift) | +24.0 ps, +14.1 ps (func), +9.5 ps (shift) | met |
-| top's hold cells | at most 3,204 | 5,322 | 3,497 | missed |
-| top's repair buffers | those that no timing or slew need calls for removed | 15,291 | 11,336 | 3,955 fewer; the `scan_en` tree keeps 1,078 |
+| top setup and hold | no negative slack | +18.3 ps (func, SS), +13.3 ps (shift, FF) | +22.2 ps (func, SS), +7.4 ps (shift, FF) | met |
+| flat timing across both levels | +10 ps setup at SS, +5 ps hold at FF in both modes | +2.0 ps, +2.9 ps (func), +7.6 ps (shift) | +16.1 ps, +13.7 ps (func), +9.5 ps (shift) | met |
+| top's hold cells | at most 3,204 | 5,322 | 3,257 | missed by 53 |
+| top's repair buffers | those that no timing or slew need calls for removed | 15,291 | 10,638 | 4,653 fewer; the `scan_en` tree keeps 459 |
 | spare cells | about 2% of the logic cells, every logic cell within 20 um (partition) or 40 um (top) | none | 352 and 363, within 11.9 and 36.5 um | met |
 | top timed with the partition's models against the flat run | within 10 ps, or explained | within 4.1 ps, one class explained | within 4.0 ps, one class explained | met |
 | core_clk skew, insertion over both levels | 100 ps, 595 ps | 58.8 ps, 465.7 ps (SS) | 90.8 ps, 491.4 ps (SS); 60.7 ps, 323.3 ps (FF) | met |
 | lane clocks skew, insertion | 80 ps, 350 ps | 61.0 ps, 210.5 ps (SS) | 54.5 ps, 202.7 ps (SS); 35.4 ps, 127.9 ps (FF) | met |
 | Gray pointer buses, end to end and skew | 800 ps, 200 ps | 242.3 ps, 16.8 ps (SS) | 207.0 ps, 24.3 ps (SS); 97.8 ps, 11.5 ps (FF) | met |
-| SLVT share | 25% at each level | 1.68%, 5.38% | 1.13%, 8.70% | met |
+| SLVT share | 25% at each level | 1.68%, 5.38% | 1.13%, 4.32% | met |
 | partition utilization | 61 to 63% (62% planned) | 62.4% | 61.6% | met |
 | outline (locked goal) | at most 6,363 um2 partition, 81,969 um2 top | 5,848.3 um2, 81,968 um2 | 5,955.6 um2, 81,968 um2 | met |
 | static IR drop | 0.3% partition, 1.7% top | 0.16%, 0.46% | 0.16%, 0.43% | met |
 | DRC, LVS, routing | no marker | clean | clean at both levels, on the deck's sampled windows | met |
-| sign-off verdict | SIGNOFF PASS at both levels | PASS at both levels with the release bars | partition PASS, top FAIL on its power goal | not signed off |
+| sign-off verdict | SIGNOFF PASS at both levels | PASS at both levels with the release bars | PASS at both levels with the release bars | signed off |
 
 Power is sign-off's figure on each level's workload run at SS, from activity without cell
 delays, so glitch power is left out. The top's figure counts each partition with its own run's
-power and the SRAMs by their typical view with 9 mW each, so it is an estimate. The top's own logic
-rose by 0.79 mW in release 1.3. Without the placer's buffering the prefetch registers of P0's and
-P1's second SRAMs spread up to 220 um from their SRAM, and the repair then put 784 buffers on the
-SRAM read data (0.51 mW, against 28 uW in release 1.2). The repair also chose faster thresholds and
-larger registers (leakage 1.58 mW against 1.47 mW at the top, SLVT share 8.7% against 5.4%).
+power and the SRAMs by their typical view with 9 mW each, so it is an estimate. The top's own
+logic fell from 6.662 mW in the first release run of release 1.3 to 6.030 mW. There the prefetch
+registers of P0's and P1's second SRAMs stood up to 260 um from their SRAM, and 784 repair buffers
+on the SRAM read data took 0.51 mW; now no buffer drives the read data. Threshold recovery after
+the ECO took the own logic's leakage from 0.546 to 0.328 mW. The top's power is 119.684 mW.
 
 ## Release
 
 Chip integration takes `build/handoff`, from `make handoff` (as `make signoff` runs it): GDS, LEF
 abstract, netlists, Liberty per corner with the arcs of both modes, SPEF per corner, SDC per mode
 and corner, the clock-tree and Gray-bus reports and a manifest, for both levels. The notes for
-chip integration, with what release 1.2 and the release 1.3 candidate change, are in
+chip integration, with what releases 1.2 and 1.3 change, are in
 [doc/integration.rst](doc/integration.rst). The hand-off of the release 1.3 run has 42 files and
 its view check passed (within 4.0 ps, one class explained).
 CI (`.ci/run`, which runs `make ci`) passed all 10 steps on a clean clone of commit 3d7e772 with
@@ -185,31 +177,32 @@ Python 3 with pytest and NumPy, and the ASAP7 platform of OpenROAD-flow-scripts 
 - The runs of each bench take about 60 s together in Verilator, over the 40 s that the sign-off
   command asks for, which slows its mutant and netlist checks. Most of it is in the runs that
   release the lanes and the core next to the markers.
-- Release 1.3's top takes 6.662 mW in its own logic, over the goal of 6.099 mW and 0.79 mW over
-  release 1.2, so the release is not signed off. Without the placer's buffering the prefetch
-  registers of P0's and P1's second SRAMs spread far from their SRAMs, and 784 buffers on the SRAM
-  read data take 0.51 mW. Keeping the placer's buffering at the top alone, tried after the
-  release run, took the own logic to 6.13 mW, still over the goal, and brought the repair buffers
-  back to 17,077. Holding the prefetch registers next to their SRAMs is the next step (run record,
-  Attempts).
-- The top has 3,497 hold cells, over the goal of 3,204. The release layout (attempt 2b of the run
-  record) is the best that closed; evening out the gated branches of the top's tree took the count
-  to 1,200 to 1,400, but crowded the routes at the foot of the selector's channel so that the ECO
-  could not close hold. The status snapshot's gated counters, 68 ps ahead of the registers that
-  take them, set 1,442 of the cells.
+- Release 1.3's top takes 6.030 mW in its own logic, inside the sign-off goal of 6.099 mW but
+  0.157 mW over release 1.2's 5.873 mW, a goal that stays listed as missed. Its registers take
+  0.29 mW more than in release 1.2, which was not traced further since release 1.2's per-cell power
+  was not kept. The prefetch registers alone take 0.94 mW, mostly at their data pins, which the
+  SRAM read data toggle with every read.
+- The top has 3,257 hold cells, 53 over the goal of 3,204. The cause left is the skew between the
+  gated and free branches of the top's `core_clk` tree; evening them out after the tree took the
+  count to 1,200 to 1,400 in release 1.3's earlier attempts, but crowded the routes at the foot of
+  the selector's channel so that the ECO could not close hold (run record, Attempts).
 - The `scan_en` tree is planned in three levels with its upper nets on M6 and M7, but the
   placement's and the trees' design repair cut its long wires by a length taken from the lower
-  layers, and 1,078 repair buffers hang below it (746 in release 1.2).
+  layers, and 459 repair buffers hang below it. Why this layout needs fewer than the first release
+  run (1,078) was not traced.
 - The partition's power is 2.7% below release 1.2's, outside a 2% band on the low side, because
   its placement no longer buffers for timing (633 rebuffered cells down to 20).
-- The flat timing of both levels keeps +24.0 ps of setup at SS and +9.5 ps of hold at FF, but the
-  top's own hold in sign-off's reading is +3.7 ps (shift, FF), against +13.3 ps in release 1.2.
+- The flat timing of both levels keeps +16.1 ps of setup at SS and +9.5 ps of hold at FF, but the
+  top's own hold in sign-off's reading is +7.4 ps (shift, FF), against +13.3 ps in release 1.2.
 - The top's lane pins moved east with the partitions' lane pins, by 1 to 16 um; its outline, its
   other pins and their order are unchanged. The chip's lane routes must follow.
 - `beat_data` and `odu_data` are undefined while their valid is low. An empty deskew slot now
   keeps a stale word, so a lane of `beat_data` shows other words than release 1.1 there.
-- The power recovery on the routed top changed no cell, since the kit's Liberty gives no cell
-  footprints, and SLVT cells still give three quarters of the top's leakage (0.32 mW).
+- The repair's own power recovery takes back every change that saves no area, so the threshold
+  recovery after the top's ECO is a step of our own. It leaves the clock trees in SLVT (116 uW of
+  leakage), gives up a batch of 25 cells that misses as a whole, and keeps the 92 cells that feed
+  the partitions' reset pins, whose bound the top reads at the pin and the flat reading about
+  130 ps later.
 - The functional ECO stage is kept for the next ECO but was not run in release 1.2, which has no
   patch.
 - Release 1.1's weaknesses stand: the settling rule drops the first overflowing marker set after
