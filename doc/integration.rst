@@ -19,7 +19,7 @@ Release 1.3
 Release 1.3 keeps release 1.2's RTL and function, and rebuilds the layouts of both levels with
 spare cells (Specification, Spare cells) and with fewer repair buffers and hold cells at the top.
 Nothing changes at the ports or registers. Release 1.3 is signed off (README, Releases), and its top's own logic
-takes 6.024 mW.
+takes 6.030 mW.
 
 The spare cells count in the partition's utilization, so its core was derived again at 62% with
 four rows more: the partition is 99.36 x 59.94 um in place of 99.36 x 58.86 um. Its width is

@@ -612,3 +612,13 @@ The release run on a clean clone of 8737e1d (34 min 0 s) built both levels from 
 SIGNOFF PASS at both levels with the release bars (28 and 30 checks passed); our own checks passed
 9 of 9, the hand-off has 42 files and the view check passed. The goals of 3,204 hold cells and of
 an own logic below release 1.2's 5.873 mW stay listed as missed (3,257 and 6.030 mW).
+
+A second release run on another clean clone of 8737e1d, beside the locked limits, took 38 min 11 s
+(CI ran beside it for its first 9 minutes). It gave SIGNOFF PASS at both levels (28 and 30 checks
+passed), our own checks 9 of 9, 42 hand-off files and a passing view check, with the same figures:
+top setup +22.2 ps (func, SS) and hold +7.4 ps (shift, FF), flat +16.1 ps setup (func, SS) and
++13.7 ps and +9.5 ps hold (func and shift, FF), power 119.684 mW with 6.030 mW in the top's own
+logic, partition 4.685 mW. From its reports: core_clk over both levels 64.7 ps of skew and
+500.8 ps of insertion at SS (57.1 ps and 332.2 ps at FF), the lane clocks 54.5 ps and 202.7 ps at
+SS, the Gray pointer buses 207.0 ps end to end and 24.3 ps of skew at SS, and static IR drop 0.16%
+in the partition and 0.55% at the top.

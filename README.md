@@ -62,7 +62,9 @@ only when its inputs' content changes.
 Release 1.3 (commit 8737e1d) is the latest signed-off release. Its figures come from its release
 run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of 8737e1d beside the locked limits
 (34 min 0 s), which built both levels from RTL to GDS and in which both levels gave SIGNOFF PASS, our
-own checks passed 9 of 9, the hand-off has 42 files and the view check passed. Release 1.2's
+own checks passed 9 of 9, the hand-off has 42 files and the view check passed. A second run of the
+same kind on another clean clone of 8737e1d (38 min 11 s) gave the same verdicts and figures; the
+rows for core_clk's tree and for IR drop are read from it. Release 1.2's
 figures come from its own release run on a clean clone of e02ebe7 (runs/power_release_1_2.rst).
 Timing is at the SS corner (0.63 V, 100 C) with 5% OCV, and hold also at FF. The SRAM view is
 typical only, so every figure that rests on it is an estimate. Every run of the flow is in
@@ -88,13 +90,13 @@ typical only, so every figure that rests on it is an estimate. Every run of the 
 | top's repair buffers | those that no timing or slew need calls for removed | 15,291 | 10,638 | 4,653 fewer; the `scan_en` tree keeps 459 |
 | spare cells | about 2% of the logic cells, every logic cell within 20 um (partition) or 40 um (top) | none | 352 and 363, within 11.9 and 36.5 um | met |
 | top timed with the partition's models against the flat run | within 10 ps, or explained | within 4.1 ps, one class explained | within 4.0 ps, one class explained | met |
-| core_clk skew, insertion over both levels | 100 ps, 595 ps | 58.8 ps, 465.7 ps (SS) | 90.8 ps, 491.4 ps (SS); 60.7 ps, 323.3 ps (FF) | met |
+| core_clk skew, insertion over both levels | 100 ps, 595 ps | 58.8 ps, 465.7 ps (SS) | 64.7 ps, 500.8 ps (SS); 57.1 ps, 332.2 ps (FF) | met |
 | lane clocks skew, insertion | 80 ps, 350 ps | 61.0 ps, 210.5 ps (SS) | 54.5 ps, 202.7 ps (SS); 35.4 ps, 127.9 ps (FF) | met |
 | Gray pointer buses, end to end and skew | 800 ps, 200 ps | 242.3 ps, 16.8 ps (SS) | 207.0 ps, 24.3 ps (SS); 97.8 ps, 11.5 ps (FF) | met |
 | SLVT share | 25% at each level | 1.68%, 5.38% | 1.13%, 4.32% | met |
 | partition utilization | 61 to 63% (62% planned) | 62.4% | 61.6% | met |
 | outline (locked goal) | at most 6,363 um2 partition, 81,969 um2 top | 5,848.3 um2, 81,968 um2 | 5,955.6 um2, 81,968 um2 | met |
-| static IR drop | 0.3% partition, 1.7% top | 0.16%, 0.46% | 0.16%, 0.43% | met |
+| static IR drop | 0.3% partition, 1.7% top | 0.16%, 0.46% | 0.16%, 0.55% | met |
 | DRC, LVS, routing | no marker | clean | clean at both levels, on the deck's sampled windows | met |
 | sign-off verdict | SIGNOFF PASS at both levels | PASS at both levels with the release bars | PASS at both levels with the release bars | signed off |
 
@@ -114,11 +116,9 @@ and corner, the clock-tree and Gray-bus reports and a manifest, for both levels.
 chip integration, with what releases 1.2 and 1.3 change, are in
 [doc/integration.rst](doc/integration.rst). The hand-off of the release 1.3 run has 42 files and
 its view check passed (within 4.0 ps, one class explained).
-CI (`.ci/run`, which runs `make ci`) passed all 10 steps on a clean clone of commit 3d7e772 with
-an empty HOME in 14 min 43 s, on an otherwise idle machine, inside its aim of 20 minutes. It was
-not run as a whole on the release 1.3 commits before they landed. Of its steps, the placed
-partition's floorplan check, its equivalence proof with the spare cells in it and its early
-sign-off run passed singly on the release 1.3 flow.
+CI (`.ci/run`, which runs `make ci`) passed all 10 steps on a clean clone of commit 73a0bfb with
+an empty HOME in 9 min 23 s, inside its aim of 20 minutes, while a release run of 8737e1d ran
+beside it. Later commits change only documents.
 
 ## Using the repository
 
