@@ -211,6 +211,11 @@ stand in ``signoff/pending`` as ``tool:`` rows. What stands in for them is the b
 ``make eco-realigner`` writes the top's DEF and both netlists again from release 1.0's database
 with the mended partition's views and stops unless all three equal release 1.0's.
 
+The rows were tried again with the same command (signoff 1.6d) on release 1.3's top: a run of the
+frozen check alone, with the start set to the final DEF of a clean build of 8737e1d, ended with the
+same error (``frozen.start is the final layout itself``). Release 1.1's top therefore stays
+SIGNOFF OPEN.
+
 Every other figure of the top equals release 1.0's: setup +33.2 ps and hold +10.1 ps, shift setup
 +1.49 ns, IR drop 0.53%, power 135.7 mW (an estimate, on the SRAM's typical view). The top's
 mutants caught 27 of 30 and 18 of 20. The new survivor, the lane FIFO's reset request in P0's
