@@ -39,11 +39,15 @@ module lane_align (
   end
 
   // two-word window
+  // The upper word is cleared by the lane reset, so a word from before the reset never joins the
+  // first word after it in a marker match.
   logic [31:0] history;
   logic [63:0] window;
 
   always_ff @(posedge clk) begin
-    if (valid_in) begin
+    if (!rst_n) begin
+      history <= '0;
+    end else if (valid_in) begin
       history <= data_in;
     end
   end
