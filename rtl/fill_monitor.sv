@@ -4,7 +4,8 @@
 // modulo 1,392,640 and read as negative above 696,320. A member that regains its signal or its
 // lock records its write position and stays stale until p_r has passed it. A group is
 // eligible when both members are locked, free of signal fail, inside the guard band and not stale,
-// and signal fail reaches eligibility one cycle after its input register.
+// and signal fail reaches eligibility one cycle after its input register. A member counts towards
+// group lock only once a beat of its present lock has passed the fill pipeline.
 module fill_monitor (
   input  logic             clk,
   input  logic             rst_n,
@@ -69,6 +70,29 @@ module fill_monitor (
           write_position_q[m] <= beat_position[m];
         end
       end
+    end
+  end
+
+  // Fill readiness
+  // After a loss p_w still holds the position from before it, so a relocked member's fill means
+  // nothing until its first new beat has passed the fill pipeline. Each flag below is in step with
+  // one stage of that pipeline, and the last one gates group lock and eligibility.
+  logic [3:0] position_ready_q;
+  logic [3:0] difference_ready_q;
+  logic [3:0] fill_ready_q;
+  logic [3:0] band_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      position_ready_q <= '0;
+      difference_ready_q <= '0;
+      fill_ready_q <= '0;
+      band_ready_q <= '0;
+    end else begin
+      position_ready_q <= beat_locked & (position_ready_q | beat_taken);
+      difference_ready_q <= beat_locked & position_ready_q;
+      fill_ready_q <= beat_locked & difference_ready_q;
+      band_ready_q <= beat_locked & fill_ready_q;
     end
   end
 
@@ -215,10 +239,10 @@ module fill_monitor (
       group_eligible_q <= '0;
     end else begin
       for (int g = 0; g < 2; g++) begin
-        group_locked_q[g] <= locked_q[2 * g] && locked_q[2 * g + 1];
+        group_locked_q[g] <= band_ready_q[2 * g] && band_ready_q[2 * g + 1];
         group_signal_fail_q[g] <= signal_fail_q[2 * g] || signal_fail_q[2 * g + 1];
         group_in_band_q[g] <= in_band_q[2 * g] && in_band_q[2 * g + 1];
-        group_eligible_q[g] <= locked_q[2 * g] && locked_q[2 * g + 1] &&
+        group_eligible_q[g] <= band_ready_q[2 * g] && band_ready_q[2 * g + 1] &&
                                !signal_fail_q[2 * g] && !signal_fail_q[2 * g + 1] &&
                                in_band_q[2 * g] && in_band_q[2 * g + 1] &&
                                !stale[2 * g] && !stale[2 * g + 1];
