@@ -22,9 +22,9 @@ module dpll (
   input  logic [1:0]       group_signal_fail,
   input  logic [1:0]       group_in_band,
   input  logic [1:0]       group_eligible,
+  input  logic [9:0]       guard_high,
   input  logic [1:0][20:0] group_fill,
-  input  logic [1:0]       group_high_reached,
-  input  logic [1:0]       group_high_passed,
+  input  logic [1:0][20:0] group_high_fill,
   input  logic [1:0][20:0] later_position,
   input  logic             none_selected,
 
@@ -231,6 +231,25 @@ module dpll (
     fill_difference_q <= $signed({group_fill[1][20], group_fill[1]}) - $signed({group_fill[0][20], group_fill[0]});
   end
 
+  // Headroom below the upper guard
+  // The other group's fill trails a moving setpoint by up to 12 beats and then overshoots it, so
+  // the rules that keep it below GUARD.HIGH - 16 look at where it will settle. That is the
+  // setpoint plus the other group's high fill minus the governing group's fill, so each entry
+  // below is the highest setpoint that keeps group g, as the other group, at the limit. It is
+  // registered in the same cycle as group lock, so a group that has just locked is never judged
+  // on its fill from before.
+  logic signed [21:0] high_limit;
+  logic signed [21:0] headroom_q [2];
+
+  assign high_limit = $signed({12'd0, guard_high}) - 22'sd16;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 2; g++) begin
+      headroom_q[g] <= high_limit - $signed({group_high_fill[g][20], group_high_fill[g]}) +
+                       $signed({group_fill[1 - g][20], group_fill[1 - g]});
+    end
+  end
+
   // Governance
   logic        governing_q;
   logic        other;
@@ -274,12 +293,19 @@ module dpll (
   logic signed [22:0] handover_sum;
   logic signed [20:0] handover_setpoint;
   logic signed [21:0] kept_error_q;
+  logic        excess_q;
+  logic        high_reached;
+  logic        high_passed;
 
   assign target_signed = $signed({11'd0, fill_target});
   assign slew_tick = (slew_count_q + 16'd1 >= slew_period);
   assign raise = setpoint_q < target_signed;
-  assign lower = group_locked[other] && group_high_passed[other] && (setpoint_q > target_signed);
-  assign raise_blocked = group_locked[other] && group_high_reached[other];
+  // A stopped raise goes on only once the other group would settle four beats lower, so that the
+  // dither of the two fills at the limit lets no further step through.
+  assign high_reached = 22'(setpoint_q) >= headroom_q[other] - (excess_q ? 22'sd4 : 22'sd0);
+  assign high_passed = 22'(setpoint_q) > headroom_q[other];
+  assign lower = group_locked[other] && high_passed && (setpoint_q > target_signed);
+  assign raise_blocked = group_locked[other] && high_reached;
   // The error stays the same across a change of governance. Once the old group has lost lock its
   // fill no longer means anything, so the error of its last locked cycle is used.
   assign handover_sum = group_locked[governing_q] ? 23'(setpoint_q) - 23'(governing_lead) :
@@ -325,8 +351,6 @@ module dpll (
   end
 
   // Excess differential delay, held from a stopped raise until the setpoint reaches its goal
-  logic excess_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       excess_q <= 1'b0;

@@ -27,8 +27,7 @@ module fill_monitor (
   output logic [1:0]       group_in_band,
   output logic [1:0]       group_eligible,
   output logic [1:0][20:0] group_fill,
-  output logic [1:0]       group_high_reached,
-  output logic [1:0]       group_high_passed,
+  output logic [1:0][20:0] group_high_fill,
   output logic [1:0][20:0] later_position
 );
 
@@ -186,25 +185,12 @@ module fill_monitor (
   end
 
   // Guard band and group fills
-  // The group fill is the later member's, for governance and the loop error. The upper-guard
-  // flags compare each member with GUARD.HIGH - 16 instead, so they act on the earlier member.
-  logic [3:0]         in_band_q;
-  logic [1:0][20:0]   group_fill_q;
-  logic [1:0]         later_member_q;
-  logic [1:0]         high_reached_q;
-  logic [1:0]         high_passed_q;
-  logic signed [21:0] high_limit;
-  logic [3:0]         member_reached;
-  logic [3:0]         member_passed;
-
-  assign high_limit = $signed({12'd0, guard_high}) - 22'sd16;
-
-  always_comb begin
-    for (int m = 0; m < 4; m++) begin
-      member_reached[m] = $signed({fill_q[m][20], fill_q[m]}) >= high_limit;
-      member_passed[m] = $signed({fill_q[m][20], fill_q[m]}) > high_limit;
-    end
-  end
+  // The group fill is the later member's, for governance and the loop error. The high fill is the
+  // earlier member's, for the rules that keep the other group below its upper guard.
+  logic [3:0]       in_band_q;
+  logic [1:0][20:0] group_fill_q;
+  logic [1:0][20:0] group_high_fill_q;
+  logic [1:0]       later_member_q;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
@@ -214,8 +200,7 @@ module fill_monitor (
     for (int g = 0; g < 2; g++) begin
       later_member_q[g] <= $signed(fill_q[2 * g + 1]) < $signed(fill_q[2 * g]);
       group_fill_q[g] <= ($signed(fill_q[2 * g + 1]) < $signed(fill_q[2 * g])) ? fill_q[2 * g + 1] : fill_q[2 * g];
-      high_reached_q[g] <= member_reached[2 * g] || member_reached[2 * g + 1];
-      high_passed_q[g] <= member_passed[2 * g] || member_passed[2 * g + 1];
+      group_high_fill_q[g] <= ($signed(fill_q[2 * g + 1]) < $signed(fill_q[2 * g])) ? fill_q[2 * g] : fill_q[2 * g + 1];
     end
   end
 
@@ -264,8 +249,7 @@ module fill_monitor (
   assign group_in_band = group_in_band_q;
   assign group_eligible = group_eligible_q;
   assign group_fill = group_fill_q;
-  assign group_high_reached = high_reached_q;
-  assign group_high_passed = high_passed_q;
+  assign group_high_fill = group_high_fill_q;
   assign later_position = later_position_q;
 
 endmodule

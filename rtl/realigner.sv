@@ -454,8 +454,7 @@ module realigner (
   logic [1:0]       group_in_band;
   logic [1:0]       group_eligible;
   logic [1:0][20:0] group_fill;
-  logic [1:0]       group_high_reached;
-  logic [1:0]       group_high_passed;
+  logic [1:0][20:0] group_high_fill;
   logic [1:0][20:0] later_position;
 
   fill_monitor u_fill_monitor (
@@ -477,8 +476,7 @@ module realigner (
     .group_in_band      (group_in_band),
     .group_eligible     (group_eligible),
     .group_fill         (group_fill),
-    .group_high_reached (group_high_reached),
-    .group_high_passed  (group_high_passed),
+    .group_high_fill    (group_high_fill),
     .later_position     (later_position)
   );
 
@@ -504,9 +502,9 @@ module realigner (
     .group_signal_fail  (group_signal_fail),
     .group_in_band      (group_in_band),
     .group_eligible     (group_eligible),
+    .guard_high         (guard_high),
     .group_fill         (group_fill),
-    .group_high_reached (group_high_reached),
-    .group_high_passed  (group_high_passed),
+    .group_high_fill    (group_high_fill),
     .later_position     (later_position),
     .none_selected      (selected == 2'd0),
     .read_strobe        (read_strobe),
