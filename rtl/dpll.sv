@@ -25,6 +25,7 @@ module dpll (
   input  logic [9:0]       guard_high,
   input  logic [1:0][20:0] group_fill,
   input  logic [1:0][20:0] group_high_fill,
+  input  logic [1:0]       group_fill_current,
   input  logic [1:0][20:0] later_position,
   input  logic             none_selected,
 
@@ -307,7 +308,7 @@ module dpll (
   assign lower = group_locked[other] && high_passed && (setpoint_q > target_signed);
   assign raise_blocked = group_locked[other] && high_reached;
   // The error stays the same across a change of governance. Once the old group has lost lock its
-  // fill no longer means anything, so the error of its last locked cycle is used.
+  // fill no longer means anything, so the error of its last cycle with current fills is used.
   assign handover_sum = group_locked[governing_q] ? 23'(setpoint_q) - 23'(governing_lead) :
                                                     23'($signed(group_fill[other])) - 23'(kept_error_q);
   assign handover_setpoint = (handover_sum > 23'sd1048575) ? 21'sd1048575 :
@@ -417,13 +418,14 @@ module dpll (
     end
   end
 
-  // Error of the last locked cycle of the governing group, for a hand-over after a loss of lock
+  // Error of the last cycle with current fills of the governing group, for a hand-over after a
+  // loss of lock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kept_error_q <= '0;
     end else if (reload_apply) begin
       kept_error_q <= '0;
-    end else if (run) begin
+    end else if (run && group_fill_current[governing_q]) begin
       kept_error_q <= error_wide;
     end
   end

@@ -28,6 +28,7 @@ module fill_monitor (
   output logic [1:0]       group_eligible,
   output logic [1:0][20:0] group_fill,
   output logic [1:0][20:0] group_high_fill,
+  output logic [1:0]       group_fill_current,
   output logic [1:0][20:0] later_position
 );
 
@@ -92,6 +93,29 @@ module fill_monitor (
       difference_ready_q <= beat_locked & position_ready_q;
       fill_ready_q <= beat_locked & difference_ready_q;
       band_ready_q <= beat_locked & fill_ready_q;
+    end
+  end
+
+  // Current fills
+  // A fill is current while its member took a beat at the last or the one before last update of
+  // p_w. A member that stops delivering keeps its lock for a while, and its fill then falls with
+  // every read, so the loop keeps its hand-over error only from current fills.
+  logic [3:0] taken_q;
+  logic [3:0] position_current_q;
+  logic [3:0] difference_current_q;
+  logic [3:0] fill_current_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= '0;
+      position_current_q <= '0;
+      difference_current_q <= '0;
+      fill_current_q <= '0;
+    end else begin
+      taken_q <= beat_taken;
+      position_current_q <= beat_taken | taken_q;
+      difference_current_q <= position_current_q;
+      fill_current_q <= difference_current_q;
     end
   end
 
@@ -190,6 +214,7 @@ module fill_monitor (
   logic [3:0]       in_band_q;
   logic [1:0][20:0] group_fill_q;
   logic [1:0][20:0] group_high_fill_q;
+  logic [1:0]       group_current_q;
   logic [1:0]       later_member_q;
 
   always_ff @(posedge clk) begin
@@ -201,6 +226,7 @@ module fill_monitor (
       later_member_q[g] <= $signed(fill_q[2 * g + 1]) < $signed(fill_q[2 * g]);
       group_fill_q[g] <= ($signed(fill_q[2 * g + 1]) < $signed(fill_q[2 * g])) ? fill_q[2 * g + 1] : fill_q[2 * g];
       group_high_fill_q[g] <= ($signed(fill_q[2 * g + 1]) < $signed(fill_q[2 * g])) ? fill_q[2 * g] : fill_q[2 * g + 1];
+      group_current_q[g] <= fill_current_q[2 * g] && fill_current_q[2 * g + 1];
     end
   end
 
@@ -250,6 +276,7 @@ module fill_monitor (
   assign group_eligible = group_eligible_q;
   assign group_fill = group_fill_q;
   assign group_high_fill = group_high_fill_q;
+  assign group_fill_current = group_current_q;
   assign later_position = later_position_q;
 
 endmodule

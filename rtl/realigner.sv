@@ -455,6 +455,7 @@ module realigner (
   logic [1:0]       group_eligible;
   logic [1:0][20:0] group_fill;
   logic [1:0][20:0] group_high_fill;
+  logic [1:0]       group_fill_current;
   logic [1:0][20:0] later_position;
 
   fill_monitor u_fill_monitor (
@@ -477,6 +478,7 @@ module realigner (
     .group_eligible     (group_eligible),
     .group_fill         (group_fill),
     .group_high_fill    (group_high_fill),
+    .group_fill_current (group_fill_current),
     .later_position     (later_position)
   );
 
@@ -505,6 +507,7 @@ module realigner (
     .guard_high         (guard_high),
     .group_fill         (group_fill),
     .group_high_fill    (group_high_fill),
+    .group_fill_current (group_fill_current),
     .later_position     (later_position),
     .none_selected      (selected == 2'd0),
     .read_strobe        (read_strobe),
