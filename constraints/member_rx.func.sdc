@@ -55,8 +55,9 @@ set_output_delay {*}$core_reference -min 0 $core_outputs
 set_output_delay {*}$core_reference -max 550 $core_outputs
 
 # scan_out is tied low until the scan step stitches the chains. From then on each output carries
-# the register that ends its chain, a core_clk register, and the top takes it in this mode into
-# scan data pins alone. It gets the budget of the other core-side outputs.
+# the register that ends its chain, a core_clk register, and the top wires it straight to its own
+# scan_out ports, which the top's constraints time in this mode. It gets the budget of the other
+# core-side outputs.
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
 set_output_delay {*}$core_reference -max 550 [get_ports scan_out*]
 
