@@ -212,6 +212,9 @@ module member_rx_tb;
   int     gap_at_unlock;
   int     stream_next;
   bit     stream_marker;
+  logic [3:0] lock_seen_locked = 4'h0;
+  int     lock_changes [4] = '{default: 0};
+  real    lock_change_ns [4];
 
   initial begin
     monitor_on = 1'b0;
@@ -319,6 +322,15 @@ module member_rx_tb;
   endfunction
 
   always @(negedge core_clk) begin
+    if (stat_lane_locked !== lock_seen_locked) begin
+      for (int n = 0; n < 4; n++) begin
+        if (stat_lane_locked[n] !== lock_seen_locked[n]) begin
+          lock_changes[n]++;
+          lock_change_ns[n] = $realtime;
+        end
+      end
+      lock_seen_locked = stat_lane_locked;
+    end
     if (!monitor_on) begin
       stream_next = -1;
       stream_marker = 1'b0;
@@ -885,6 +897,161 @@ module member_rx_tb;
     expect_recovery(release_ns, 4.0 * FRAME_NS, what);
   endtask
 
+  // Lane resets next to the end of a marker
+  //
+  // A lane word holds the 32 bits that arrived, most significant first, in the lane cycle that ends
+  // with the edge that clocks it. With a rotation of r bits the last bit of a marker therefore reaches
+  // the pins r/32 of a lane cycle after the edge that clocks the marker's own word. Wherever a lane
+  // reset is asserted, stat_lane_locked must fall, stay low until the second marker after the release
+  // has ended, and rise at most RELOCK_MARGIN_NS after that. Finding and confirming the marker takes
+  // about four lane cycles and the lock crosses into core_clk in three core cycles, about 8 ns in all.
+  localparam real RELOCK_MARGIN_NS = 12.0;
+
+  int  round_changes [4];
+  real lane_edge_ns [4] = '{default: 0.0};
+
+  // last rising edge of each lane clock, which clocked the word at lane_position
+  for (genvar n = 0; n < 4; n++) begin : edge_time
+    always @(posedge lane_clk[n]) begin
+      lane_edge_ns[n] = $realtime;
+    end
+  end
+
+  // A position and the edge that clocked it, from which the resets below are timed. Every lane sends
+  // a word on every edge here. A task that waits on lane clock edges itself adds work to every
+  // evaluation in Verilator, in every run, so the resets are timed by delays instead. A read in the
+  // time step of a lane edge can see the new position with the old edge time, and is made again.
+  task automatic lane_reference(int n, output int position, output real edge_ns);
+    while ($realtime - lane_edge_ns[n] > 0.99 * lane_period[n]) begin
+      #0.01;
+    end
+    position = lane_position[n];
+    edge_ns = lane_edge_ns[n];
+  endtask
+
+  // End of the marker at a position, from the edge that clocks another position
+  function automatic real marker_end_ns(int n, int marker, int position, real edge_ns);
+    return edge_ns + (real'(distance(marker, position)) + real'(lane_rotation[n]) / 32.0) * lane_period[n];
+  endfunction
+
+  // Every lane locked and the member deskewed, after the relocks of a round
+  task automatic wait_lanes_aligned();
+    real deadline;
+    deadline = $realtime + 2.5 * FRAME_NS;
+    while (!(stat_lane_locked == 4'hF && stat_deskew_aligned)) begin
+      cycles(16);
+      if ($realtime > deadline) begin
+        fail($sformatf("lanes %b locked and deskew alignment %b, 2.5 frames after the last relock",
+                       stat_lane_locked, stat_deskew_aligned));
+        return;
+      end
+    end
+    trace($sformatf("kind=status lanes=%b aligned=%b", stat_lane_locked, stat_deskew_aligned));
+  endtask
+
+  // A round starts with every lane locked and the member deskewed, at the next marker of one lane
+  task automatic begin_round(int first, output int marker);
+    wait_lanes_aligned();
+    round_changes = lock_changes;
+    marker = next_marker(first);
+  endtask
+
+  // A round ends with the lanes that it did not reset still locked throughout
+  task automatic end_round(bit [3:0] lanes);
+    for (int n = 0; n < 4; n++) begin
+      if (!lanes[n] && lock_changes[n] != round_changes[n]) begin
+        fail($sformatf("lane %0d lost its lock while other lanes of the member were reset", n));
+      end
+    end
+  endtask
+
+  // Reset of lane n from now, held for a number of lane cycles, and its relock. The lane may come
+  // back with another rotation, which the PHY may choose while the lane is down.
+  task automatic lane_reset_point(int n, int marker, string point, real edge_ns, int position, int hold,
+                                  int rotation);
+    real assert_ns;
+    real marker_ns;
+    real release_ns;
+    real second_ns;
+    real third_ns;
+    int changes;
+    string what;
+    assert_ns = $realtime;
+    marker_ns = marker_end_ns(n, marker, position, edge_ns);
+    changes = lock_changes[n];
+    stim($sformatf("kind=reset domain=lane lane=%0d value=0", 4 * member + n));
+    lane_rst_n[n] = 1'b0;
+    unlock_deadline = cycle + 4;
+    what = $sformatf("lane %0d reset %s at t=%.3f with rotation %0d", n, point, assert_ns, lane_rotation[n]);
+
+    // release on the falling edge after the last of the held rising edges
+    release_ns = edge_ns + ($ceil((assert_ns - edge_ns) / lane_period[n]) + real'(hold) - 0.5) * lane_period[n];
+    #(release_ns - 0.25 * lane_period[n] - $realtime);
+    if (rotation != lane_rotation[n]) begin
+      lane_rotation[n] = rotation;
+      stim($sformatf("kind=lane_delay lane=%0d rotation=%0d", 4 * member + n, rotation));
+    end
+    #(release_ns - $realtime);
+    lane_rst_n[n] = 1'b1;
+    stim($sformatf("kind=reset domain=lane lane=%0d value=1", 4 * member + n));
+    what = $sformatf("%s, held %0d cycles, released t=%.3f", what, hold, release_ns);
+    if (!lane_valid[n]) begin
+      fail("lane word missing in the first cycle after the lane reset");
+    end
+    if (release_ns <= marker_ns) begin
+      fail($sformatf("%s, before the end of marker %0d", what, marker));
+    end
+    map_stable[n] = 0;
+
+    // relock at the second marker after the release
+    second_ns = marker_end_ns(n, wrap(longint'(marker) + 2 * FRAME_BEATS), position, edge_ns);
+    third_ns = second_ns + real'(FRAME_BEATS) * lane_period[n];
+    #(second_ns + RELOCK_MARGIN_NS - $realtime);
+    if (lock_changes[n] == changes) begin
+      fail($sformatf("%s: stat_lane_locked never fell", what));
+    end else if (lock_changes[n] == changes + 1) begin
+      fail($sformatf("%s: stat_lane_locked not back by t=%.3f, %.1f ns after the end of marker %0d, the second after the release",
+                     what, $realtime, RELOCK_MARGIN_NS, wrap(longint'(marker) + 2 * FRAME_BEATS)));
+      #(third_ns + RELOCK_MARGIN_NS - $realtime);
+    end else if (lock_changes[n] == changes + 2 && lock_change_ns[n] <= second_ns) begin
+      fail($sformatf("%s: stat_lane_locked back at t=%.3f, before marker %0d, the second after the release, ended at t=%.3f",
+                     what, lock_change_ns[n], wrap(longint'(marker) + 2 * FRAME_BEATS), second_ns));
+    end else if (lock_changes[n] > changes + 2) begin
+      fail($sformatf("%s: stat_lane_locked changed %0d times up to the second marker after the release", what,
+                     lock_changes[n] - changes));
+    end
+    trace($sformatf("kind=status lane=%0d hold=%0d rotation=%0d relock_ns=%.3f lock=%0d second_marker_ns=%.3f",
+                    4 * member + n, hold, lane_rotation[n], lock_change_ns[n], stat_lane_locked[n], second_ns));
+  endtask
+
+  // Reset asserted a number of lane words before the end of a marker, or after it when negative.
+  // The reset comes 20 ps ahead of the point, so that a point on a lane clock edge is taken there.
+  task automatic reset_at_marker_end(int n, int marker, real words, int hold);
+    real edge_ns;
+    int position;
+    while (distance(lane_position[n], marker) < -100) begin
+      cycles(16);
+    end
+    lane_reference(n, position, edge_ns);
+    #(marker_end_ns(n, marker, position, edge_ns) - words * lane_period[n] - 0.02 - $realtime);
+    lane_reset_point(n, marker, $sformatf("%.2f lane words %s the end of marker %0d", words < 0.0 ? -words : words,
+                                          words < 0.0 ? "after" : "before", marker),
+                     edge_ns, position, hold, lane_rotation[n]);
+  endtask
+
+  // Reset asserted in the frame that a marker opens, on the falling edge after the word at an offset
+  task automatic reset_in_frame(int n, int marker, int offset, int hold, int rotation);
+    real edge_ns;
+    int position;
+    while (distance(lane_position[n], wrap(longint'(marker) + offset)) < -100) begin
+      cycles(16);
+    end
+    lane_reference(n, position, edge_ns);
+    #(edge_ns + (real'(distance(wrap(longint'(marker) + offset), position)) + 0.5) * lane_period[n] - $realtime);
+    lane_reset_point(n, marker, $sformatf("%0d lane words after marker %0d", offset, marker), edge_ns, position,
+                     hold, rotation);
+  endtask
+
   // Header CRC error in the next frame whose header no lane has sent yet
   function automatic int next_header(int frames_ahead);
     int newest;
@@ -1073,6 +1240,7 @@ module member_rx_tb;
     int rotation [4];
     int logical [4];
     real skew [4];
+    int marker;
     random_lanes(rotation, logical);
     for (int n = 0; n < 4; n++) begin
       skew[n] = real'(random_range(0, 10000)) / 1000.0;
@@ -1101,6 +1269,49 @@ module member_rx_tb;
         lane_release_at_marker(n, offset);
       end
     end
+
+    // Each lane reset alone, one to two and a half lane words before the end of its marker, at
+    // several rotations. Resets in the middle of the frame, and at the next marker just outside that
+    // span, go alongside on other lanes. Those of the first round give lanes 0 to 2 the rotations of
+    // the later rounds.
+    begin_round(3, marker);
+    fork
+      reset_at_marker_end(3, marker, 1.75, 4);
+      reset_in_frame(0, marker, 1500, 100, 0);
+      reset_in_frame(1, marker, 2600, 23, 31);
+      reset_in_frame(2, marker, 3700, 61, 2);
+    join
+    end_round(4'b1111);
+
+    begin_round(0, marker);
+    fork
+      reset_at_marker_end(0, marker, 1.0, 100);
+      reset_in_frame(3, marker, 2000, 4, 1);
+    join
+    end_round(4'b1001);
+
+    begin_round(2, marker);
+    fork
+      reset_at_marker_end(2, marker, 1.5, 9);
+      reset_at_marker_end(1, wrap(longint'(marker) + FRAME_BEATS), 3.5, 12);
+    join
+    end_round(4'b0110);
+
+    begin_round(1, marker);
+    fork
+      reset_at_marker_end(1, marker, 2.5, 4);
+      reset_at_marker_end(0, wrap(longint'(marker) + FRAME_BEATS), -0.5, 40);
+    join
+    end_round(4'b0011);
+
+    begin_round(3, marker);
+    reset_at_marker_end(3, marker, 1.25, 51);
+    end_round(4'b1000);
+
+    begin_round(2, marker);
+    reset_at_marker_end(2, marker, 2.0, 77);
+    end_round(4'b0100);
+    wait_lanes_aligned();
   endtask
 
   task automatic run_core_reset();
@@ -1510,7 +1721,7 @@ module member_rx_tb;
     end
     seed_random(seed);
     member = seed % 4;
-    run_limit_ns = test_name == "lane_reset" ? 560000.0 : test_name == "core_reset" ? 250000.0 : 160000.0;
+    run_limit_ns = test_name == "lane_reset" ? 720000.0 : test_name == "core_reset" ? 250000.0 : 160000.0;
     scan_mode = test_name == "scan";
     core_clock_on = test_name != "scan";
     $display("SCENARIO run=%s seed=%0d", test_name, seed);
