@@ -164,6 +164,67 @@ if {[worst_slack max] < $setup_target || [worst_slack min] < $hold_target} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   set repaired 1
 }
+
+# Long wires left over a slew limit
+# The tree builder can take a clock gate far from the logic that drives its enable, and the repair
+# on routed wires then buffers such a wire at its driver alone. Each load pin still over a slew limit
+# that lies more than 40 um from its driver gets a buffer halfway along, and the edits are placed
+# and routed at once. Two rounds at most.
+set slew_split_cell BUFx4f_ASAP7_75t_R
+set slew_split_reach 40
+proc slew_pins {} {
+  global scene_names
+  set pins {}
+  foreach scene $scene_names {
+    set_mode $scene
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    foreach line [split $text \n] {
+      if {[regexp {^\s*(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line - pin_name]} {
+        dict set pins $pin_name 1
+      }
+    }
+  }
+  set_mode func_slow
+  return [dict keys $pins]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+for {set round 1} {$round <= 2} {incr round} {
+  set splits {}
+  foreach pin_name [slew_pins] {
+    if {![regexp {^(.*)/([^/]+)$} $pin_name - inst_name term_name]
+        || [set inst [$block findInst $inst_name]] eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $term_name]
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"
+        || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [$inst getLocation] load_x load_y
+    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $slew_split_reach * $dbu} {
+      lappend splits $pin_name [expr {($driver_x + $load_x) / 2.0 / $dbu}] \
+        [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+    }
+  }
+  if {![llength $splits]} {
+    break
+  }
+  run_hook edits_begin
+  foreach {pin_name x y} $splits {
+    insert_buffer -buffer_cell $slew_split_cell -load_pins [get_pins $pin_name] -location [list $x $y] \
+      -buffer_name slew_split -net_name slew_split
+    puts [format "ECO: slew round %d, buffer halfway to %s at (%.1f, %.1f)" $round $pin_name $x $y]
+  }
+  run_hook edits_end
+  filler_placement $fill_cells
+  global_connect
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  set repaired 1
+}
+
 if {$repaired} {
   puts [format "ECO: after, worst setup %.1f ps, worst hold %.1f ps, %d nets over a slew or load limit" \
     [worst_slack max] [worst_slack min] [llength [limit_nets]]]
