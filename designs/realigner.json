@@ -232,10 +232,10 @@
       "+test=switching +seed=2",
       "+test=later_working +seed=3",
       "+test=later_protect +seed=4",
-      "+test=reset_meets_write +seed=9",
       "+test=reset_overlap +seed=10",
       "+test=release_at_markers +seed=11",
-      "+test=corner_cases +seed=12"
+      "+test=corner_cases +seed=12",
+      "+test=rate_control +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -229,11 +229,21 @@ module realigner_tb;
     return $sformatf("%.1f", $realtime);
   endfunction
 
+  // Each case of a run with several gets 30 printed errors of its own
+  int print_limit = 30;
+
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= 30) begin
+    if (error_count <= print_limit) begin
       $display("BENCH FAIL t=%s %s", now_text(), message);
     end
+  endfunction
+
+  // A case's own findings, each reported once, are printed even after the first 30 errors, which a
+  // stream of output word errors can use up
+  function automatic void fail_finding(string message);
+    error_count++;
+    $display("BENCH FAIL t=%s %s", now_text(), message);
   endfunction
 
   real last_stim_ns = -1.0e9;
@@ -516,6 +526,8 @@ module realigner_tb;
   longint jump_cycles;
   int     jump_size;
   longint group_words [3];
+  int     output_slips;
+  int     first_slip_position;
 
   initial begin
     monitor_on = 1'b0;
@@ -540,6 +552,8 @@ module realigner_tb;
     jump_cycles = 0;
     jump_size = 0;
     group_words = '{default: 0};
+    output_slips = 0;
+    first_slip_position = 0;
     error_count = 0;
   end
 
@@ -631,6 +645,10 @@ module realigner_tb;
                        decoded_position));
         if (continuing) begin
           trace($sformatf("kind=jump from=%0d to=%0d", last_position, decoded_position));
+          if (output_slips == 0) begin
+            first_slip_position = last_position;
+          end
+          output_slips++;
         end
         position = decoded_position;
       end else begin
@@ -850,6 +868,9 @@ module realigner_tb;
     @(negedge core_clk);
   endtask
 
+  // Lanes that stay in reset after power-up, for a group that is to lock later
+  logic [15:0] lanes_held;
+
   task automatic power_up();
     core_rst_n = 1'b0;
     apb_presetn = 1'b0;
@@ -857,11 +878,16 @@ module realigner_tb;
     signal_fail = 4'h0;
     stim("kind=reset domain=core value=0");
     stim("kind=reset domain=apb value=0");
+    for (int n = 0; n < 16; n++) begin
+      if (lanes_held[n]) begin
+        stim($sformatf("kind=reset domain=lane lane=%0d value=0", n));
+      end
+    end
     wait_ns(60.0);
     @(negedge apb_clk);
     core_rst_n = 1'b1;
     apb_presetn = 1'b1;
-    lane_rst_n = '1;
+    lane_rst_n = ~lanes_held;
     stim("kind=reset domain=core value=1");
     stim("kind=reset domain=apb value=1");
     cycles(4);
@@ -2660,6 +2686,446 @@ module realigner_tb;
     protect_mfas_case();
   endtask
 
+  // Read rate control
+  //
+  // Three cases at the default settings, each from power-up. Each case needs the later group to
+  // lock first, so the lanes of the earlier group stay in reset until their first marker has gone
+  // by. That group then locks one frame after the other, and p_r is loaded from the later group.
+  localparam logic [31:0] GOVERNING_BIT = 32'h0000_0004;
+  localparam logic [31:0] W_LOCKED_BIT = 32'h0000_0010;
+  localparam logic [31:0] W_ELIGIBLE_BIT = 32'h0000_0040;
+  localparam logic [31:0] P_ELIGIBLE_BIT = 32'h0000_0080;
+
+  // Output held on one group
+  //
+  // odu_valid is never low for two cycles in a row while a group is selected, because the read
+  // strobe comes in more than half of the cycles at any error that these cases reach. A word lost
+  // to a single cycle without a selection shows as a slip of the output position instead.
+  bit held_watch;
+  int held_group;
+  int held_changes;
+  int held_invalid;
+  int held_gap_from;
+  bit held_gap_reported;
+  bit held_slip_reported;
+  bit held_step_reported;
+  bit held_valid_reported;
+
+  always @(negedge core_clk) begin
+    if (monitor_on && held_watch) begin
+      if (odu_valid) begin
+        if (held_invalid >= 2 && !held_valid_reported) begin
+          fail_finding($sformatf("odu_valid low for %0d cycles after position %0d with %s selected", held_invalid,
+                                 held_gap_from, GROUP_NAME[held_group]));
+          held_valid_reported = 1'b1;
+        end
+        held_invalid = 0;
+      end else begin
+        // the monitor takes no word in this cycle, so its last position is already settled
+        if (held_invalid == 0) begin
+          held_gap_from = last_position;
+        end
+        held_invalid++;
+      end
+    end else begin
+      held_invalid = 0;
+    end
+  end
+
+  function automatic void hold_output(int group);
+    held_group = group;
+    held_changes = selection_changes;
+    held_gap_reported = 1'b0;
+    held_slip_reported = 1'b0;
+    held_step_reported = 1'b0;
+    held_valid_reported = 1'b0;
+    output_slips = 0;
+    jump_cycles = 0;
+    expect_advance = 1'b1;
+    held_watch = 1'b1;
+  endfunction
+
+  function automatic void release_output();
+    held_watch = 1'b0;
+    expect_advance = 1'b0;
+  endfunction
+
+  function automatic void check_output_held(string what);
+    int expected;
+    if (output_slips != 0 && !held_slip_reported) begin
+      fail_finding($sformatf("%0d output words lost with %s selected, the first after position %0d, %s", output_slips,
+                             GROUP_NAME[held_group], first_slip_position, what));
+      held_slip_reported = 1'b1;
+    end
+    if ((selection_changes != held_changes || output_group != held_group) && !held_gap_reported) begin
+      fail_finding($sformatf("output left %s at position %0d, %s", GROUP_NAME[held_group], switch_position, what));
+      held_gap_reported = 1'b1;
+    end
+    if (jump_cycles != 0 && !held_step_reported) begin
+      expected = $rtoi(real'(jump_cycles) * core_period_ns * BEATS_PER_NS);
+      fail_finding($sformatf("read position stepped %0d beats across a gap of %0d cycles, %0d more than the line rate gives, %s",
+                             jump_size, jump_cycles, jump_size - expected, what));
+      held_step_reported = 1'b1;
+    end
+  endfunction
+
+  task automatic rate_case_start(int late_group);
+    print_limit = error_count + 30;
+    poll_on = 1'b0;
+    release_output();
+    failed_since = '{default: 0};
+    band_armed = '{default: 1'b0};
+    excess_seen_ns = -1.0e9;
+    status_valid_from_ns = 0.0;
+    previous_status = 32'hFFFF_FFFF;
+    for (int member = 0; member < 4; member++) begin
+      if (signal_fail[member]) begin
+        signal_fail[member] = 1'b0;
+        stim($sformatf("kind=signal_fail member=%s value=0", MEMBER_NAME[member]));
+      end
+    end
+    lanes_held = late_group == 2 ? 16'hFF00 : 16'h00FF;
+    power_up();
+    lanes_held = '0;
+  endtask
+
+  // Lane resets released once each lane's stream has reached a position
+  task automatic release_lanes_at(int first_lane, int count, int position);
+    logic [15:0] waiting;
+    waiting = '0;
+    for (int n = first_lane; n < first_lane + count; n++) begin
+      waiting[n] = 1'b1;
+    end
+    while (waiting != 0) begin
+      @(negedge core_clk);
+      for (int n = first_lane; n < first_lane + count; n++) begin
+        if (waiting[n] && distance(lane_position[n], position) >= 0) begin
+          lane_rst_n[n] = 1'b1;
+          stim($sformatf("kind=reset domain=lane lane=%0d value=1", n));
+          waiting[n] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // The held lanes of a group leave reset 20 words after their first marker
+  task automatic release_group_late(int group);
+    release_lanes_at(group == 2 ? 8 : 0, 8, wrap(longint'(start_position / FRAME_BEATS + 1) * FRAME_BEATS + 20));
+  endtask
+
+  // Lanes leave reset 20 words before their next marker, which lets them relock in the shortest time
+  task automatic release_lanes_before_marker(int first_lane, int count);
+    int marker;
+    marker = wrap(longint'((member_newest(first_lane / 4) + 200) / FRAME_BEATS + 1) * FRAME_BEATS);
+    release_lanes_at(first_lane, count, wrap(longint'(marker) - 20));
+  endtask
+
+  task automatic group_signal_fail(int group);
+    int first;
+    first = group == 2 ? 2 : 0;
+    signal_fail[first] = 1'b1;
+    signal_fail[first + 1] = 1'b1;
+    failed_since[group] = cycle;
+    stim($sformatf("kind=signal_fail member=%s value=1", MEMBER_NAME[first]));
+    stim($sformatf("kind=signal_fail member=%s value=1", MEMBER_NAME[first + 1]));
+  endtask
+
+  // Both members of a group lose their lanes to reset and come back over a route that is longer
+  // by a number of beats. The lanes stay in reset until they are released.
+  task automatic group_route_change(int group, real change_beats);
+    int first;
+    first = group == 2 ? 2 : 0;
+    for (int n = 4 * first; n < 4 * first + 8; n++) begin
+      lane_rst_n[n] = 1'b0;
+      stim($sformatf("kind=reset domain=lane lane=%0d value=0", n));
+    end
+    wait_ns(20.0);
+    for (int member = first; member < first + 2; member++) begin
+      for (int n = 4 * member; n < 4 * member + 4; n++) begin
+        lane_enable[n] = 1'b0;
+      end
+      wait_ns(20.0);
+      member_delay_ns[member] += change_beats * lane_period_ns;
+      stim($sformatf("kind=lane_delay member=%s beats=%.1f", MEMBER_NAME[member],
+                     member_delay_ns[member] / lane_period_ns));
+      for (int n = 4 * member; n < 4 * member + 4; n++) begin
+        lane_origin[n] = line_start_ns + 40.0 + member_delay_ns[member] -
+                         real'(lane_lead[member][n % 4]) * lane_period_ns - lane_lead_ns[member][n % 4];
+        lane_enable[n] = 1'b1;
+      end
+    end
+  endtask
+
+  function automatic int group_highest(int group);
+    int first;
+    first = group == 2 ? 2 : 0;
+    return fills[first] > fills[first + 1] ? fills[first] : fills[first + 1];
+  endfunction
+
+  // Raise held at the other group's upper guard
+  //
+  // P is 400 beats earlier than W, so W governs at T and P sits at T + 400. W has signal fail and P
+  // carries the traffic. W is lost and returns over a route 110 beats longer, so it governs from
+  // T - 110 and its setpoint rises at the slew limit until P reaches GUARD.HIGH - 16. The fill lags
+  // the rising setpoint by up to 12 beats and overshoots once the rise stops, which the 16 beats
+  // must cover. The overshoot peaks 40 to 50 us after the stop, so P's fills are read for at least
+  // 50 us after EXCESS_DELAY is first seen, and then until P has made no new high for 10 us.
+  localparam real GUARD_WATCH_NS = 50000.0;
+  localparam real GUARD_WATCH_MAX_NS = 100000.0;
+  localparam real PEAK_QUIET_NS = 10000.0;
+
+  task automatic raise_at_guard_case();
+    real delay [4];
+    real governs_ns;
+    real excess_ns;
+    real highest_ns;
+    int highest;
+    int stop_setpoint;
+    bit outside [4];
+    bit unselected;
+    delay = '{400.0, 400.0, 0.0, 0.0};
+    configure(0.0, 252, 5390, delay);
+    rate_case_start(2);
+    release_group_late(2);
+    wait_output(1, 30.0, "from power-up with P a frame late");
+    wait_status(P_ELIGIBLE_BIT, P_ELIGIBLE_BIT, 15.0, "waiting for P to become eligible");
+    read_status();
+    expect_near("W fill after the acquisition", group_fill(1), fill_target(), 3);
+    expect_near("P fill after the acquisition", group_fill(2), fill_target() + 400, 3);
+    if (governing != 1 || setpoint != fill_target()) begin
+      fail($sformatf("%s governs with SETPOINT %0d after the acquisition from W", GROUP_NAME[governing], setpoint));
+    end
+
+    // P carries the traffic from here on
+    group_signal_fail(1);
+    expect_immediate_switch(2, failed_since[1], "signal fail on W");
+    hold_output(2);
+
+    // W is lost, and P governs at its own fill
+    group_route_change(1, 110.0);
+    wait_ns(SNAPSHOT_AGE_NS + 500.0);
+    read_status();
+    if (governing != 2) begin
+      fail("governance stayed with W while its lanes were in reset");
+    end
+    expect_near("P fill with W lost", group_fill(2), fill_target() + 400, 3);
+    expect_near("SETPOINT with W lost", setpoint, group_fill(2), 3);
+
+    // W returns 110 beats later and governs after the dwell
+    release_lanes_before_marker(0, 8);
+    wait_status(W_LOCKED_BIT | GOVERNING_BIT, W_LOCKED_BIT, 30.0, "waiting for W to relock and govern");
+    governs_ns = $realtime;
+    read_status();
+    expect_near("W fill on its return", group_fill(1), fill_target() - 110, 3);
+    expect_near("SETPOINT once W governs", setpoint, fill_target() - 110, 5);
+    check_output_held("while W returned");
+
+    // the rise, its stop and the overshoot
+    highest = group_highest(2);
+    highest_ns = $realtime;
+    outside = '{default: 1'b0};
+    unselected = 1'b0;
+    excess_ns = -1.0;
+    stop_setpoint = 0;
+    forever begin
+      wait_ns(500.0);
+      read_status();
+      if (group_highest(2) > highest) begin
+        highest = group_highest(2);
+        highest_ns = $realtime;
+        trace($sformatf("kind=status fill_p0=%0d fill_p1=%0d setpoint=%0d", fills[2], fills[3], setpoint));
+      end
+      for (int member = 2; member < 4; member++) begin
+        if ((fills[member] > guard_high() || fills[member] < guard_low()) && !outside[member]) begin
+          fail_finding($sformatf("fill of %s is %0d, outside GUARD %0d to %0d, with SETPOINT %0d and W at %0d",
+                                 MEMBER_NAME[member], fills[member], guard_low(), guard_high(), setpoint,
+                                 group_fill(1)));
+          outside[member] = 1'b1;
+        end
+      end
+      if (selected != 2 && !unselected) begin
+        fail_finding($sformatf("SELECTED reads %s with P at %0d and %0d and SETPOINT %0d", GROUP_NAME[selected],
+                               fills[2], fills[3], setpoint));
+        unselected = 1'b1;
+      end
+      check_output_held("while W's setpoint rose against P's upper guard");
+      if (excess && excess_ns < 0.0) begin
+        excess_ns = $realtime;
+        stop_setpoint = setpoint;
+        trace($sformatf("kind=status excess_delay=1 setpoint=%0d fill_w0=%0d fill_w1=%0d fill_p0=%0d fill_p1=%0d",
+                        setpoint, fills[0], fills[1], fills[2], fills[3]));
+      end
+      if (excess_ns < 0.0 && $realtime > governs_ns + 80000.0) begin
+        fail($sformatf("EXCESS_DELAY not set 80 us after W began to govern, SETPOINT %0d with P at %0d", setpoint,
+                       group_highest(2)));
+        break;
+      end
+      if (excess_ns >= 0.0 && $realtime > excess_ns + GUARD_WATCH_NS &&
+          ($realtime > highest_ns + PEAK_QUIET_NS || $realtime > excess_ns + GUARD_WATCH_MAX_NS)) begin
+        break;
+      end
+    end
+    if (excess_ns >= 0.0 && (!excess || setpoint >= fill_target())) begin
+      fail($sformatf("EXCESS_DELAY %b and SETPOINT %0d %.0f us after the stop, with W 510 beats behind P", excess,
+                     setpoint, ($realtime - excess_ns) / 1000.0));
+    end
+    trace($sformatf("kind=status fill_p_highest=%0d stop_setpoint=%0d setpoint=%0d", highest, stop_setpoint, setpoint));
+    release_output();
+  endtask
+
+  // Relock while no group is selected
+  //
+  // W is 180 beats earlier than P, so P governs at T and W sits at T + 180, inside the band. W0's
+  // lanes are reset, then P0's, so no group is locked. W0 is released while P0 is still held. When
+  // W relocks its fills are inside the band, so p_r must be kept: the read position runs on at the
+  // line rate through the gap, W keeps its fill, and W is taken once its stale beats are passed.
+  task automatic relock_without_selection_case();
+    real delay [4];
+    int w_before;
+    int p_reset_ns;
+    delay = '{0.0, 1.0, 180.0, 181.0};
+    configure(0.0, 252, 5390, delay);
+    rate_case_start(1);
+    release_group_late(1);
+    wait_output(2, 30.0, "from power-up with W a frame late");
+    wait_status(W_ELIGIBLE_BIT, W_ELIGIBLE_BIT, 15.0, "waiting for W to become eligible");
+    read_status();
+    expect_near("P fill after the acquisition", group_fill(2), fill_target(), 3);
+    expect_near("W fill after the acquisition", group_fill(1), fill_target() + 180, 3);
+    if (governing != 2 || setpoint != fill_target()) begin
+      fail($sformatf("%s governs with SETPOINT %0d after the acquisition from P", GROUP_NAME[governing], setpoint));
+    end
+    w_before = group_fill(1);
+
+    // W0 and then P0 held in reset
+    p_reset_ns = random_range(100, 5000);
+    for (int n = 0; n < 4; n++) begin
+      lane_reset_assert(n);
+    end
+    wait_ns(real'(p_reset_ns));
+    expect_advance = 1'b1;
+    jump_cycles = 0;
+    for (int n = 8; n < 12; n++) begin
+      lane_reset_assert(n);
+    end
+    trace($sformatf("kind=status p0_reset_after_ns=%0d", p_reset_ns));
+    wait_ns(SNAPSHOT_AGE_NS + 200.0);
+    read_status();
+    if (selected != 0 || group_locked[1] || group_locked[2]) begin
+      fail($sformatf("STATUS 0x%08h with W0 and P0 in reset", status_word));
+    end
+
+    // W0 relocks with P0 still held
+    release_lanes_before_marker(0, 4);
+    wait_output(1, 30.0, "after W0 relocked with P0 held");
+    if (jump_cycles == 0) begin
+      fail("no gap in the output while no group was locked");
+    end else begin
+      expect_near("read position step across the gap with no group locked", jump_size,
+                  $rtoi(real'(jump_cycles) * core_period_ns * BEATS_PER_NS), 20);
+    end
+    expect_advance = 1'b0;
+    wait_ns(SNAPSHOT_AGE_NS + 500.0);
+    read_status();
+    expect_near("W fill after W0 relocked", group_fill(1), w_before, 4);
+    expect_near("SETPOINT with W governing alone", setpoint, group_fill(1), 3);
+    if (selected != 1 || governing != 1) begin
+      fail($sformatf("SELECTED %s and GOVERNING %s after W0 relocked with P0 held", GROUP_NAME[selected],
+                     GROUP_NAME[governing]));
+    end
+  endtask
+
+  // Governing member that stops delivering
+  //
+  // W is 423 beats later than P, just inside the 432 beats that the band holds at T, so W governs
+  // at T and P sits at T + 423. CONTROL.SELECT is 1, so P carries the traffic. Then one W0 lane's
+  // valid is held low. W0 delivers no beat and drops its lock 32 cycles later, and governance moves
+  // to P. W's fill falls in those cycles only because its writes stopped, so the hand-over must
+  // leave P where it was and the output must run on.
+  localparam real STOP_WATCH_NS = 12000.0;
+
+  task automatic governor_stops_case();
+    real delay [4];
+    real stop_ns;
+    int lane;
+    int p_before [4];
+    int p_group_before;
+    bit moved [4];
+    bit setpoint_off;
+    bit governance_kept;
+    bit unselected;
+    delay = '{423.0, 424.0, 0.0, 1.0};
+    configure(0.0, 252, 5390, delay);
+    rate_case_start(2);
+    write_setting(CONTROL, 32'h1);
+    wait_settings();
+    release_group_late(2);
+    wait_output(1, 30.0, "from power-up with P a frame late");
+    wait_output(2, 20.0, "once P became eligible with P preferred");
+    wait_ns(SNAPSHOT_AGE_NS);
+    read_status();
+    expect_near("W fill after the acquisition", group_fill(1), fill_target(), 3);
+    expect_near("P fill after the acquisition", group_fill(2), fill_target() + 423, 3);
+    if (governing != 1 || setpoint != fill_target()) begin
+      fail($sformatf("%s governs with SETPOINT %0d after the acquisition from W", GROUP_NAME[governing], setpoint));
+    end
+    p_before = fills;
+    p_group_before = group_fill(2);
+    hold_output(2);
+
+    // one W0 lane stops delivering
+    lane = random_range(0, 3);
+    stim($sformatf("kind=valid_stop member=W0 lane=%0d ns=%.0f", lane, STOP_WATCH_NS));
+    lane_valid_enable[lane] = 1'b0;
+    stop_ns = $realtime;
+
+    // P's fills and the setpoint hold
+    moved = '{default: 1'b0};
+    setpoint_off = 1'b0;
+    governance_kept = 1'b0;
+    unselected = 1'b0;
+    wait_ns(SNAPSHOT_AGE_NS);
+    while ($realtime < stop_ns + STOP_WATCH_NS) begin
+      wait_ns(500.0);
+      read_status();
+      if (governing != 2 && !governance_kept) begin
+        fail_finding($sformatf("governance still with W %.1f us after W0 stopped delivering",
+                               ($realtime - stop_ns) / 1000.0));
+        governance_kept = 1'b1;
+      end
+      if (governing == 2 && (setpoint > p_group_before + 2 || setpoint < p_group_before - 2) && !setpoint_off) begin
+        fail_finding($sformatf("SETPOINT %0d with P governing, P's fill was %0d when W0 stopped", setpoint,
+                               p_group_before));
+        setpoint_off = 1'b1;
+      end
+      for (int member = 2; member < 4; member++) begin
+        if ((fills[member] > p_before[member] + 2 || fills[member] < p_before[member] - 2) && !moved[member]) begin
+          fail_finding($sformatf("fill of %s moved from %0d to %0d %.1f us after W0 stopped, with SETPOINT %0d",
+                                 MEMBER_NAME[member], p_before[member], fills[member], ($realtime - stop_ns) / 1000.0,
+                                 setpoint));
+          moved[member] = 1'b1;
+        end
+      end
+      if (selected != 2 && !unselected) begin
+        fail_finding($sformatf("SELECTED reads %s after W0 stopped, with P at %0d and %0d", GROUP_NAME[selected],
+                               fills[2], fills[3]));
+        unselected = 1'b1;
+      end
+      check_output_held("after W0 stopped delivering");
+    end
+    trace($sformatf("kind=status fill_p0=%0d fill_p1=%0d setpoint=%0d", fills[2], fills[3], setpoint));
+    release_output();
+  endtask
+
+  // The three cases in one run, each on a line of its own
+  task automatic run_rate_control();
+    raise_at_guard_case();
+    line_restart();
+    relock_without_selection_case();
+    line_restart();
+    governor_stops_case();
+  endtask
+
   // Scan mode with scan_en low: test_clk drives both clock roots of the top and every root of the
   // partitions, and the reset synchronizers are bypassed, so a reset acts and lets go on the next
   // test_clk edge. The APB requester runs on test_clk, and no lane is driven.
@@ -2754,6 +3220,7 @@ module realigner_tb;
     apb_pwdata = '0;
     lane_period_ns = LANE_PERIOD_NS;
     start_position = 0;
+    lanes_held = '0;
     for (int index = 0; index < SETTINGS; index++) begin
       apb_copy[index] = setting_reset(index);
       in_force[index] = setting_reset(index);
@@ -2783,7 +3250,13 @@ module realigner_tb;
     end
     seed_random(seed);
     lane_lead = LANE_LEAD;
-    run_limit_ns = test_name == "release_at_markers" ? 300000.0 : test_name == "corner_cases" ? 200000.0 : 120000.0;
+    case (test_name)
+      "release_at_markers": run_limit_ns = 300000.0;
+      "corner_cases": run_limit_ns = 200000.0;
+      "rate_control": run_limit_ns = 450000.0;
+      "raise_at_guard": run_limit_ns = 250000.0;
+      default: run_limit_ns = 120000.0;
+    endcase
     scan_mode = test_name == "scan";
     functional_clocks_on = test_name != "scan";
     $display("SCENARIO run=%s seed=%0d", test_name, seed);
@@ -2798,9 +3271,16 @@ module realigner_tb;
       "member_faults": run_member_faults();
       "scan": run_scan();
       "reset_meets_write": run_reset_meets_write();
-      "reset_overlap": run_reset_overlap();
+      "reset_overlap": begin
+        run_reset_meets_write();
+        run_reset_overlap();
+      end
       "release_at_markers": run_release_at_markers();
       "corner_cases": run_corner_cases();
+      "rate_control": run_rate_control();
+      "raise_at_guard": raise_at_guard_case();
+      "relock_without_selection": relock_without_selection_case();
+      "governor_stops": governor_stops_case();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
