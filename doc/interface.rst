@@ -515,9 +515,11 @@ Protection switching
 --------------------
 
 The working group is W0 and W1, the protect group is P0 and P1. The fill of member m is
-``(p_w(m) - p_r) mod 1,392,640``, read as negative above 696,320. A group is locked when both
-members have ``beat_locked``, and eligible when it is locked, neither member has signal fail,
-both fills lie inside the guard band, and it has no stale beats (below).
+``(p_w(m) - p_r) mod 1,392,640``, read as negative above 696,320. A group is locked while both
+members have ``beat_locked`` and each has delivered a beat under its present lock. Its lock rises
+five cycles after the later of those first beats, once their fills are known, and falls two cycles
+after either member's ``beat_locked`` falls. A group is eligible when it is locked, neither member
+has signal fail, both fills lie inside the guard band, and it has no stale beats (below).
 
 - When a member's signal fail clears, or its ``beat_locked`` rises, its present ``p_w`` is
   recorded. Its group has stale beats until ``p_r`` has passed the recorded positions of both
@@ -551,19 +553,24 @@ tracks that word.
   word plus the integral plus ``error << KP``, and the integral adds ``error << KI`` each cycle.
 - On a change of governance the setpoint moves by the difference of the two groups' fills, so the
   error is unchanged, and the new channel starts from the old frequency word. When the old group
-  has lost lock, the error of the last cycle in which it was locked is kept.
+  has lost lock, the error kept is that of its last cycle in which both members had delivered a
+  beat in that cycle or the one before. A member that stops delivering beats keeps
+  ``beat_locked`` for 32 cycles while its fill falls, and those cycles do not count.
 - The frequency word is clamped to the range 0 to 2^48 - 1 and the integral to +/-2^47, so a large
   error can never wrap either of them.
 - The setpoint then moves towards its goal by one beat every ``DPLL_SLEW`` cycles. The goal is the
-  larger of T and the setpoint, except while the other locked group's fill is above
-  ``GUARD.HIGH - 16``, when the goal is T.
-- A move that raises the setpoint stops while the other locked group's fill is at or above
-  ``GUARD.HIGH - 16``. ``EXCESS_DELAY`` is set when a raise is stopped this way and stays set
-  until the setpoint reaches its goal or the governing group loses lock. The 16 beats cover the
-  fill's lag of up to 12 beats behind a slewing setpoint and its one-beat dither at the default
-  gains with ``DPLL_SLEW`` of 1024 or more, so the other group stays inside its band. A faster
-  slew needs a wider band, because the lag grows as the slew period falls (at 512 the earlier
-  group reached 8 beats past ``GUARD.HIGH``).
+  larger of T and the setpoint, except while the other locked group would settle above
+  ``GUARD.HIGH - 16``, when the goal is T. The other group settles at the setpoint plus its larger
+  member fill minus the governing group's fill, which is where it ends once the governing group's
+  fill has reached the setpoint.
+- A move that raises the setpoint stops while the other locked group would settle at or above
+  ``GUARD.HIGH - 16``, and once stopped it goes on only when that group would settle below
+  ``GUARD.HIGH - 20``. ``EXCESS_DELAY`` is set when a raise is stopped this way and stays set
+  until the setpoint reaches its goal or the governing group loses lock. After the stop the other
+  group's fill overshoots where it settles by up to 11.8 beats at the default gains with
+  ``DPLL_SLEW`` of 1024 or more, and dithers by one beat, so it stays inside its band. The
+  overshoot grows as the slew period falls (23.5 beats at 512), so a faster slew needs a wider
+  band.
 - While no group is selected and none is eligible, and some locked group without signal fail has
   a member fill outside the guard band, ``p_r`` is loaded with ``p_w - T`` of that group's later
   member (the working group first), the setpoint with T, and that group governs. Otherwise

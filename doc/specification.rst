@@ -224,7 +224,9 @@ The top
    The monitor keeps each member's write position ``p_w``, the position of its latest beat, and
    its fill against ``p_r`` (see Positions and fill). It gives the lock, fill, stale-beat state and
    eligibility of each group as the Interface page defines them (Protection switching). The
-   subtraction and its modulo correction take two register stages.
+   subtraction and its modulo correction take two register stages. After a loss ``p_w`` keeps the
+   position from before it, so a relocked member counts towards group lock only once its first new
+   beat has passed these stages and the guard compare, which takes five cycles in all.
 
 ``dpll``
    A 48-bit phase accumulator makes the read strobe for all four buffers. It has two channels,
@@ -323,7 +325,10 @@ Governance
    returning later group takes over before the fills have moved, but long against the dither. On
    a hand-over the setpoint moves by the difference of the two groups' fills, and the new channel
    starts from the old frequency word. The error and the rate therefore do not step, and the read
-   position never moves when a group is lost or returns.
+   position never moves when a group is lost or returns. A member that stops delivering beats
+   holds ``beat_locked`` for 32 cycles while its fill falls by 0.87 beat a cycle, so the error
+   kept for a hand-over after a loss of lock comes from the last cycle in which both members of
+   the old group were delivering. Taken later, it would move the setpoint by up to 28 beats.
 
 Slew
    A setpoint move runs at one beat every DPLL_SLEW = 1,024 cycles, which changes the read rate by
@@ -338,14 +343,15 @@ Example of a hand-over
    alone. When W loses lock, P governs with its setpoint at 812, the same error, and the goal
    stays at 812. If W returns over a route 100 beats longer, its fill is 412. After 1 us W governs
    with setpoint 412, and the setpoint rises at the slew limit to T = 512 in 102 us, taking P to
-   912. Had W returned 200 beats later, at 312, the rise would stop when P reaches 944, with W
-   near 444 and ``EXCESS_DELAY`` set.
+   912. Had W returned 200 beats later, at 312, P would settle 500 beats above the setpoint, so
+   the rise would stop at a setpoint of 444 with ``EXCESS_DELAY`` set. W's fill then reaches 444
+   and overshoots by up to 11.8 beats, and P's fill by the same amount above 944.
 
 Downward moves
    With the goal at the larger of T and the setpoint alone, a setpoint could rise but never fall,
    and a group that returns over a shorter route would stay above its band. So while the other
-   locked group is above GUARD.HIGH - 16, the goal is T, and the setpoint is brought down at the slew
-   limit until the other group is back inside its band or the governing group is at T. The
+   locked group would settle above GUARD.HIGH - 16, the goal is T, and the setpoint is brought down
+   at the slew limit until that group would settle at GUARD.HIGH - 16 or the setpoint is at T. The
    differential delay that both groups can hold inside the band is thus HIGH - 16 - T = 432 beats
    (495 ns) at the target, and up to HIGH - LOW = 896 beats (1.03 us) with ``EXCESS_DELAY`` set.
 
@@ -927,6 +933,11 @@ constant), and one run keeps the defaults.
        marker, with the other lanes placed so that the release splits the marker set
      - no ``stat_deskew_error``, the lane relocks on the expected marker, deskew alignment and
        ``beat_locked`` return within six frames (37.4 us) of the release
+   * - each lane reset alone, asserted one to two and a half lane words before the last bit of the
+       lane's marker reaches the pins, at rotations 0 to 31 and held 4 to 100 lane cycles, beside
+       resets in mid-frame and next to the following marker
+     - ``stat_lane_locked`` falls and rises within 12 ns of the end of the second marker after the
+       release, the other lanes keep their lock, deskew alignment returns
    * - ``core_rst_n`` alone, released at every lane word from two before to two after a lane's
        marker, with the marker set split in the same way
      - no ``stat_deskew_error``, deskew alignment and ``beat_locked`` return within four frames
@@ -941,7 +952,8 @@ The scenarios are grouped into twelve runs of ``member_rx_tb``: ``scan``, ``work
 ``tolerance_reverse``, ``valid_stop``, ``skew_beyond``, ``lane_reset`` and ``lane_lock_loss``
 (``+test=NAME``). The ``scan`` run holds ``scan_mode`` at 1 with ``test_clk`` at every clock root
 and checks that each reset acts on the next ``test_clk`` edge. The releases next to the markers
-close the ``lane_reset`` run (12 lane releases) and the ``core_reset`` run (5 releases). For them
+and the resets next to the end of a marker close the ``lane_reset`` run (12 lane releases and six
+rounds of resets) and the ``core_reset`` run (5 releases). For the releases
 the lane that a release is timed on follows the earliest lane by 6 words, and the other two
 lanes follow it by 4 and 8 more. After ``core_rst_n`` each lane takes the words that it sends from
 about the second edge after the release, so the earliest lane's marker is lost and the last two
@@ -1002,13 +1014,16 @@ others.
        write are taken
    * - APB register map
      - reset values, ``apb_pslverr`` and ``PENDING``
+   * - the setpoint's raise held at the other group's upper guard, a member relocking with no
+       group selected, and a governing member that stops delivering beats, at the defaults
+     - the ``rate_control`` cases below
 
 The top's scenarios are grouped into twelve runs of ``realigner_tb``: ``scan``, ``outside_band``,
 ``member_faults``, ``workload``, ``resets``, ``switching``, ``later_working``, ``later_protect``,
-``reset_meets_write``, ``reset_overlap``, ``release_at_markers`` (release 1.1) and
-``corner_cases`` (release 1.2). ``member_faults`` injects CRC, MFAS and marker faults and lane resets
-on single members and checks them through the member registers, and ``reset_meets_write``
-releases ``core_rst_n`` just before the APB edge that raises a settings transfer.
+``reset_overlap``, ``release_at_markers`` (release 1.1), ``corner_cases`` (release 1.2) and
+``rate_control`` (release 1.4). ``member_faults`` injects CRC, MFAS and marker faults and lane resets
+on single members and checks them through the member registers, and ``reset_overlap`` begins by
+releasing ``core_rst_n`` just before the APB edge that raises a settings transfer.
 ``release_at_markers`` releases ``core_rst_n`` twice, timed on the member lane six words behind
 the earliest, and the members follow W0 by 0 to 3 words, so every offset from -2 to +2 words
 meets some member. It then resets every lane once, with the four members side by side and only
@@ -1048,6 +1063,32 @@ the loop accuracy and then the MFAS faults.
 
 The raise in the loop accuracy case is there because the fill then comes back to the setpoint from
 above, through errors of 4 to 7 beats. At rest the error is only ever 0 or +1.
+
+``rate_control`` holds three cases at the default settings, each from its own power-up, in which
+the earlier group's lanes stay in reset for a frame so that ``p_r`` is loaded from the later group.
+
+.. list-table:: ``rate_control``
+   :header-rows: 1
+
+   * - case
+     - scenario
+     - checks
+   * - raise at the upper guard
+     - P 400 beats earlier than W, signal fail on W, W's lanes reset and returned over a route 110
+       beats longer, so that W governs from 402 and its setpoint rises against P's upper guard
+     - P's member fills inside GUARD and ``SELECTED`` at P until P's fill has passed its peak, no
+       lost word, gap or step of the read position at the output, then ``EXCESS_DELAY`` set with
+       ``SETPOINT`` below T
+   * - relock with no group selected
+     - W 180 beats earlier than P, W0's lanes reset and 3.7 us later P0's, W0 released while P0
+       is held
+     - the read position across the gap within 20 beats of the line rate, W's fill back within 4
+       beats of its fill before the reset, W then selected and governing
+   * - governing member stops
+     - W 423 beats later than P, ``CONTROL.SELECT`` at 1, then one W0 lane's ``rx_lane_valid`` held
+       low
+     - governance moves to P with ``SETPOINT`` and both of P's member fills within 2 beats of where
+       they were, ``SELECTED`` at P and the output unchanged
 
 The last deskew entry of a lane is written only by skews above about 16.13 words (18.46 ns), as
 Deskew tolerance derives, so no run within the tolerance writes it. The partition's
@@ -1215,6 +1256,11 @@ against its 218 ps, the output path (about 289 of 470 ps), the SRAM power of 9 m
 the top's IR drop. The sizes, tree splits, hold cell counts and latencies above are plan figures
 until the first synthesis and placement replace them.
 
-The raise of the setpoint stops, and a downward move ends, 16 beats below GUARD.HIGH rather than
-at it. At the edge itself the one-beat dither of the fill would make the other group ineligible in
-single cycles, and after a stopped raise the fill overshoots by up to 11.8 beats for about 100 us.
+The raise of the setpoint stops, and a downward move ends, where the other group would settle 16
+beats below GUARD.HIGH, judged from the setpoint and not from that group's present fill, which
+trails a moving setpoint by up to 11.8 beats. The 16 beats hold the overshoot of up to 11.8 beats
+after a stopped raise, the one-beat dither of the fill, and the dither of the difference between
+the two groups' fills, which we take as two beats at most, since each member's write position
+moves by whole beats at its own instants. The other group's fill then peaks at most about one beat
+below GUARD.HIGH at the defaults (949 against 960 in the ``rate_control`` run). At DPLL_SLEW = 512 the overshoot is 23.5 beats, so the band must be
+wider by 12 beats at its upper end.
