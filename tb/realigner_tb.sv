@@ -435,6 +435,19 @@ module realigner_tb;
     return int'(in_force[FILL_TARGET][9:0]);
   endfunction
 
+  // Once a group's signal fail clears, the group is stale until p_r passes the write positions
+  // recorded at the clear. It can be taken only with its fills at GUARD.LOW or more, so by then
+  // each member has written more than GUARD.LOW beats, at most one a cycle. The lower LOW of the
+  // two copies covers a GUARD write still on its way to the core.
+  function automatic real stale_ns();
+    int low;
+    low = int'(in_force[GUARD][9:0]);
+    if (int'(apb_copy[GUARD][9:0]) < low) begin
+      low = int'(apb_copy[GUARD][9:0]);
+    end
+    return real'(low + 1) * core_period_ns;
+  endfunction
+
   // Loop settings that make the DPLL 256 times faster than the defaults with the same damping, so
   // that a 400-beat move takes 3.2 us. The fill then lags a moving setpoint by 8 beats.
   task automatic fast_loop();
@@ -522,6 +535,9 @@ module realigner_tb;
   int     switch_position;
   bit     switch_at_frame_start;
   longint failed_since [3];
+  bit     group_failing [3];
+  real    fail_rise_ns [3];
+  real    fail_clear_ns [3];
   bit     expect_advance;
   longint jump_cycles;
   int     jump_size;
@@ -548,6 +564,9 @@ module realigner_tb;
     switch_position = 0;
     switch_at_frame_start = 1'b0;
     failed_since = '{default: 0};
+    group_failing = '{default: 1'b0};
+    fail_rise_ns = '{default: -1.0e9};
+    fail_clear_ns = '{default: -1.0e9};
     expect_advance = 1'b0;
     jump_cycles = 0;
     jump_size = 0;
@@ -666,6 +685,11 @@ module realigner_tb;
       end
     end
     if (group != 0) begin
+      if (!group_failing[group] && $realtime > fail_rise_ns[group] + 5.0 * core_period_ns &&
+          $realtime < fail_clear_ns[group] + stale_ns()) begin
+        fail($sformatf("word at %0d from group %s %.0f ns after its signal fail cleared, before its stale beats can have been read",
+                       position, GROUP_NAME[group], $realtime - fail_clear_ns[group]));
+      end
       if (failed_since[group] != 0 && cycle > failed_since[group] + 5) begin
         fail($sformatf("word at %0d from group %s %0d cycles after its signal fail", position, GROUP_NAME[group],
                        cycle - failed_since[group]));
@@ -692,6 +716,16 @@ module realigner_tb;
   endfunction
 
   always @(negedge core_clk) begin
+    for (int group = 1; group < 3; group++) begin
+      bit failing;
+      failing = signal_fail[2 * group - 2] || signal_fail[2 * group - 1];
+      if (failing && !group_failing[group]) begin
+        fail_rise_ns[group] = $realtime;
+      end else if (!failing && group_failing[group]) begin
+        fail_clear_ns[group] = $realtime;
+      end
+      group_failing[group] = failing;
+    end
     if (monitor_on) begin
       cycle++;
       if (odu_valid) begin
@@ -1470,10 +1504,48 @@ module realigner_tb;
 
   endtask
 
+  // Signal fail of W0 for one cycle
+  //
+  // W is selected and P is locked 1,500 beats earlier, outside its band. W0's signal fail leaves no
+  // eligible group, so p_r is loaded from P and W's fill drops to about T - 1,500. P fails three
+  // cycles after W0, before the fills of the new p_r have come through, and W must not be taken at
+  // a fill below its band. With P failed, W is the only source, so p_r goes back to W and W returns
+  // once its stale beats have been read. The status poll rests meanwhile, because W's fill is
+  // outside the band for a few cycles.
+  task automatic short_fail_case();
+    poll_on = 1'b0;
+    read_status();
+    @(negedge core_clk);
+    signal_fail[0] = 1'b1;
+    stim("kind=signal_fail member=W0 value=1");
+    @(negedge core_clk);
+    signal_fail[0] = 1'b0;
+    stim("kind=signal_fail member=W0 value=0");
+    cycles(2);
+    signal_fail[2] = 1'b1;
+    stim("kind=signal_fail member=P0 value=1");
+    cycles(20);
+    if (output_group != 0) begin
+      fail($sformatf("output still from %s 20 cycles after a signal fail of W0", GROUP_NAME[output_group]));
+    end
+    wait_output(1, 3.0, "after a one-cycle signal fail of W0");
+    signal_fail[2] = 1'b0;
+    stim("kind=signal_fail member=P0 value=0");
+
+    band_armed = '{default: 1'b0};
+    wait_status(32'h0000_0007, 32'h0000_0001, 3.0, "W selected and governing after W was loaded back");
+    expect_near("W fill after W was loaded back", group_fill(1), fill_target(), 20);
+    if (group_fill(2) <= guard_high()) begin
+      fail($sformatf("P at %0d after W was loaded back, expected above the band", group_fill(2)));
+    end
+    poll_on = 1'b1;
+  endtask
+
   // The only healthy group is locked but outside the band when the other is lost, and once that
   // group returns further behind than the band allows, its rise stops with EXCESS_DELAY
   task automatic run_outside_band();
     real delay [4];
+    real locked_ns;
     delay = '{1500.0, 1501.0, 0.0, 1.0};
     configure(-100.0, 252, 1000, delay);
     power_up();
@@ -1481,7 +1553,11 @@ module realigner_tb;
     poll_on = 1'b1;
     wait_output(1, 40.0, "from power-up with W locking first");
     wait_status(32'h0000_0020, 32'h0000_0020, 20.0, "waiting for P to lock");
-    wait_ns(1000.0);
+    locked_ns = $realtime;
+    short_fail_case();
+    if ($realtime < locked_ns + 1000.0) begin
+      wait_ns(locked_ns + 1000.0 - $realtime);
+    end
     read_status();
     if (group_fill(2) < guard_high() || (status_word & 32'h80) != 0 || governing != 1) begin
       fail($sformatf("P locked at %0d with STATUS 0x%08h", group_fill(2), status_word));
@@ -2602,6 +2678,62 @@ module realigner_tb;
       fail("output left W or stopped while the loop settled");
     end
     trace($sformatf("kind=status fill_low=%0d fill_high=%0d samples=%0d", low_fill, high_fill, LOOP_SAMPLES));
+    slew_rate_check();
+  endtask
+
+  // Slew rate
+  //
+  // The setpoint moves one beat every DPLL_SLEW cycles, here an odd number so that the steps fall
+  // at every phase of the core's power-of-two counters. The new target is in force between its
+  // write and the clear of PENDING, and the first step follows within one period. A SETPOINT read
+  // shows a snapshot up to 2 us older than the start of the read, so each read is held between the
+  // steps due by the end of the read and those due 2 us before its start. The last read comes
+  // when the whole ramp is due, so it must show the goal.
+  localparam int ODD_SLEW = 255;
+  localparam int SLEW_BEATS = 64;
+  localparam int SLEW_READS = 4;
+
+  task automatic slew_rate_check();
+    logic [31:0] value;
+    real period_ns;
+    real written_ns;
+    real in_force_ns;
+    real started_ns;
+    int goal;
+    int low;
+    int high;
+    period_ns = real'(ODD_SLEW) * core_period_ns;
+    goal = RAISED_TARGET + SLEW_BEATS;
+    write_setting(DPLL_SLEW, ODD_SLEW);
+    wait_settings();
+    written_ns = $realtime;
+    write_setting(FILL_TARGET, goal);
+    wait_settings();
+    in_force_ns = $realtime;
+
+    // SETPOINT during the ramp, then at the goal
+    for (int read = 1; read <= SLEW_READS; read++) begin
+      real due_ns;
+      if (read < SLEW_READS) begin
+        due_ns = written_ns + real'(read) * real'(SLEW_BEATS) * period_ns / real'(SLEW_READS);
+      end else begin
+        due_ns = in_force_ns + real'(SLEW_BEATS) * period_ns + 2000.0;
+      end
+      if (due_ns > $realtime) begin
+        wait_ns(due_ns - $realtime);
+      end
+      started_ns = $realtime;
+      apb_read(SETPOINT_ADDRESS, value);
+      low = RAISED_TARGET + $floor((started_ns - 2000.0 - in_force_ns) / period_ns);
+      high = RAISED_TARGET + $floor(($realtime - written_ns) / period_ns) + 1;
+      low = low < RAISED_TARGET ? RAISED_TARGET : low > goal ? goal : low;
+      high = high > goal ? goal : high;
+      if (signed_register(value) < low || signed_register(value) > high) begin
+        fail($sformatf("SETPOINT %0d %.0f ns after FILL_TARGET %0d was written with DPLL_SLEW %0d, expected %0d to %0d",
+                       signed_register(value), started_ns - written_ns, goal, ODD_SLEW, low, high));
+      end
+    end
+    trace($sformatf("kind=status setpoint=%0d", signed_register(value)));
   endtask
 
   // MFAS faults on the protect members
