@@ -989,6 +989,12 @@ others.
      - the setpoint moves down and both groups become eligible
    * - the only healthy group locked but outside the band
      - ``p_r`` is reloaded and output resumes
+   * - W selected and P locked 1,500 beats earlier, outside its band; W0 fails for one cycle, so
+       ``p_r`` is loaded from P, and P fails two cycles later, so it goes back to W
+     - W is not taken at the fills of the old read position, then governs at T
+   * - every output word
+     - it leaves no sooner than ``GUARD.LOW + 1`` cycles after its group's signal fail last
+       cleared
    * - differential delay above HIGH - 16 - T
      - ``EXCESS_DELAY`` and the stop of the rise
    * - each lane reset, ``core_rst_n`` and ``apb_presetn`` alone in mid-traffic, including
@@ -1053,7 +1059,9 @@ the loop accuracy and then the MFAS faults.
      - the fast loop settings at 100 ppm, then ``FILL_TARGET`` raised from 512 to 536 once output
        runs
      - ``SETPOINT`` at 536 and, from six time constants (12 us) after the setpoint reaches it, 40
-       samples of the governing fill within 536 +/- 1 (no steady error, one beat of dither)
+       samples of the governing fill within 536 +/- 1 (no steady error, one beat of dither). Then
+       ``DPLL_SLEW`` = 255 and a raise of 64 beats, with ``SETPOINT`` read during the ramp against
+       the steps that the elapsed time allows and at the goal when the ramp is due
    * - MFAS faults
      - ``FRAME_LOSS`` = 2, unexpected MFAS values in two frames of P0 and then two frames of P1,
        overlapping by one frame, with W selected
@@ -1134,7 +1142,9 @@ far more traffic than a bench run may carry. We give the reason for each here in
 Four survivors of release 1.2's first draws now have their tests: the loop error's bit 2, the
 multiframe miss count of a protect member and slot 13's first-free write in W1's lane 3 are caught
 by ``corner_cases`` of ``realigner_tb``, and the captured ``oh_`` fields' gate held open by the
-check of those fields in every cycle of ``member_rx_tb``.
+check of those fields in every cycle of ``member_rx_tb``. Release 1.4's draw left the read rate
+control's settling flag inverted, which drops the settle window after a reload, and the one-cycle
+signal fail case of ``outside_band`` now catches it.
 
 .. list-table::
    :header-rows: 1
