@@ -646,6 +646,33 @@ partition of release 1.0 and the top's unchanged layout with it. The ``power_rel
 are release 1.2: WNS is the flow's own figure on the final layout, and for the top that of the
 routed ECO. The ``release_1_3`` rows are release 1.3 and its attempts, built on four or six
 threads, which gave the same layouts; the top's row 2b is the release layout.
+   * - :doc:`release_1_4` partition
+     - member_rx
+     - final views, GDS
+     - +90.2 / 0
+     - +315.1
+     - +6.7
+     - 0
+     - 0
+     - 19,728 cells, 3,439 um2, util 61.6%, mended RTL, same outline and pins
+   * - :doc:`release_1_4` top 1
+     - realigner
+     - final views, GDS
+     - +12.9 / 0 at the ECO
+     - not kept
+     - +10.1
+     - 0
+     - 0
+     - mended RTL; sign-off read 353 ps of slew at the status snapshot's capture gate enable
+   * - :doc:`release_1_4` top 2
+     - realigner
+     - final views, GDS
+     - +18.2 / 0
+     - +430.1
+     - +10.1
+     - 0
+     - 0
+     - ECO redone with the slew split, 31,747 cells, util 64.1%, 5,339 hold cells, 8,050 repair buffers
 
 .. toctree::
    :maxdepth: 1
@@ -674,3 +701,4 @@ threads, which gave the same layouts; the top's row 2b is the release layout.
    power_breakdown
    power_release_1_2
    release_1_3
+   release_1_4
