@@ -13,6 +13,49 @@ power) are taken from the layouts of release 1.2. A few have not been read again
 these give the layout they come from (release 1.0, in which the partition's layout is that of
 commit e79f91d). They will move a little with every new build of the views.
 
+Release 1.4
+-----------
+
+Release 1.4 mends five defects of release 1.3's function and builds both layouts again from RTL
+with release 1.3's flow (run record "Release 1.4: five defects of release 1.3's function"). The
+ports, their sides, order and positions, the outlines, the register map and the reset values are
+those of release 1.3. What changes at the ports and registers:
+
+- A lane reset asserted just before the end of the lane's marker no longer costs the relock a
+  frame. The lane relocks at the second marker after the release, as for any other reset.
+- ``W_LOCKED`` and ``P_LOCKED`` in ``STATUS``, and group eligibility, rise five cycles after the
+  later member's first beat under its lock, where they rose one cycle after ``beat_locked``. A
+  member that relocks while no group is selected no longer reloads ``p_r`` when its group lies
+  inside the band.
+- A raise of ``SETPOINT`` stops, and ``EXCESS_DELAY`` is set, once the other group would settle at
+  ``GUARD.HIGH - 16``, judged from the setpoint, so the other group stays inside its band. For the
+  same differential delay the raise stops earlier than in release 1.3, by up to the 12 beats that
+  a fill lags a slewing setpoint, and a downward move ends the same way.
+- After the governing group loses lock, the new governing group's ``SETPOINT`` keeps the error of
+  the last cycle in which both old members were delivering beats, so a member that stops
+  delivering no longer moves the other group's fill.
+
+What chip integration takes again for release 1.4, from ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.4 against release 1.3
+   * - ``member_rx`` GDS, netlists, SPEF, Liberty
+     - new, for all four copies, from the new layout. The outline and every pin are unchanged.
+   * - ``member_rx`` LEF abstract
+     - new file with the same outline and the same pins at the same places
+   * - ``realigner`` GDS, DEF, netlists, Liberty, SPEF and SDC
+     - new, from the new layout. The top holds 374 spare cells in 34 clusters (363 in release 1.3)
+   * - ``realigner`` LEF abstract
+     - new file with the same outline and the same pins at the same places
+   * - scan chains
+     - stitched again on the new placement, so test patterns must be made again
+
+The floorplan stages of release 1.3 and release 1.4 give the same pins and outlines at both levels,
+compared on their DEF. The chip's timing, DRC and LVS runs must be repeated with the new views.
+
 Release 1.3
 -----------
 
