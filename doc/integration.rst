@@ -683,8 +683,9 @@ reset, and an APB write during ``apb_presetn`` completes without effect.
        and the member's deskew alignment, frame lock and multiframe lock. ``beat_locked`` falls
        within three core cycles, and governance moves at once if the member's group governed.
        The other lanes, the other members and the top go on.
-     - lane words are taken from about six lane cycles after the release. The lane relocks on
-       two markers, and deskew, frame and multiframe lock follow in about five frames (31 us).
+     - the marker search takes lane words from the third lane clock edge after the release. The
+       lane relocks on two markers, and deskew, frame and multiframe lock follow in about five
+       frames (31 us).
    * - ``core_rst_n``
      - clears everything in ``core_clk`` at both levels: deskew, frame and multiframe lock, the
        buffer pointers, the DPLL, the selector, counters and the settings in force. The write
@@ -697,8 +698,8 @@ reset, and an APB write during ``apb_presetn`` completes without effect.
      - returns the APB registers to their reset values and raises no settings transfer. The
        settings in force in ``core_clk`` are kept.
      - a transfer may start its setup phase at the first ``apb_clk`` edge that samples
-       ``apb_presetn`` high. Status registers read 0 until the first snapshot taken after the
-       release has arrived, about 100 ns later.
+       ``apb_presetn`` high. Status registers read 0 for 6 to 8 ``apb_clk`` cycles after the
+       release (Interface, Status).
 
 At the top, ``core_rst_n`` also resets the ``core_clk`` domain of all four partitions, and top
 lane reset N is lane reset N % 4 of member N / 4. In ``shift`` the synchronizers are bypassed, so

@@ -154,14 +154,14 @@ Lane ports sit on the south edge and the rest on the north edge. Every ``beat_``
      - out
      - 1
      - ``core_clk``
-     - one-cycle pulse when the lane skew exceeds the deskew depth or two lanes carry the same
-       lane number; not raised for the first overflow after a reset or a regain of lock (see Lock
-       and loss)
+     - one-cycle pulse for each overflow of a lane's deskew FIFO and for each complete marker set
+       with a duplicate lane number, so two for each marker set at a skew beyond the tolerance;
+       not raised for the first overflow after a reset or a regain of lock (see Lock and loss)
    * - ``oh_mfas``, ``oh_stat``, ``oh_iid``, ``oh_map``, ``oh_avail``
      - out
      - 8 each
      - ``core_clk``
-     - header fields of the last frame with a good CRC
+     - header fields of the last frame with a good CRC, read while frame locked
    * - ``oh_gid``
      - out
      - 20
@@ -239,7 +239,7 @@ Lane ports sit on the south edge and the rest on the north edge. Every ``beat_``
      - out
      - 1
      - ``core_clk``
-     - with ``odu_valid``, the word is at ``p_r = 0``
+     - with ``odu_valid``, the word is at ``p_r = 0``; low while ``odu_valid`` is low
    * - ``signal_fail``
      - in
      - 4
@@ -312,10 +312,12 @@ overflows while all four lanes are locked. That overflow, and only that one, res
 without ``stat_deskew_error`` and without a step of the deskew error count. The member aligns at
 the first complete set of markers after it, as it would have without the rule.
 
-So after each release of a reset, and after each regain of lock, at most one marker set is dropped
-without a count: the first one that overflows with all four lanes locked. A skew beyond the
-tolerance overflows again at the next marker set, one frame (6.23 us) later, and that set and
-every later one is counted. A duplicate lane number is counted at the first complete set also
+So after each release of a reset, and after each regain of lock, only the first overflow with all
+four lanes locked goes without a count. Every other overflow of a lane's deskew FIFO is counted.
+At a skew beyond the tolerance every marker set overflows twice: the earlier lanes overflow and
+alignment restarts, then the late lane's marker arrives, waits alone for a frame and overflows
+again. The first overflowing set after a release therefore counts one and every later set two.
+A duplicate lane number is counted at the first complete set also
 while settling. The rule has a limit: if a lane reset or a loss of lock comes again before the next
 marker set, every attempt is a first one and a skew beyond the tolerance is never counted. The
 member then shows as not deskew aligned in ``MEMBER_STATUS``, and ``beat_locked`` stays low.
@@ -327,13 +329,15 @@ consecutive marker beats 5,440 beats apart, and lost after
 ``cfg_frame_loss`` consecutive frames whose marker beat is missing or misplaced, or whose header CRC
 fails while ``cfg_crc_check`` is high. Multiframe lock is gained when two consecutive good headers
 carry MFAS values that step by one, and lost after ``cfg_frame_loss`` consecutive frames with an
-unexpected MFAS, or when frame lock is lost.
+unexpected MFAS, or when frame lock is lost. A header whose CRC fails while ``cfg_crc_check`` is
+high counts as an unexpected MFAS.
 
 ``beat_locked`` follows multiframe lock. When the member delivers no beat for 32 consecutive core
 cycles, or when any of its lane resets is asserted, frame lock and multiframe lock are dropped at
 once, so ``beat_locked`` falls within three core cycles and rises again only with a new multiframe
 lock. Multiframe lock and ``beat_locked`` rise at beat 16 of the frame whose header completes the
-lock. ``stat_lane_locked`` reads 0 during a core reset, although the lane aligners stay locked.
+lock. ``stat_lane_locked`` reads 0 during a core reset, although the lane aligners stay locked,
+and shows the aligners' lock again within four core cycles of the release.
 
 Reset behaviour
 ---------------
@@ -364,8 +368,12 @@ running.
 
 Each side of a lane FIFO stays in reset until the other side has acknowledged the reset, so a
 pointer is never sampled while the other side is half reset. Lane words that arrive while lane N
-or the core is in reset are dropped. The first word after a reset ends is taken like any other,
-and the lane relocks at the next two markers.
+or the core is in reset are dropped. After a release of ``rx_lane_rst_n_N`` the marker search
+takes the lane words from the one sampled at the third rising edge of ``rx_lane_clk_N`` after the
+release (the fourth when the reset synchronizer resolves late), and the lane relocks at the next
+two markers whose first word is sampled at that edge or later. After ``core_rst_n`` the aligners
+stay locked, and the first word after the lane FIFO's write side is released is taken like any
+other.
 
 APB registers
 -------------
@@ -398,24 +406,32 @@ registers are ignored with ``apb_pslverr`` low. Unused bits read as zero.
      - ``FILL_TARGET``
      - [9:0]
      - 512
-     - fill target T in beats
+     - fill target T in beats, from ``LOW + 13`` to ``HIGH - 16``. The governing fill dithers by
+       one beat and overshoots T by up to 11.8 beats after a downward move, and a raise stops
+       where the other group would settle at ``HIGH - 16``. Other values are forbidden
    * - 0x00C
      - ``GUARD``
      - [9:0] ``LOW``, [25:16] ``HIGH``
      - 64, 960
      - guard band; a fill inside it satisfies LOW <= fill <= HIGH. LOW must be 8 or more, because
        reads run up to three beats ahead of ``p_r`` and a group is dropped a few cycles after its
-       fill leaves the band
+       fill leaves the band. HIGH must be at most 1,016, since a fill above about 1,020 reads a
+       word that has been written over, and ``HIGH - LOW`` at least 29, so that T has a legal
+       value. Other values are forbidden
    * - 0x010
      - ``DPLL_GAIN``
      - [5:0] ``KP``, [13:8] ``KI``
      - 34, 18
-     - proportional and integral shifts of the loop filter
+     - proportional and integral shifts of the loop filter. KI must be even, from 18 to 26, and
+       ``KP = KI/2 + 25``, which gives a damping of exactly 1 and a time constant from 32.8 us
+       down to 2.0 us. Other values are forbidden
    * - 0x014
      - ``DPLL_SLEW``
      - [15:0]
      - 1024
-     - cycles per beat of setpoint movement (the slew limit), 0 reads as 1
+     - cycles per beat of setpoint movement (the slew limit), 0 reads as 1. It must be at least
+       ``2^((48 - KI)/2) / 32``, that is 1024 at KI = 18 and 64 at KI = 26, which holds the
+       fill's lag and overshoot to 11.8 beats. Smaller values are forbidden
    * - 0x018
      - ``GOVERN``
      - [7:0] ``HYST``, [31:16] ``DWELL``
@@ -476,8 +492,9 @@ registers are ignored with ``apb_pslverr`` low. Unused bits read as zero.
    * - 0x08C + 0x20 * m
      - ``MEMBER_ERRORS``
      - [15:0] CRC errors, [31:16] deskew errors
-     - saturating counts of the member's error pulses; a marker set split by a reset does not
-       step the deskew count (release 1.1)
+     - saturating counts of the member's ``stat_crc_error`` and ``stat_deskew_error`` pulses, so
+       two deskew errors for each marker set at a skew beyond the tolerance and none for the first
+       overflow after a reset or a regain of lock
    * - 0x090 + 0x20 * m
      - ``MEMBER_POSITION``
      - [20:0]
@@ -487,9 +504,10 @@ Status registers are copied from ``core_clk`` as one snapshot at a time, so the 
 register, and of all status registers read within one snapshot, are consistent, except that for
 up to 16 cycles after a reload of ``p_r`` a snapshot can show the new ``GOVERNING`` and
 ``SETPOINT`` with the fills of the old read position. A snapshot is at most 2 us old. Counters and
-status clear on ``core_rst_n``. From the release of ``apb_presetn`` every status register reads 0
-until the first snapshot taken after that release has arrived, two handshakes or about 100 ns
-later.
+status clear on ``core_rst_n``. After the release of ``apb_presetn`` every status register reads 0
+for at least 6 and at most 8 ``apb_clk`` cycles: a read whose setup phase ends at or before the
+seventh ``apb_clk`` edge after the release (the eighth when the reset synchronizer resolves late)
+returns 0, and every later read returns status.
 
 Settings transfer
 -----------------
@@ -499,6 +517,13 @@ are a separate copy. After a write to any settings register, all settings are ca
 by a request toggle and a returned acknowledge toggle, and ``PENDING`` reads as 1 until the
 acknowledge is back. Writes that arrive while a transfer is pending are held and carried by one
 more transfer when the first completes, so the last value written always reaches the core.
+
+A write's settings are in force in ``core_clk`` two ``apb_clk`` cycles and three ``core_clk``
+edges after the ``apb_clk`` edge that ends its access phase, 22 to 23 ns, or 24 ns when the core's
+synchronizer resolves late. When a transfer is already in flight this grows to at most five
+``apb_clk`` cycles and three ``core_clk`` edges (54 ns). ``cfg_frame_loss`` and
+``cfg_crc_check`` reach the members one core cycle later. A ``CONTROL.SELECT`` write takes effect
+at the first frame start after it is in force.
 
 - ``apb_presetn`` alone returns the APB copy to its reset values but raises no transfer. The core
   keeps the settings in force, and it ignores any request edge from the start of the APB reset
@@ -523,7 +548,12 @@ has signal fail, both fills lie inside the guard band, and it has no stale beats
 
 - When a member's signal fail clears, or its ``beat_locked`` rises, its present ``p_w`` is
   recorded. Its group has stale beats until ``p_r`` has passed the recorded positions of both
-  members, because the beats stored before them may have been received during the fault.
+  members, because the beats stored before them may have been received during the fault. The
+  record covers only beats that the member has already written, so ``signal_fail`` must stay high
+  for at least 33 ns after the ``rx_lane_clk`` edge that samples the last faulty lane word, plus
+  1.15 ns for every lane cycle in which that lane's ``rx_lane_valid`` is low before its next valid
+  word. The member passes a word on up to 12.7 ns after it is sampled, a lane waits in deskew for
+  up to the 18.32 ns tolerance, and a synchronizer that resolves late adds 1 ns.
 - ``SELECTED`` follows the preferred group (``CONTROL.SELECT``) when it is eligible, else the
   other group when that is eligible, else none.
 - A change away from a group that has become ineligible takes effect in the next cycle.
@@ -567,10 +597,10 @@ tracks that word.
   ``GUARD.HIGH - 16``, and once stopped it goes on only when that group would settle below
   ``GUARD.HIGH - 20``. ``EXCESS_DELAY`` is set when a raise is stopped this way and stays set
   until the setpoint reaches its goal or the governing group loses lock. After the stop the other
-  group's fill overshoots where it settles by up to 11.8 beats at the default gains with
-  ``DPLL_SLEW`` of 1024 or more, and dithers by one beat, so it stays inside its band. The
-  overshoot grows as the slew period falls (23.5 beats at 512), so a faster slew needs a wider
-  band.
+  group's fill overshoots where it settles by up to 11.8 beats with the legal ``DPLL_SLEW``
+  (APB registers), and dithers by one beat, so it stays inside its band. The overshoot grows as the
+  slew period falls (23.5 beats at 512 with KI = 18), and the other group could then pass
+  ``GUARD.HIGH``.
 - While no group is selected and none is eligible, and some locked group without signal fail has
   a member fill outside the guard band, ``p_r`` is loaded with ``p_w - T`` of that group's later
   member (the working group first), the setpoint with T, and that group governs. Otherwise

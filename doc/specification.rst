@@ -138,7 +138,9 @@ The member partition
 
 A member passes through the units below in order. ``lane_align`` and the write side of ``lane_fifo``
 run in each lane's clock, and the rest in ``core_clk``. From the lane pins to ``beat_data`` we plan
-about 12 core cycles, plus the time that a lane waits in deskew for the latest lane.
+about 12 core cycles, plus the time that a lane waits in deskew for the latest lane. A lane passes
+each word on with the lane word after the one that holds its first bit, so at bit offset 0 a word
+waits for the lane's next valid word.
 
 ``lane_align``
    The input register takes the lane word and its valid. A 64-bit window of the last two words
@@ -254,7 +256,8 @@ The top
 
    Status comes back the other way. The APB side keeps a snapshot request running, the core
    copies all status into a held snapshot register on each request and acknowledges, and the APB
-   side copies the snapshot when the acknowledge arrives. One round trip takes about 50 ns, far
+   side copies the snapshot when the acknowledge arrives. One round trip takes four ``apb_clk``
+   cycles (40 ns), far
    inside the 2 us bound.
 
 Positions and fill
@@ -367,7 +370,10 @@ Acquisition and reload
    it has just locked. When the groups lie further apart than the band, a reload from the other
    group can follow in that window. The sequence ends once a group whose lock is more than T beats
    old is loaded, so at most T beats after the later group locked. With no group locked the
-   frequency word holds its last value.
+   frequency word is the nominal word plus the integral, held, so right after a setpoint move or a
+   rate step ``p_r`` runs off the line rate by what the integral still carries. After a slew that
+   is up to one beat every DPLL_SLEW cycles, so 22 us with no group locked right after a ramp at
+   DPLL_SLEW = 64 can leave ``p_r`` up to 343 beats off the line.
 
 Protection switching
 --------------------
@@ -473,8 +479,10 @@ until it has left reset.
        release the lane relocks on two markers, then deskew, frame and multiframe lock follow,
        about five frames (31 us) in all, and at most six (37.4 us) when the relock splits a
        marker set. Governance moves at once if the member's group governed.
-     - the lane and core sides acknowledge each other, so lane words are taken from about six
-       lane cycles after the release, and the lane finds its marker in them
+     - the marker search takes lane words from the third ``rx_lane_clk_N`` edge after the
+       release (Interface, Reset behaviour). The lane FIFO's write side is released once the core
+       side has acknowledged, seven to nine lane cycles after the release, long before the lane's
+       confirming marker
    * - ``core_rst_n``
      - the lane aligners stay locked and the FIFO write sides are held. After the release the
        settings are reloaded, deskew, frame and multiframe lock follow in about three frames
@@ -502,8 +510,9 @@ The figures in this section are plan figures. Those that synthesis and placement
 them, and the run records keep both.
 
 Deskew tolerance
-   The skew between the lanes of a member is counted in lane words of 1.1448 ns, the time from
-   the first to the last lane's marker at the pins. When the latest marker is written, the
+   The skew between the lanes of a member is counted in lane words of 1.1448 ns, the time
+   between the lane words that hold the first bit of each lane's marker, from the first lane to
+   the last. When the latest marker is written, the
    earliest lane holds its own marker, the words of the skew, and one word more when the latest
    lane took one more core cycle to cross its synchronizer. Each lane therefore needs
    ``DESKEW_DEPTH + 2`` entries for a skew of ``DESKEW_DEPTH`` words. A pipeline that starts the
