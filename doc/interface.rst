@@ -313,15 +313,17 @@ without ``stat_deskew_error`` and without a step of the deskew error count. The 
 the first complete set of markers after it, as it would have without the rule.
 
 So after each release of a reset, and after each regain of lock, only the first overflow with all
-four lanes locked goes without a count. Every other overflow of a lane's deskew FIFO is counted.
-At a skew beyond the tolerance every marker set overflows twice: the earlier lanes overflow and
-alignment restarts, then the late lane's marker arrives, waits alone for a frame and overflows
-again. The first overflowing set after a release therefore counts one and every later set two.
-A duplicate lane number is counted at the first complete set also
-while settling. The rule has a limit: if a lane reset or a loss of lock comes again before the next
-marker set, every attempt is a first one and a skew beyond the tolerance is never counted. The
-member then shows as not deskew aligned in ``MEMBER_STATUS``, and ``beat_locked`` stays low.
-Release 1.0 has no settling rule and counts one deskew error for a split set.
+four lanes locked goes without a count. Every other overflow of a lane's deskew FIFO is counted. At
+a skew beyond the tolerance every marker set overflows twice. The earlier lanes overflow first and
+alignment restarts. The late lane's marker then arrives and waits alone at the head of its deskew
+FIFO while the following words gather behind it, and that lane overflows in turn when the word
+``DESKEW_DEPTH + 1`` places behind its marker arrives. The two pulses of a set are thus about the
+skew apart, and the next pair comes a frame later. The first overflowing set after a release counts
+one and every later set two. A duplicate lane number is counted at the first complete set also while
+settling. The rule has a limit: if a lane reset or a loss of lock comes again before the next marker
+set, every attempt is a first one and a skew beyond the tolerance is never counted. The member then
+shows as not deskew aligned in ``MEMBER_STATUS``, and ``beat_locked`` stays low. Release 1.0 has no
+settling rule and counts one deskew error for a split set.
 
 A frame whose marker beat lacks one lane's marker counts as a bad frame, but its header is still
 read at beat 1 and updates the ``oh_`` fields when it is good. Frame lock is gained after two

@@ -172,12 +172,12 @@ waits for the lane's next valid word.
 
    From release 1.1 a ``settling`` register keeps a reset from counting as a skew error. A reset
    released while the markers pass can split a marker set: some lanes lose their marker before the
-   lane words flow again, and the others catch theirs and wait a whole frame for the rest. The
-   register is set by the core reset, by any lane clear and while any lane is not marker locked.
-   It is cleared by the first take of a complete set, or by the first overflow with all four
-   lanes locked, and that overflow restarts alignment without ``stat_deskew_error``. The rule is
-   given exactly in the Interface page (Lock and loss). Release 1.0 counts one deskew error for
-   such a split set.
+   lane words flow again, and the others catch theirs and overflow while they wait for the rest,
+   whose markers come only at the next frame. The register is set by the core reset, by any lane
+   clear and while any lane is not marker locked. It is cleared by the first take of a complete set,
+   or by the first overflow with all four lanes locked, and that overflow restarts alignment without
+   ``stat_deskew_error``. The rule is given exactly in the Interface page (Lock and loss). Release
+   1.0 counts one deskew error for such a split set.
 
 ``lane_reorder``
    A 4 x 4 crossbar puts the physical lanes into logical order, by the lane number that each lane
@@ -1018,11 +1018,11 @@ others.
    * - ``core_rst_n`` asserted 2.1 ns before P0's lane 3 sends its marker, with that lane held
        back until it follows P0's earliest lane by 24 words, so the member loses the whole marker
        set of that frame
-     - ``MEMBER_ERRORS`` of P0 read half a frame after each of the next three markers: no count
-       for the lost set, one for the first set after the release, two for the set after it, and
-       no count at the other members. Every set overflows twice at this skew (the earliest
-       lane's marker waits for lane 3's, and lane 3's marker then waits alone), and the first of
-       these after the release is the one that the settling rule drops
+     - ``MEMBER_ERRORS`` of P0 read half a frame after each of the next three markers: no count for
+       the lost set, one for the first set after the release, two for the set after it, and no count
+       at the other members. Every set overflows twice at this skew (the earliest lane overflows
+       while it waits for lane 3's marker, and lane 3 overflows in turn while its marker waits
+       alone), and the first of these after the release is the one that the settling rule drops
    * - ``core_rst_n`` overlapping ``apb_presetn`` in ten timings, after an odd and an even number
        of writes
      - ``PENDING`` clears, the old settings never return to force, the first access and a later
@@ -1281,5 +1281,6 @@ trails a moving setpoint by up to 11.8 beats. The 16 beats hold the overshoot of
 after a stopped raise, the one-beat dither of the fill, and the dither of the difference between
 the two groups' fills, which we take as two beats at most, since each member's write position
 moves by whole beats at its own instants. The other group's fill then peaks at most about one beat
-below GUARD.HIGH at the defaults (949 against 960 in the ``rate_control`` run). At DPLL_SLEW = 512 the overshoot is 23.5 beats, so the band must be
-wider by 12 beats at its upper end.
+below GUARD.HIGH at the defaults (949 against 960 in the ``rate_control`` run). A DPLL_SLEW below
+the least legal value given in the Interface page (APB registers) is forbidden, because its larger
+overshoot can take the other group past GUARD.HIGH.
