@@ -155,8 +155,9 @@ Lane ports sit on the south edge and the rest on the north edge. Every ``beat_``
      - 1
      - ``core_clk``
      - one-cycle pulse for each overflow of a lane's deskew FIFO and for each complete marker set
-       with a duplicate lane number, so two for each marker set at a skew beyond the tolerance;
-       not raised for the first overflow after a reset or a regain of lock (see Lock and loss)
+       with a duplicate lane number. It is not raised for the first overflow after a reset or a
+       regain of lock. Lock and loss gives the number of overflows of a marker set at each skew
+       beyond the tolerance.
    * - ``oh_mfas``, ``oh_stat``, ``oh_iid``, ``oh_map``, ``oh_avail``
      - out
      - 8 each
@@ -299,9 +300,10 @@ whose four lane numbers differ, and is the identity map after a core reset.
 
 The member is deskew aligned when every lane is marker locked and the four lanes' markers have
 been taken together. Alignment takes the first complete set of markers, which can be the set that
-completes the last lane's lock, and a lane that is still hunting never counts as skew. A lane whose words arrive more than the
-deskew tolerance after the earliest lane, or two lanes that carry the same logical lane number,
-raise ``stat_deskew_error``, and the member starts alignment again at the next markers.
+completes the last lane's lock, and a lane that is still hunting never counts as skew. A lane whose
+words arrive more than the deskew tolerance after the earliest lane and too late to align (see the
+bounds below), or two lanes that carry the same logical lane number, raise ``stat_deskew_error``,
+and the member starts alignment again at the next markers.
 
 A reset can split a marker set, so the first overflow after it is not counted (release 1.1). The
 member is settling from the assertion of ``core_rst_n``, from the assertion of any of its
@@ -313,17 +315,48 @@ without ``stat_deskew_error`` and without a step of the deskew error count. The 
 the first complete set of markers after it, as it would have without the rule.
 
 So after each release of a reset, and after each regain of lock, only the first overflow with all
-four lanes locked goes without a count. Every other overflow of a lane's deskew FIFO is counted. At
-a skew beyond the tolerance every marker set overflows twice. The earlier lanes overflow first and
-alignment restarts. The late lane's marker then arrives and waits alone at the head of its deskew
-FIFO while the following words gather behind it, and that lane overflows in turn when the word
-``DESKEW_DEPTH + 1`` places behind its marker arrives. The two pulses of a set are thus about the
-skew apart, and the next pair comes a frame later. The first overflowing set after a release counts
-one and every later set two. A duplicate lane number is counted at the first complete set also while
-settling. The rule has a limit: if a lane reset or a loss of lock comes again before the next marker
-set, every attempt is a first one and a skew beyond the tolerance is never counted. The member then
-shows as not deskew aligned in ``MEMBER_STATUS``, and ``beat_locked`` stays low. Release 1.0 has no
-settling rule and counts one deskew error for a split set.
+four lanes locked goes without a count. Every other overflow of a lane's deskew FIFO is counted.
+
+How many times a marker set overflows depends on the skew between the earliest lane and the latest,
+in lane words of 1.145 ns. The earliest lane overflows when its word ``DESKEW_DEPTH + 1`` places
+behind its marker arrives, if the latest lane's marker has not reached its FIFO in an earlier
+cycle. Alignment restarts one cycle later, and the restart flushes every lane FIFO, with any word
+that reached it in the overflow cycle or in the restart cycle. A lane whose marker reaches its FIFO
+after that holds the marker at its head while the following words gather behind it, and overflows
+in turn when its word ``DESKEW_DEPTH + 1`` places behind the marker arrives. Each lane's words
+reach the deskew at the first ``core_clk`` edge after their lane edge, so the cycles, and with them
+the bounds below, are derived from the skew and the phase of the lane clocks against ``core_clk``:
+
+- Up to ``DESKEW_DEPTH`` words every set aligns (Specification, Deskew tolerance). From there to
+  ``DESKEW_DEPTH + 1`` words a set aligns or overflows once, by the phase, and the member stays
+  aligned once it has aligned.
+- From ``DESKEW_DEPTH + 1`` to about ``DESKEW_DEPTH + 1.9`` words no set aligns and every set
+  overflows once. The latest lane's marker is less than two core cycles behind the earliest lane's
+  word ``DESKEW_DEPTH + 1``, so it reaches its FIFO in the cycle of the overflow or the next, and
+  the restart flushes it with the other lanes' words.
+- From about ``DESKEW_DEPTH + 1.9`` to about ``DESKEW_DEPTH + 2.75`` words a set overflows once or
+  twice, by the phase.
+- From about ``DESKEW_DEPTH + 2.75`` to about ``2 * DESKEW_DEPTH + 3.75`` words every set
+  overflows twice. The latest lane's marker arrives after the restart and that lane overflows in
+  turn. The two pulses of a set are about the skew apart, and the next pair comes a frame later.
+- Beyond about ``2 * DESKEW_DEPTH + 3.75`` words a set overflows twice or more. A third overflow
+  comes when a lane between the earliest and the latest also catches its marker after the first
+  restart and overflows at least two core cycles before the latest lane's marker reaches its FIFO.
+  Each of these two steps needs more than about ``DESKEW_DEPTH + 1.9`` words between the markers
+  of its two lanes. Each lane overflows once at most, so a set overflows four times at most, which
+  needs more than about ``3 * DESKEW_DEPTH + 5.6`` words.
+
+At the built depth of 16 the bounds are 16, 17, about 17.9, about 18.75 and about 35.75 words
+(40.9 ns). A synchronizer that resolves a metastable sample late delays that lane's word by one
+core cycle, which moves the bounds for that set by about 0.9 words.
+
+The first overflowing set after a release or a regain of lock counts one less than it overflows, so
+a set that overflows once then counts none, and the skew shows in the count from the next set, a
+frame later. A duplicate lane number is counted at the first complete set also while settling. The
+rule has a limit: if a lane reset or a loss of lock comes again before the next marker set, every
+attempt is a first one and a skew beyond the tolerance is never counted. The member then shows as
+not deskew aligned in ``MEMBER_STATUS``, and ``beat_locked`` stays low. Release 1.0 has no settling
+rule and counts one deskew error for a split set.
 
 A frame whose marker beat lacks one lane's marker counts as a bad frame, but its header is still
 read at beat 1 and updates the ``oh_`` fields when it is good. Frame lock is gained after two
@@ -494,9 +527,10 @@ registers are ignored with ``apb_pslverr`` low. Unused bits read as zero.
    * - 0x08C + 0x20 * m
      - ``MEMBER_ERRORS``
      - [15:0] CRC errors, [31:16] deskew errors
-     - saturating counts of the member's ``stat_crc_error`` and ``stat_deskew_error`` pulses, so
-       two deskew errors for each marker set at a skew beyond the tolerance and none for the first
-       overflow after a reset or a regain of lock
+     - saturating counts of the member's ``stat_crc_error`` and ``stat_deskew_error`` pulses, so a
+       deskew error for each overflow of a lane's deskew FIFO, except the first after a reset or a
+       regain of lock, and for each complete marker set with a duplicate lane number (Lock and loss
+       gives the number of overflows of a marker set at each skew beyond the tolerance)
    * - 0x090 + 0x20 * m
      - ``MEMBER_POSITION``
      - [20:0]
